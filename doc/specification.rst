@@ -1,0 +1,956 @@
+=======================
+Tekoa-DCW specification
+=======================
+
+Tekoa-DCW is the descriptor-set walker and descriptor cache of one shader
+array. The GPU carries 48 copies. In every cycle the shader sequencer can hand
+over one request that names a bind point, a set, a binding and up to four
+array indices. The walker turns each used index into the physical address of a
+32-byte descriptor, the top steers every address to the bank that owns it, and
+the bank returns the 256-bit descriptor on a hit or fetches its 64-byte line
+from L2 on a miss. Hits to four distinct banks return four descriptors per
+cycle. The block is built in ASAP7 for a 1.0 GHz core clock.
+
+1 Design
+========
+
+1.1 Levels
+----------
+
+The block is built as three levels, listed in the following table. The name of
+a level is also its module name and the name of its sign-off configuration.
+Cell counts are estimates until the first synthesis.
+
+========== ================== ========= =============================================================
+Level      Instances          Own cells SRAMs per instance
+========== ================== ========= =============================================================
+dcw_top    1                  12,000    none
+dcw_walker u_walker           19,000    2 x fakeram7_128x64 (binding layout, one per bind point)
+dcw_bank   u_bank0 to u_bank3 20,000    4 x fakeram_32x46 (tags, one per way) and 2 x fakeram_256x128
+                                        (data)
+========== ================== ========= =============================================================
+
+This gives about 51,000 unique cells and about 111,000 placed cells with 26
+SRAMs, both estimates.
+
+The only sizing parameter is FB_ENTRIES of dcw_bank, the number of fill-buffer
+entries per bank. It is planned at 3, and any value from 2 to 4 is acceptable
+after the first synthesis. It sets the number of misses that a bank can have
+outstanding and leaves hit throughput unchanged.
+
+1.2 Targets
+-----------
+
+The targets of the block are listed in the following table. Port budgets are
+given with the ports in the interface specification, section 1.
+
+======================== ===============================================================
+Target                   Value
+======================== ===============================================================
+Core clock               1.0 GHz
+Hit throughput           4 descriptors per cycle on hits to distinct banks
+Hit latency              at most 12 cycles for a hit whose request meets no stall (11 as
+                         designed)
+Setup                    SS, 0.63 V, 100 C, with 5% OCV
+Hold                     SS and FF
+Clock uncertainty        30 ps setup, 8 ps hold
+SLVT cells               at most 35% of cells, LVT unrestricted
+Starting utilization     bank 52%, walker 54%
+Top channels             at most 12 um wide
+Standard-cell idle power at most 15% of that of the sustained workload
+Static IR drop           at most 3% per rail, shared out as in section 7
+======================== ===============================================================
+
+2 Addresses and storage
+=======================
+
+Physical addresses have 51 bits and virtual addresses 49. Descriptors are 32
+bytes long and 32-byte aligned, so set bases, binding offsets and strides are
+multiples of 32 bytes, and the walker computes only bits 50:5 of an address.
+This 46-bit quantity is called daddr below. A line is 64 bytes and holds two
+descriptors.
+
+2.1 Address fields
+------------------
+
+The fields of a physical descriptor address are given in the following table.
+
+============ ===== =================================
+Byte address daddr Field
+============ ===== =================================
+50:13        45:8  tag (38 bits)
+12:8         7:3   set within the bank (32 sets)
+7:6          2:1   bank
+5            0     half (descriptor within the line)
+============ ===== =================================
+
+A bank receives {tag, set, half} (44 bits) on its lookup port and sends the
+line address {tag, set} (43 bits) with a miss. The top puts the bank bits
+back, so l2_req_addr carries bits 50:6 as {tag, set, bank}.
+
+2.2 Set pointers
+----------------
+
+The walker keeps 16 set pointers in flops, eight for each bind point. A
+pointer is indexed by p = {bind, set}, which is also the owner field of the
+lines that it fetches. Its fields are given in the following table.
+
+===== ==== ===== ====================================================
+Field Bits Reset Contents
+===== ==== ===== ====================================================
+vbase 44   0     virtual base, address bits 48:5
+pbase 46   0     physical base, address bits 50:5
+gen   4    0     generation, incremented by every commit
+state 2    empty empty (0), translating (1), bound (2) or faulted (3)
+===== ==== ===== ====================================================
+
+Writing the high half of a pointer register starts a rebind. The walker stores
+the new virtual base and sends it to the MMU. An empty pointer moves to
+translating. A bound or faulted pointer keeps its old pbase, gen and state in
+use during the translation, so requests to the set see the old binding until
+the response. A good response commits the rebind. In that one cycle pbase
+takes the returned address, gen is incremented and the state becomes bound. A
+fault sets the state to faulted and leaves pbase and gen as they were. Only a
+core reset returns a pointer to empty.
+
+The state changes are listed in the following table.
+
+================ =============== =================================
+State            Event           Next state
+================ =============== =================================
+empty            high-half write translating
+translating      good response   bound, with new pbase and gen + 1
+translating      fault           faulted
+bound or faulted high-half write unchanged until the response
+bound or faulted good response   bound, with new pbase and gen + 1
+bound or faulted fault           faulted, pbase and gen unchanged
+================ =============== =================================
+
+The commit waits until every request that was accepted before the pointer
+write reached the walker has passed pointer select. Such a request can still
+sit in the request register or the input skid register when the MMU answers,
+and it must see the old binding. A commit that takes gen from 15 to 0 first
+drains the block and clears the cache (section 4.6).
+
+2.3 Binding-layout words
+------------------------
+
+Each bind point has a 128x64 layout SRAM addressed by {set, binding}. Its
+64-bit word has the fields given in the following table.
+
+===== ====== =============================================
+Bits  Field  Unit
+===== ====== =============================================
+31:0  offset bytes from the set base, bits 4:0 ignored
+47:32 stride bytes between array entries, bits 4:0 ignored
+59:48 count  array entries
+63:60 type   0 marks an unbound binding
+===== ====== =============================================
+
+The layout SRAMs are not initialized. Their contents are undefined after
+power-up and survive both resets, so software writes every layout word that a
+bound set can reach.
+
+2.4 Descriptor address and status
+---------------------------------
+
+The address of array index i is
+
+   daddr = pbase + offset[31:5] + i x stride[15:5], modulo 2\ :sup:`46`.
+
+The index has 16 bits, the stride term 11 bits and the offset term 27 bits.
+Before any address is used the walker checks, in this order, that the pointer
+is bound, that the type is not 0 and that the index is below count. The first
+check that fails sets the lane's status. An error lane returns data 0 and
+makes no cache access. The status codes are listed in the interface
+specification, section 2.2.
+
+2.5 Cache arrays
+----------------
+
+A bank holds 8 KB as 32 sets of four ways of 64-byte lines. Each way has its
+own 32x46 tag SRAM. A tag word has the fields given in the following table.
+
+==== ===== ===================================================
+Bits Field Contents
+==== ===== ===================================================
+45:8 tag   address bits 50:13
+7:4  owner p of the pointer whose request fetched the line
+3:0  gen   generation of that pointer at the time of the fetch
+==== ===== ===================================================
+
+A lookup hits when the way is valid and tag, owner and gen all match. Two sets
+that point at the same memory therefore keep separate copies of a line, and a
+line fetched under an old binding never hits after a rebind.
+
+The 128 valid bits (32 sets by 4 ways) are flops, cleared by a core reset and
+by a flash clear, so the tag SRAMs need no initialization. The two data SRAMs
+are addressed by {set, way, half}. SRAM 0 holds bits 127:0 of a descriptor and
+SRAM 1 bits 255:128, so one read delivers one descriptor and a line is written
+in two cycles, one per half.
+
+Replacement uses a tree pseudo-LRU of three flops per set, with the encoding
+given in the following table. A fill takes the lowest-numbered invalid way of
+its set, and the way that the bits point to when all four are valid. Every hit
+and every tag write of a fill makes the bits point away from the way used. The
+bits reset to 0.
+
+=== ========================= =========================
+Bit Value 0                   Value 1
+=== ========================= =========================
+b0  victim in ways 0 and 1    victim in ways 2 and 3
+b1  way 0 within ways 0 and 1 way 1 within ways 0 and 1
+b2  way 2 within ways 2 and 3 way 3 within ways 2 and 3
+=== ========================= =========================
+
+On a use of way w, b0 is set to point at the other pair, and the bit of the
+pair that contains w is set to point at the other way of that pair.
+
+2.6 Fill buffer
+---------------
+
+Each bank has FB_ENTRIES fill-buffer entries. An entry holds the line address
+{tag, set}, the owner and gen of the miss that allocated it, its state, a
+marked flag (section 4.6), the 512-bit line in flops and a list of up to four
+waiting lookups, the allocating lookup included. A waiting lookup keeps its
+lane, id and half.
+
+3 Pipeline
+==========
+
+3.1 Stages
+----------
+
+Cycles are counted from the acceptance of a request. A request is accepted at
+the rising edge that ends cycle 0, when seq_req_valid and seq_req_ready are
+both 1 at that edge. Stage Sn is the work done in cycle n. The stages of a hit
+are given in the following table.
+
+===== ====== ==================== ================================================================
+Cycle Level  Loaded at the end    Work
+===== ====== ==================== ================================================================
+1     walker layout SRAM address  request register holds the request, pointer select, layout SRAM
+                                  address
+2     walker layout word register layout SRAM read
+3     walker check register       state, type and bounds checks, index x stride partial products
+4     walker lane register        product sum, base + offset + product, bank select
+5     top    lookup register      request crossbar, bank-conflict arbitration, lane_grant
+6     bank   tag SRAM address     tag SRAM read of four ways, valid and pseudo-LRU flops read
+7     bank   tag read register    tag SRAM outputs registered
+8     bank   data SRAM address    tag, owner and gen compare, fill-buffer match, allocate or merge
+                                  into the fill-buffer flops, data SRAM address
+9     bank   descriptor register  data SRAM read of both halves
+10    top    desc_ret registers   return crossbar
+11    ports                       desc_ret valid, sampled by the sequencer at the end of the cycle
+===== ====== ==================== ================================================================
+
+A hit therefore has a latency of 11 cycles against a limit of 12. The spare
+cycle is kept for physical design and goes to the request crossbar (cycle 5)
+or the return crossbar (cycle 10), whichever the first placed timing of the
+top shows short. Taking it makes the hit latency 12 cycles, and both this
+specification and the interface specification change with it.
+
+3.2 Lane issue
+--------------
+
+The walker keeps a request in its lane register until every used lane has been
+granted. The request crossbar grants, for each bank, the lowest lane that
+names it, so lanes of one request on one bank go out one per cycle in lane
+order. While the lane register is held, S1 to S3 stall together, and lanes of
+later requests can never pass those of an earlier one. Each return lane
+therefore carries hits and errors in request order.
+
+Lanes with an error status need no bank. They are granted in their first cycle
+and pass a five-stage error pipe in the top, which brings them to desc_ret in
+cycle 11 like a hit.
+
+No combinational path crosses a partition boundary. Every partition output
+comes from a flop, and every input reaches a flop through a few gates.
+
+3.3 Stalls
+----------
+
+The 12-cycle limit applies to every hit whose request meets no stall. A stall
+is any of the following:
+
+* a bank conflict among the lanes of the request itself,
+* an earlier request that is still held in the lane register,
+* a fill or replay that holds the lookup input of a bank that the request
+  uses,
+* a register access that takes the layout SRAM from the request.
+
+The cycles that each kind adds are given in the interface specification,
+section 2.4. The workload figure hit_latency_cycles is the largest latency of
+the hits that met none of them.
+
+4 Fill protocol
+===============
+
+4.1 Allocation and merge
+------------------------
+
+In S8 a lookup that misses in the tags is compared with every fill-buffer
+entry that is matchable and not marked. A match needs the same line address,
+owner and gen. On a match the lookup joins the waiting list of the entry (a
+merge). Otherwise a free entry is allocated, and it raises one miss request.
+The compare and the allocation finish within S8, from the registered tag reads
+to the fill-buffer flops, because the next lookup to the same line can be one
+cycle behind and must already see the entry. This loop is the critical path of
+the bank and must not gain a stage.
+
+A miss under another owner or gen matches no entry and allocates its own, so
+one line can be requested from L2 twice.
+
+4.2 Fill schedule
+-----------------
+
+The L2 fill has no ready. The top registers each fill once and passes it to
+the bank named by its id, which writes the line into the data flops of the
+entry in the cycle it arrives. Lookups in S6 to S9 cannot be stopped, so the
+fill then needs two cycles in which S6 holds no lookup. It takes them from the
+bank's lookup input, which it holds for two cycles with lookup_ready at 0, and
+S6 is free in the cycle after each. In the base revision a waiting fill takes
+the input at once. The writes of a fill whose free S6 cycles are s and s + 1
+are given in the following table.
+
+===== =============================================== =======================================
+Cycle Tag SRAMs and valid bits                        Data SRAMs
+===== =============================================== =======================================
+s     tag word written, valid set, pseudo-LRU updated read by the lookup of S6 in cycle s - 3
+s + 1 idle                                            read by the lookup of S6 in cycle s - 2
+s + 2 lookups resume                                  read by the lookup of S6 in cycle s - 1
+s + 3                                                 half 0 of the line written
+s + 4                                                 half 1 of the line written
+===== =============================================== =======================================
+
+The entry stays matchable until the second data write. A lookup that read the
+tags before cycle s merges into the entry instead of fetching the line into a
+second way, and a lookup that reads them later hits and reads the data SRAMs
+in cycle s + 5 or later. A lookup that hit the victim's old line read its data
+by cycle s + 2, before the overwrite.
+
+4.3 Answers
+-----------
+
+Waiting lookups are answered through an answer register in each bank, beside
+the descriptor register. After the line is written, the entry answers its
+waiting lookups one per cycle in list order and is free once the last is
+answered. The single return output of the bank shows the descriptor register
+whenever it holds a hit and the answer register otherwise. A hit is never held
+back. An answer stays until the top grants it.
+
+The return crossbar serves each lane from, in order, the bank that shows a hit
+for it (at most one can), the error pipe, and one answer for that lane chosen
+round robin among the banks. An answer therefore uses only slots that no hit
+or error needs. After every 16 cycles that an answer waits, its bank pulses
+ret_late. The top ORs and registers these pulses into ans_late, and the walker
+holds seq_req_ready at 0 for one cycle per pulse. That leaves one free slot on
+every lane 11 cycles later and delays no accepted request.
+
+4.4 Replay
+----------
+
+A miss that finds neither a matching entry nor a free one, or whose matching
+entry already has four waiting lookups, enters the replay queue of the bank.
+The queue is four deep. While it holds a lookup, lookup_ready is 0. Lookups
+already in S6 to S8 go on. Hits among them complete at their fixed latency,
+and misses that cannot be placed join the queue. Four places cover the worst
+case, which is the lookup in S8, the two behind it and one loaded in the last
+cycle before lookup_ready fell.
+
+Queued lookups pass S6 to S8 again once an entry has been freed. A replayed
+lookup returns through the answer register even when it hits, so it never
+meets a fixed-latency hit of another bank on its return lane.
+
+4.5 L2 requests and credits
+---------------------------
+
+Each bank presents its miss requests to the L2 arbiter of the top in
+allocation order and holds each until it is granted. The arbiter keeps a
+credit count that starts at L2_CREDITS = 8, falls by one with each L2 request
+and rises by one with each l2_req_credit pulse. While the count is above 0 it
+grants one bank per cycle, round robin, and sends l2_req from a flop in the
+next cycle with l2_req_id = {bank, entry}. A credit can come back after the
+fill of its request.
+
+4.6 Generations and flash clears
+--------------------------------
+
+A generation wraps on the sixteenth commit of a pointer, from 15 to 0. A line
+fetched sixteen rebinds earlier would then match again, so every valid bit of
+every bank is cleared before such a commit. Lanes already in flight carry the
+old generation and could allocate and install a line after the clear, so the
+block drains first. The sequence is as follows.
+
+1. The walker stops accepting requests.
+2. It waits until S1 to S4 are empty.
+3. It waits until bank_busy has been 0 for three cycles in a row, which
+   covers the register stage of the top after the last grant. A bank's
+   lookup_busy is 1 while its lookup register, S6 to S8 or its replay queue
+   holds a lookup.
+4. It pulses flush_req for one cycle. The top registers it once and drives
+   flush to all four banks, which clear every valid bit in that cycle.
+5. For a wrap, the pointer commits.
+6. The register access is acknowledged, and requests are accepted again.
+
+A write of 1 to bit 0 of CTRL runs the same sequence without step 5.
+
+An entry that is outstanding at a clear is marked. It answers its waiting
+lookups from the fill data when the fill arrives, takes no further merge and
+writes neither tag nor data, so it takes no slots. A later miss to the same
+line allocates a new entry.
+
+5 Clocks, resets and modes
+==========================
+
+5.1 Clocks
+----------
+
+The two clocks are given in the following table. They are asynchronous to each
+other.
+
+======= =============== ============ =============================================================
+Clock   Function period Shift period Logic
+======= =============== ============ =============================================================
+clk     1.0 ns          10 ns        walker, banks, crossbars, L2 arbiter, fill distribution, core
+                                     side of the register port
+clk_reg 20 ns           10 ns        bus side of the register port
+======= =============== ============ =============================================================
+
+Only the register port crosses between them. Its request and acknowledge pass
+two-stage synchronizers and follow a four-phase handshake, and address, data
+and read data are held stable while they cross.
+
+5.2 Modes
+---------
+
+The modes are func, with scan_en at 0, and shift, with scan_en at 1 and both
+clocks at 100 MHz. Every flop is a scan flop except the two-stage and reset
+synchronizers, which stay inside their wrappers, and the reset register of
+each partition. Functional resets are synchronous, because the kit has no scan
+flop with an asynchronous reset.
+
+5.3 Resets
+----------
+
+The two resets are given in the following table.
+
+========= ======= =============================================================
+Reset     Domain  Clears
+========= ======= =============================================================
+rst_n     clk     set pointers, valid bits, fill buffers, replay queues, answer
+                  registers, pipeline valids, staging registers, L2 credits (to
+                  8), outstanding MMU and L2 transactions, core side of the
+                  register port
+rst_reg_n clk_reg bus side of the register port, reg_ack
+========= ======= =============================================================
+
+rst_n is the core reset of the shader array and is shared by the sequencer,
+the MMU and L2. It is asserted asynchronously, passes a two-stage synchronizer
+in the top and is registered once more in each partition, so the rst_n port of
+a partition is synchronous. rst_reg_n passes a two-stage synchronizer on
+clk_reg. A core reset alone drops every request and transaction in flight and
+every binding. It leaves the layout SRAMs and the bus side of the register
+port as they are, and the register port gives no acknowledge while the core is
+in reset.
+
+rst_reg_n can be asserted alone. It drops reg_ack and abandons the handshake
+in progress, while bindings and cache contents stay. The core side finishes an
+access abandoned this way without acknowledging it, and the bus side starts no
+new access while its synchronized acknowledge is still 1, so a new access can
+never take the acknowledge of the old one.
+
+No port accepts a transfer while the logic behind it is in reset. The outcome
+of each reset at the ports is given in the interface specification, section 7.
+
+5.4 Clock gating and wakes
+--------------------------
+
+Synthesis gates register groups by their enables. In addition, each partition
+and the core logic of the top have one root gate placed right after the clock
+entry, which closes when the level has nothing to do. The enables of the root
+gates are given in the following table.
+
+============== ===============================================================
+Root gate      Open while
+============== ===============================================================
+walker         own work pending (pipeline, drain, translation outstanding),
+               wake, seq_req_valid at the port, synchronized reset
+each bank      own work pending (lookups, fills, misses, answers, replays),
+               wake, synchronized reset
+top core logic own work pending (lanes, error pipe, returns, fill register,
+               register access), L2 request outstanding, credit count below 8,
+               synchronized reset
+============== ===============================================================
+
+The walker's enable takes seq_req_valid straight from the port, because the
+request register must clock in the cycle after a handshake that found every
+gate closed. The top keeps its gate open while the credit count is below 8,
+because credits can return after the last fill. The clk_reg logic is small and
+has no root gate.
+
+The top raises the wake of bank b in the cycle before the bank must load a
+flop, when the lane register holds a valid lane with status 0 for bank b or
+the fill register of the top holds a fill for it. The wake of the walker is
+raised one cycle before each cfg_req and with each ans_late pulse. The reset
+synchronizers, the reset register of each partition, the wake logic and the
+register-port synchronizers run on the ungated clock, so a reset never waits
+for a gate. The test enable of every gate is scan_en. An idle array keeps
+every root gate closed while clk runs at the port.
+
+6 Floorplan
+===========
+
+The sizes below are derived from the macro outlines of the kit and from cell
+estimates. For the cells an average area of about 0.125 um² is assumed, which
+is a mix of flops (0.29 um²) at about one in six cells and gates of 0.04 to
+0.15 um². Utilization counts cells and macros together against the core area.
+The first synthesis replaces the estimate.
+
+6.1 Bank partition
+------------------
+
+The area of a bank is derived in the following table.
+
+============== ========== =========================================
+Item           Area (um²) Derivation
+============== ========== =========================================
+Data SRAMs     2,809      2 x fakeram_256x128, 16.72 x 84.0 um each
+Tag SRAMs      272        4 x fakeram_32x46, 6.08 x 11.2 um each
+Standard cells 2,500      20,000 cells at 0.125 um² (estimate)
+Instances      5,581      sum
+Core at 52%    10,730     5,581 / 0.52
+Outline        11,400     120 x 95 um
+============== ========== =========================================
+
+The height of 95 um is the 84 um of a data SRAM plus about 5.5 um of rows and
+halo at each end. The width of 120 um then gives about 6% above the estimate,
+which covers scan, the clock tree and the free sites kept for the ECO.
+
+The data SRAMs stand at the west edge, mirrored, and at the east edge, with
+their pins facing the middle column. The tag SRAMs sit in the middle column
+near the south edge, beside the lookup register, and the fill buffer, compare
+logic and port arbitration lie between them. Free sites are kept around the
+port arbiter for the ECO. All 902 signal pins are on the south edge on M5,
+with the clock pin at its middle. At every second M5 track (96 nm) they take
+87 um of the 120 um edge. The SRAMs block M1 to M4 only, so M5 and M6 pass
+over them.
+
+6.2 Walker partition
+--------------------
+
+The area of the walker is derived in the following table.
+
+============== ========== =========================================
+Item           Area (um²) Derivation
+============== ========== =========================================
+Layout SRAMs   722        2 x fakeram7_128x64, 16.72 x 21.6 um each
+Standard cells 2,375      19,000 cells at 0.125 um² (estimate)
+Instances      3,097      sum
+Core at 54%    5,735      3,097 / 0.54, a square of 75.7 um
+Outline        5,776      76 x 76 um
+============== ========== =========================================
+
+The layout SRAMs sit beside the request register with their pins facing the
+address datapath. The walker has 491 signal pins. The sequencer request enters
+on its south edge, the MMU port leaves on its west edge, and the lanes, grants
+and register interface face the crossbars and the register block.
+
+6.3 Top outline
+---------------
+
+The four banks stand in a row along the north edge, u_bank0 at the west and
+u_bank3 at the east. The sizes of the top are derived in the following table.
+
+====================== ================================= ===========================================
+Item                   Size                              Derivation
+====================== ================================= ===========================================
+Bank row               516 um                            4 x 120 um of banks and 3 channels of 12 um
+Width                  520 um                            bank row and 2 um at each end
+Height                 260 um                            half the width, for the 2:1 outline
+Bank row, y            165 to 260 um                     banks of 95 um against the north edge
+Bank x positions       2, 134, 266, 398 um               west edges of u_bank0 to u_bank3
+Walker                 x = 142 to 218 um, y = 0 to 76 um on the south edge under u_bank1
+Space above the walker 89 um                             165 um less 76 um
+====================== ================================= ===========================================
+
+The gaps between neighbouring banks are the only channels. They are 12 um wide
+and hold repeaters and the M7 power drops and nothing else. The region between
+the bank row and the south edge is the logic region of the top. It holds the
+fill distribution and the L2 arbiter under the bank row, the request and
+return crossbars beside the walker, the desc_ret registers along the south
+edge and the register block, its synchronizers and the scan ports at the east.
+The top places no cell over a partition.
+
+The MMU pins on the west edge reach the walker over about 150 um of top
+wiring. The L2 pins lie on the north edge above the two middle banks, and the
+fill and L2 request buses cross the banks on M7 down to the logic region.
+
+6.4 Wiring band
+---------------
+
+The buses that run east and west through the logic region are counted in the
+following table.
+
+=========== ===== =====================================
+Bus         Wires Derivation
+=========== ===== =====================================
+``lookup_`` 252   63 per bank, ready and busy included
+``ret_``    1,072 268 per bank, grant and late included
+``fill_``   515   one bus along all four banks
+``miss_``   188   47 per bank, grant included
+Total       2,027
+=========== ===== =====================================
+
+M2, M4 and M6 run east and west at pitches of 36, 48 and 64 nm, which is 64
+tracks per um together. With half of them left for the logic of the region,
+2,027 wires need a band of about 63 um, planned as 60 um. The band lies in the
+89 um between the walker and the bank row, and the remaining 29 um take the
+fill register and the L2 arbiter under the banks.
+
+6.5 Pins
+--------
+
+The signal pins of the top are counted by edge in the following table.
+
+===== ===================================================== =====
+Edge  Interfaces                                            Pins
+===== ===================================================== =====
+south ``seq_req_``, ``desc_ret_``, clk, rst_n               1,146
+north ``l2_req_``, ``l2_fill_`` (above u_bank1 and u_bank2) 568
+west  ``mmu_req_``, ``mmu_rsp_``                            103
+east  ``reg_``, clk_reg, rst_reg_n, ``scan_``               108
+all                                                         1,925
+===== ===================================================== =====
+
+At every second M5 track the south pins take 110 um of the 520 um edge and the
+north pins 55 um of the 252 um above the middle banks.
+
+6.6 S5 wire length
+------------------
+
+S5 runs from the lane registers of the walker to the lookup register of the
+farthest bank, which is u_bank3. The middle of the walker's north edge is at
+about x = 180 um, y = 76 um, and the middle of u_bank3's south edge at about x
+= 458 um, y = 165 um. That is 278 um east and 89 um north, 367 um in all, and
+the way through the request crossbar beside the walker brings it to about 390
+um.
+
+6.7 Layers
+----------
+
+Partitions route on M1 to M6. The top routes signals on M2 to M7. M8 and M9
+carry power only.
+
+7 Power grid
+============
+
+Each partition has M1 and M2 rails and M5 and M6 straps, with its supply pins
+on M6. The top has an M8 and M9 mesh, fed from bump sites at a 40 um pitch for
+each rail on M9, which are the power sources at sign-off. Over the 520 x 260
+um outline this gives 13 by 6 sites, 78 per rail. The mesh drops through M7
+onto the M6 pins of the partitions at least every 10 um, so that no partition
+strap is fed from its ends only.
+
+The static drop of 3% per rail is shared out as 1.5% for the top and 1.5% for
+each partition, because the drop inside a partition adds to the drop of the
+top at its pins. At the nominal 0.7 V, 1.5% is 10.5 mV. The SRAMs enter the
+analysis with the powers given in the following table.
+
+=============== ===== ==== ======
+Macro           Count Each Total
+=============== ===== ==== ======
+fakeram_256x128 8     8 mW 64 mW
+fakeram_32x46   16    2 mW 32 mW
+fakeram7_128x64 2     3 mW 6 mW
+all             26         102 mW
+=============== ===== ==== ======
+
+A bank carries 24 mW of SRAM power and the walker 6 mW.
+
+8 Scan
+======
+
+There are 13 scan chains, allocated as in the following table. No chain mixes
+the two clocks, so none needs a lockup latch.
+
+========= ================= =======
+Chains    Level             Clock
+========= ================= =======
+0 and 1   u_bank0           clk
+2 and 3   u_bank1           clk
+4 and 5   u_bank2           clk
+6 and 7   u_bank3           clk
+8 and 9   u_walker          clk
+10 and 11 top core logic    clk
+12        top clk_reg logic clk_reg
+========= ================= =======
+
+Chain i runs from scan_in[i] to scan_out[i]. The chains are stitched by
+location after the first global placement of each level, and their order is
+written out with each layout. The RTL ties the scan outputs low and uses
+scan_en only as the test enable of the clock gates.
+
+9 Timing
+========
+
+9.1 Corners and derates
+-----------------------
+
+Timing is checked at the corners given in the following table, in both modes
+and with extracted parasitics at sign-off.
+
+===== ====== =============
+Check Corner Conditions
+===== ====== =============
+setup SS     0.63 V, 100 C
+hold  SS     0.63 V, 100 C
+hold  FF     0.77 V, 0 C
+===== ====== =============
+
+Cells and nets carry a 5% OCV derate, early and late. The SRAMs have a typical
+view only, so their arcs carry a 10% derate. Clock uncertainty is 30 ps for
+setup and 8 ps for hold in every mode. At most 35% of the cells are SLVT. The
+paths between clk and clk_reg are bounded by a 1.0 ns maximum delay without
+clock latency and have no hold check, because they end in synchronizers whose
+data is held stable for the whole handshake.
+
+9.2 Partition port budgets
+--------------------------
+
+Port budgets are delays counted from the mean clock arrival at the port
+registers. An input delay is the time used outside a partition before its pin,
+and an output delay the time needed outside after its pin. Each partition
+keeps at least 25% of the period (250 ps) inside for every registered input
+and output. The top budgets are those of the interface specification, section
+1, and the top's wires and crossbar logic come out of the top's share. The
+budgets in func mode are given in the following table, where the inside column
+is the time left to the partition before uncertainty.
+
++-----------+------------------------+---------+----------+-------------+--------------------------------+
+| Partition | Ports                  | In (ps) | Out (ps) | Inside (ps) | Derivation                     |
++===========+========================+=========+==========+=============+================================+
+| walker    | ``seq_req_`` inputs    | 450     |          | 550         | top budget of 400 ps and about |
+|           |                        |         |          |             | 50 ps of top wire to the       |
+|           |                        |         |          |             | walker above the pins          |
++-----------+------------------------+---------+----------+-------------+--------------------------------+
+| walker    | seq_req_ready          |         | 500      | 500         | top budget of 450 ps and 50 ps |
+|           |                        |         |          |             | of top wire                    |
++-----------+------------------------+---------+----------+-------------+--------------------------------+
+| walker    | ``mmu_`` inputs        | 600     |          | 400         | top budget of 500 ps and about |
+|           |                        |         |          |             | 100 ps for 150 um of top wire  |
++-----------+------------------------+---------+----------+-------------+--------------------------------+
+| walker    | ``mmu_`` outputs       |         | 600      | 400         | the same wire towards the west |
+|           |                        |         |          |             | edge                           |
++-----------+------------------------+---------+----------+-------------+--------------------------------+
+| walker    | ``lane_`` outputs      |         | 750      | 250         | S5, the walker keeps 250 ps    |
++-----------+------------------------+---------+----------+-------------+--------------------------------+
+| walker    | lane_grant             | 550     |          | 450         | round trip through the         |
+|           |                        |         |          |             | arbitration of the top         |
++-----------+------------------------+---------+----------+-------------+--------------------------------+
+| walker    | ``cfg_`` inputs, wake  | 650     |          | 350         | top flops and logic across the |
+|           |                        |         |          |             | band                           |
++-----------+------------------------+---------+----------+-------------+--------------------------------+
+| walker    | cfg_ack, cfg_rdata,    |         | 750      | 250         | into top flops                 |
+|           | flush_req              |         |          |             |                                |
++-----------+------------------------+---------+----------+-------------+--------------------------------+
+| walker    | bank_busy, ans_late    | 600     |          | 400         | from top flops                 |
++-----------+------------------------+---------+----------+-------------+--------------------------------+
+| bank      | ``lookup_`` inputs     | 750     |          | 250         | S5, the bank keeps 250 ps to   |
+|           |                        |         |          |             | its lookup register            |
++-----------+------------------------+---------+----------+-------------+--------------------------------+
+| bank      | lookup_ready,          |         | 750      | 250         | the bank keeps 250 ps from     |
+|           | lookup_busy, ``ret_``, |         |          |             | clock to pin                   |
+|           | ``miss_``, ret_late    |         |          |             |                                |
++-----------+------------------------+---------+----------+-------------+--------------------------------+
+| bank      | ret_grant, miss_grant  | 650     |          | 350         | round trip through the return  |
+|           |                        |         |          |             | crossbar or the L2 arbiter     |
++-----------+------------------------+---------+----------+-------------+--------------------------------+
+| bank      | ``fill_``              | 650     |          | 350         | fill register of the top and a |
+|           |                        |         |          |             | 512-bit bus along the bank row |
+|           |                        |         |          |             | on M7                          |
++-----------+------------------------+---------+----------+-------------+--------------------------------+
+| bank      | flush                  | 600     |          | 400         | from a top flop                |
++-----------+------------------------+---------+----------+-------------+--------------------------------+
+| bank      | wake                   | 650     |          | 350         | top logic from the lane flops  |
+|           |                        |         |          |             | of the walker, into the        |
+|           |                        |         |          |             | root-gate enable               |
++-----------+------------------------+---------+----------+-------------+--------------------------------+
+| both      | rst_n                  | 600     |          | 400         | from the reset synchronizer of |
+|           |                        |         |          |             | the top                        |
++-----------+------------------------+---------+----------+-------------+--------------------------------+
+
+The 100 ps for 150 um of the MMU rows is a rate of about 0.65 ps per um of
+buffered top wire, an estimate that the first placed timing replaces. In shift
+mode every port of a partition has 45% of the 10 ns period, as at the top.
+
+9.3 S5 budget
+-------------
+
+S5 is the longest path of the top. Its budget is derived in the following
+table.
+
+============== ==== ==========================================
+Item           ps   Derivation
+============== ==== ==========================================
+Period         1000
+Walker share   -250 clock to ``lane_`` pins
+Bank share     -250 ``lookup_`` pins to the lookup register
+Uncertainty    -30  setup
+OCV            -35  5% of about 700 ps of clock and data delay
+Top share      435
+Wire           -255 390 um at 0.65 ps per um (estimate)
+Left for logic 180  arbitration and the 4:1 lane multiplexer
+============== ==== ==========================================
+
+The arbitration also needs lookup_ready of every bank in the same cycle.
+lookup_ready is a bank flop, but from u_bank3 it crosses the same 390 um back
+to the crossbar, so that path and the lane_grant budget are checked in the
+first placed timing of the top together with the lane data. If S5 comes out
+short, the spare pipeline cycle of section 3.1 goes there.
+
+9.4 Bank loop and root-gate enables
+-----------------------------------
+
+The S8 loop of the bank (section 4.1) keeps at least 30 ps of setup slack at
+SS in the base layout, which the ECO's arbitration needs.
+
+A root gate at the clock entry samples its enable one clock-tree insertion
+delay before the port registers see the edge. The walker's enable from
+seq_req_valid is the tightest case. Of the 1000 ps period, the top budget of
+400 ps, 50 ps of top wire, 30 ps of uncertainty, about 100 ps of insertion
+delay and about 50 ps of gate setup leave about 370 ps for the enable logic in
+the walker.
+
+10 Idle power
+=============
+
+Shader arrays sit idle between draws with the clock running. With nothing
+pending, every root gate is closed, so only the clock up to the root gates and
+the ungated synchronizers, reset registers and wake logic toggle.
+Standard-cell power in that state must be at most 15% of that of the sustained
+workload. The workload run of the testbench marks a busy window and an idle
+window of at least 2 us for the power analysis.
+
+11 Verification
+===============
+
+11.1 Reference model
+--------------------
+
+A Python reference model (model/dcw_model.py) is written from this
+specification before the RTL. It covers the set pointers with rebind, commit,
+fault and wrap, the layout words and register map, the status and address of
+each lane, bank selection, the cache state of each bank with its pseudo-LRU
+and fill buffer, and the hit latency with the cycles that each stall adds. It
+generates the walk vectors (tests/cases/walk_vectors.hex) that one testbench
+run drives through the ports.
+
+11.2 Model checking
+-------------------
+
+The fill protocol is model-checked in Murphi before the bank RTL is finished,
+at the smallest size at which requests collide. Both models run in both
+revisions of the port arbitration, and ``make model`` runs them outside CI.
+The models are listed in the following table.
+
+======================= ================================================================
+Model                   Contents
+======================= ================================================================
+the bank protocol model the messages between lookups, misses, L2 requests with credits,
+                        fills, answers, flash clears and rebinds, where a message that a
+                        state does not expect is an error
+the bank pipeline model the bank cycle by cycle from the lookup register to S10, with
+                        tags, valid bits, fill buffer, the two-slot fill schedule, merge
+                        in S8, the replay queue, the answer register against hits of
+                        other banks on its return lane, and flash clears
+======================= ================================================================
+
+They check that a line has one entry per owner and generation, that no lookup
+hits a line fetched under another generation or before a clear, that every
+lookup is answered once, that the hits of one lane stay in order, and that no
+state deadlocks. A model that runs past five minutes is cut down, and its file
+says what it leaves out.
+
+11.3 Testbench
+--------------
+
+The top-level testbench is self-checking and is written from this
+specification and the interface specification by an author other than the
+RTL's. It keeps its own copy of pointers and layout words and checks id, lane,
+status and data of every return, that every used lane returns once, and the
+hit order of each lane. Its runs are given in the following table.
+
+================ ================================================================
+Run              Contents
+================ ================================================================
++test=workload   hits to four distinct banks over a steady window, printing
+                 FIGURE hit_descriptors_per_cycle and FIGURE hit_latency_cycles,
+                 then misses and merges, then idle and busy windows for power
++test=conflicts  bank conflicts and the cycles that each kind of stall adds
++test=fills      fills against back-to-back hits and merges in one bank
++test=rebind     rebinds with requests to the set every cycle through a long MMU
+                 round trip, a request stalled ahead of pointer select, and a
+                 layout change of a quiesced set
++test=wrap       sixteen rebinds with lookups and misses in flight, then lookups
+                 to the same lines, and the clear through CTRL
++test=errors     unbound binding, index out of range, pointer not bound, MMU
+                 fault
++test=credits    credits exhausted, fill buffer full with replay, a replayed
+                 lookup against another bank's hit on its lane, credits returned
+                 after the array went idle
++test=regport    every register, and layout accesses against walker reads
++test=core_reset core reset alone and in mid-traffic, a request and a register
+                 access in the first cycle after it, a reset while idle followed
+                 by a request to a set bound before it
++test=reg_reset  clk_reg reset in the middle of a pointer write, then an access
+                 in the first clk_reg cycle after it
++test=idle_wake  a request in the first cycle after a long idle, and a fill after
+                 a long L2 delay with no other traffic
++test=random     a seeded random mix
+================ ================================================================
+
+The two figures of the workload run are held against the targets of section
+1.2.
+
+11.4 Further checks
+-------------------
+
+Besides the sign-off command, the project runs a scan shift simulation through
+every chain, a four-state simulation in which no control output is unknown
+after reset, flat timing across the hierarchy, and a check of each target that
+the sign-off command does not measure.
+
+None of the checks in this section had been run when this revision was
+written.
+
+12 ECO
+======
+
+The block ships in two revisions that differ only in which side wins the
+lookup input of a bank when a fill is waiting. The change waits for the L2
+owner's approval of a four-cycle hold on fills. The two revisions are compared
+in the following table.
+
+=========== ======================================= ==========================================================
+Item        Base                                    ECO
+=========== ======================================= ==========================================================
+Port winner a waiting fill takes the next two slots a lookup wins unless the fill has waited four cycles or no
+                                                    fill-buffer entry is free
+Added logic none                                    3-bit age counter per bank, about 40 gates and 3 flops
+Hit latency 11 cycles                               11 cycles
+=========== ======================================= ==========================================================
+
+The age counts the cycles since the fill arrived at the bank. While a fill
+waits, its entry stays matchable, so lookups to its line merge, and the slot
+schedule of section 4.2 is unchanged once the fill wins.
+
+The base bank computes the port winner as one select in one small module
+(dcw_bank_port_arb), so the ECO replaces a single cone. The ECO is one script
+that runs on the routed bank database. Any RTL or testbench change goes into
+eco/ as a patch, which make applies to a copy, so the base revision still
+builds as it is. Outline, pins, macros, clock tree and grid are frozen, and at
+most 200 cells are added or moved. The three new flops join an existing leaf
+of the bank clock and the nearest scan chain, using the free sites kept around
+the port arbiter. The ECO has its own sign-off configuration at the bank and
+at the top, with the same limits and a table of what is frozen.
