@@ -1,0 +1,205 @@
+# ============================================================================
+# checks.mk : floorplan, scan, reset and threshold checks of the project
+# ============================================================================
+include tools/checks.mk
+
+CHECKS_DIR     := $(BUILD)/checks
+CHECKS_PENDING ?= $(ROOT)/signoff/pending
+CHECKS_PYTHON  ?= python3
+CHECK_LEVELS   := dcw_bank dcw_walker dcw_top
+CHECK_LAYOUT   ?= 3_place
+
+# $(call checks_row,KEY[,REASON]): set or clear a row of signoff/pending.
+# The checks read what the flow has built and build nothing themselves, so
+# a missing layout fails the check instead of starting the flow.
+checks_row = $(CHECKS_PYTHON) -B $(ROOT)/scripts/pending.py $(CHECKS_PENDING) $(1) $(2)
+
+.PHONY: checks checks-floorplan checks-scan checks-vt xcheck checks-selftest
+
+checks: ## run every project check, floorplan, reset, scan and SLVT
+	@failed=0; \
+	  for target in checks-floorplan xcheck checks-scan checks-vt; do \
+	    $(MAKE) --no-print-directory $$target || failed=1; \
+	  done; \
+	  exit $$failed
+
+# ============================================================================
+# Floorplan and scan targets of the placed layout
+# ============================================================================
+.PHONY: $(addprefix check-floorplan-,$(CHECK_LEVELS))
+
+$(addprefix check-floorplan-,$(CHECK_LEVELS)): check-floorplan-%:
+	@$(CHECKS_PYTHON) -B scripts/check_floorplan.py $* --root $(ROOT) \
+	  --def $(BUILD)/$*/$(CHECK_LAYOUT).def --pending $(CHECKS_PENDING)
+
+checks-floorplan: ## hold each placed level to the floorplan and scan targets
+	@failed=0; \
+	  for level in $(CHECK_LEVELS); do \
+	    $(MAKE) --no-print-directory check-floorplan-$$level || failed=1; \
+	  done; \
+	  exit $$failed
+
+# ============================================================================
+# Four-state reset and idle simulation of the RTL
+# ============================================================================
+XCHECK_DIR   := $(CHECKS_DIR)/xcheck
+XCHECK_RESET ?= rtl/dcw_reset_sync.sv
+XCHECK_FILES  = rtl/dcw_pkg.sv \
+                $(filter-out rtl/dcw_pkg.sv rtl/dcw_reset_sync.sv,$(sort $(wildcard rtl/*.sv))) \
+                $(XCHECK_RESET) \
+                $(sort $(wildcard tb/sram/*.sv)) \
+                $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+                tests/xcheck_tb.sv
+
+xcheck: ## four-state simulation of the control outputs after reset and in idle
+	@mkdir -p $(XCHECK_DIR)
+	@$(call xcheck_sim,$(XCHECK_DIR)/xcheck.log,$(XCHECK_FILES)); \
+	  status=$$?; \
+	  grep -o 'xcheck: .*' $(XCHECK_DIR)/xcheck.log | sort -u | head -20; \
+	  result=$$(grep -E '^XCHECK (PASS|FAIL)' $(XCHECK_DIR)/xcheck.log | tail -1); \
+	  if [ $$status -eq 0 ] && [ "$${result#XCHECK PASS}" != "$$result" ]; then \
+	    echo "pass  xcheck: $${result#XCHECK PASS: }"; \
+	    $(call checks_row,xcheck); \
+	  else \
+	    reason="$${result:-no result, see $(XCHECK_DIR:$(ROOT)/%=%)/xcheck.log}, $$(grep -o 'xcheck: .*' $(XCHECK_DIR)/xcheck.log | sed 's/^xcheck: //' | head -3 | paste -s -d ';' | sed 's/;/; /g')"; \
+	    echo "FAIL  xcheck: $$reason"; \
+	    $(call checks_row,xcheck,"$$reason"); \
+	    exit 1; \
+	  fi
+
+# ============================================================================
+# Scan shift through every chain of the stitched netlists
+# ============================================================================
+# The netlists are written from each level's placed database. At the top the
+# partition netlists stand in for the partitions, so the ten partition
+# chains are shifted through the top's scan ports too.
+SCAN_DIR               := $(CHECKS_DIR)/scan
+SCAN_LEVELS_dcw_bank   := dcw_bank
+SCAN_LEVELS_dcw_walker := dcw_walker
+SCAN_LEVELS_dcw_top    := dcw_bank dcw_walker dcw_top
+SCAN_PORTS_dcw_bank    := 2
+SCAN_PORTS_dcw_walker  := 2
+SCAN_PORTS_dcw_top     := 13
+
+CHECK_CELL_MODELS = $(foreach group,AO INVBUF OA SEQ SIMPLE, \
+                      $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_$(group)_RVT_TT_*.v)) \
+                    $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
+CHECK_SRAM_MODELS = $(sort $(wildcard tb/sram/*.sv))
+
+$(CHECKS_DIR)/models/cells.v: scripts/cell_models.py
+	@mkdir -p $(@D)
+	$(CHECKS_PYTHON) -B scripts/cell_models.py $@ $(CHECK_CELL_MODELS)
+
+.PHONY: $(addprefix check-scan-,$(CHECK_LEVELS))
+
+$(addprefix check-scan-,$(CHECK_LEVELS)): check-scan-%: $(CHECKS_DIR)/models/cells.v
+	@work=$(SCAN_DIR)/$*; \
+	  rm -rf $$work && mkdir -p $$work; \
+	  fail() { echo "FAIL  scan $*: $$1"; $(call checks_row,scan-$*,"$$1"); exit 1; }; \
+	  for level in $(SCAN_LEVELS_$*); do \
+	    [ -f $(BUILD)/$$level/$(CHECK_LAYOUT).odb ] || \
+	      fail "cannot run, no stitched netlist because build/$$level/$(CHECK_LAYOUT).odb is not built"; \
+	    $(call netlist_write,$(BUILD)/$$level/$(CHECK_LAYOUT).odb,$$work/$$level.v,$$work/$$level.netlist.log) || \
+	      fail "cannot run, the netlist of $$level was not written (see $${work#$(ROOT)/}/$$level.netlist.log)"; \
+	  done; \
+	  lengths=$$($(CHECKS_PYTHON) -B scripts/scan_lengths.py $* --build $(BUILD) 2>&1) || fail "cannot run, $$lengths"; \
+	  $(call scan_sim,$$work/shift.log,$*,$(SCAN_PORTS_$*),$(filter dcw_top,$*), \
+	    $(CHECKS_DIR)/models/cells.v $(CHECK_SRAM_MODELS) \
+	    $(foreach level,$(SCAN_LEVELS_$*),$$work/$(level).v) tests/scan_shift_tb.sv,$$lengths); \
+	  status=$$?; \
+	  grep -o 'scan: chain .*' $$work/shift.log; \
+	  result=$$(grep -E '^SCAN (PASS|FAIL)' $$work/shift.log | tail -1); \
+	  if [ $$status -ne 0 ] || [ "$${result#SCAN PASS}" = "$$result" ]; then \
+	    fail "$${result:-no result, see $${work#$(ROOT)/}/shift.log}, $$(grep -o 'scan: chain .*' $$work/shift.log | grep -v passes | sed 's/^scan: //' | head -2 | paste -s -d ';' | sed 's/;/; /g')"; \
+	  fi; \
+	  echo "pass  scan $*: $${result#SCAN PASS: }"; \
+	  $(call checks_row,scan-$*)
+
+checks-scan: ## shift a pattern through every scan chain of each level
+	@failed=0; \
+	  for level in $(CHECK_LEVELS); do \
+	    $(MAKE) --no-print-directory check-scan-$$level || failed=1; \
+	  done; \
+	  exit $$failed
+
+# ============================================================================
+# SLVT share
+# ============================================================================
+# The top counts its own cells with four banks and the walker.
+VT_FILES_dcw_bank   = $(BUILD)/dcw_bank/$(CHECK_LAYOUT).def
+VT_FILES_dcw_walker = $(BUILD)/dcw_walker/$(CHECK_LAYOUT).def
+VT_FILES_dcw_top    = $(BUILD)/dcw_top/$(CHECK_LAYOUT).def \
+                      $(BUILD)/dcw_bank/$(CHECK_LAYOUT).def@4 \
+                      $(BUILD)/dcw_walker/$(CHECK_LAYOUT).def
+
+.PHONY: $(addprefix check-vt-,$(CHECK_LEVELS))
+
+$(addprefix check-vt-,$(CHECK_LEVELS)): check-vt-%:
+	@echo "$*: SLVT share"
+	@$(CHECKS_PYTHON) -B scripts/check_vt.py $(VT_FILES_$*) --key vt-$* --pending $(CHECKS_PENDING)
+
+checks-vt: ## SLVT at most 35% of the cells of each level
+	@failed=0; \
+	  for level in $(CHECK_LEVELS); do \
+	    $(MAKE) --no-print-directory check-vt-$$level || failed=1; \
+	  done; \
+	  exit $$failed
+
+# ============================================================================
+# Self-test on planted faults
+# ============================================================================
+# Every check must fail on its bad input here. The faults are planted in
+# copies under build/checks/selftest, and the rows go to a pending file of
+# their own there.
+SELFTEST_DIR := $(CHECKS_DIR)/selftest
+
+# $(call expect_fail,NAME,COMMAND,PATTERN): COMMAND must fail and print PATTERN
+define expect_fail
+	@echo "selftest: $(1)"
+	@$(2) > $(SELFTEST_DIR)/$(1).log 2>&1; \
+	  status=$$?; \
+	  log=$(SELFTEST_DIR)/$(1).log; \
+	  if [ $$status -ne 0 ] && grep -q -E '$(3)' $$log; then \
+	    echo "  fails as it must: $$(grep -m1 -E '$(3)' $$log | sed 's/^ *//')"; \
+	  else \
+	    echo "  SELFTEST FAIL: $(1) exited $$status without '$(3)' (see $$log)"; \
+	    exit 1; \
+	  fi
+endef
+
+checks-selftest: $(CHECKS_DIR)/models/cells.v ## every check seen to fail on a planted fault
+	@rm -rf $(SELFTEST_DIR) && mkdir -p $(SELFTEST_DIR)/scan
+
+# west data SRAM of the bank turned unmirrored, so its pins face the edge
+	@sed -E 's/^( *- \S+ fakeram_256x128 \+ (FIXED|PLACED) \( -?[0-9]+ -?[0-9]+ \)) FN ;/\1 N ;/' \
+	  $(BUILD)/dcw_bank/$(CHECK_LAYOUT).def > $(SELFTEST_DIR)/bank_unmirrored.def
+	@! cmp -s $(BUILD)/dcw_bank/$(CHECK_LAYOUT).def $(SELFTEST_DIR)/bank_unmirrored.def || \
+	  { echo "  SELFTEST FAIL: no mirrored data SRAM to turn"; exit 1; }
+	$(call expect_fail,floorplan,$(CHECKS_PYTHON) -B scripts/check_floorplan.py dcw_bank --root $(ROOT) \
+	  --def $(SELFTEST_DIR)/bank_unmirrored.def --pending $(SELFTEST_DIR)/pending,MISS  data SRAMs)
+
+# reset synchronizer that never asserts
+	$(call expect_fail,xcheck,$(MAKE) --no-print-directory xcheck XCHECK_DIR=$(SELFTEST_DIR)/xcheck \
+	  XCHECK_RESET=tests/cases/xcheck_reset_stuck.sv CHECKS_PENDING=$(SELFTEST_DIR)/pending,XCHECK FAIL)
+
+# first scan input of the bank netlist tied low
+	@$(call netlist_write,$(BUILD)/dcw_bank/$(CHECK_LAYOUT).odb,$(SELFTEST_DIR)/scan/dcw_bank.good.v,$(SELFTEST_DIR)/scan/netlist.log) || \
+	  { echo "  SELFTEST FAIL: no bank netlist (see $(SELFTEST_DIR)/scan/netlist.log)"; exit 1; }
+	@sed -E '0,/\.SI\([^)]*\)/s//.SI(1'"'"'b0)/' $(SELFTEST_DIR)/scan/dcw_bank.good.v > $(SELFTEST_DIR)/scan/dcw_bank.v
+	@! cmp -s $(SELFTEST_DIR)/scan/dcw_bank.good.v $(SELFTEST_DIR)/scan/dcw_bank.v || \
+	  { echo "  SELFTEST FAIL: no scan input to tie"; exit 1; }
+	$(call expect_fail,scan,( $(call scan_sim,$(SELFTEST_DIR)/scan/shift.log,dcw_bank,2,, \
+	  $(CHECKS_DIR)/models/cells.v $(CHECK_SRAM_MODELS) $(SELFTEST_DIR)/scan/dcw_bank.v tests/scan_shift_tb.sv, \
+	  $$($(CHECKS_PYTHON) -B scripts/scan_lengths.py dcw_bank --build $(BUILD))); \
+	  status=$$?; cat $(SELFTEST_DIR)/scan/shift.log; exit $$status ),scan: chain .* never)
+
+# no placed database to write the netlist from
+	$(call expect_fail,scan-unbuilt,$(MAKE) --no-print-directory check-scan-dcw_bank CHECK_LAYOUT=unbuilt \
+	  SCAN_DIR=$(SELFTEST_DIR)/scan CHECKS_PENDING=$(SELFTEST_DIR)/pending,cannot run)
+
+# four SLVT cells of ten
+	$(call expect_fail,vt,$(CHECKS_PYTHON) -B scripts/check_vt.py tests/cases/vt_slvt_heavy.v \
+	  --key vt-selftest --pending $(SELFTEST_DIR)/pending,MISS  SLVT)
+
+	@echo "selftest: rows written for the planted faults"
+	@sed 's/^/  /' $(SELFTEST_DIR)/pending
