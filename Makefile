@@ -1,0 +1,13 @@
+# ============================================================================
+# Makefile : build, test and sign-off entry points
+# ============================================================================
+SHELL := /bin/bash
+ROOT  := $(abspath .)
+BUILD := $(ROOT)/build
+
+include tools/tools.mk
+include $(sort $(wildcard mk/*.mk))
+
+.PHONY: help
+help:
+	@grep -h -E '^[a-z][a-z_-]*:.*## ' $(MAKEFILE_LIST) | sed 's/:.*## /\t/' | sort

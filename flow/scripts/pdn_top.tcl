@@ -1,0 +1,39 @@
+# ============================================================================
+# pdn_top.tcl : top grid, M8 and M9 mesh down to the partitions
+# ============================================================================
+
+# ---------------------------------------------------------------- nets
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ---------------------------------------------------------------- core grid
+# Rails and M5 and M6 straps serve the top's own cells. M7 runs everywhere at
+# 9.6 um for each net, over the partitions too, and the M8 and M9 mesh above
+# it carries the supply from the bump sites, which stand 40 um apart for each
+# rail on M9.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.256 -pitch 9.6  -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 8.4   -pitch 20.0 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 18.4  -pitch 40.0 -offset 10.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# The default via arrays break the deck's cut spacing above M6, so the cuts
+# between M6 and M7 and between M8 and M9 are spaced out by hand.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ---------------------------------------------------------------- partitions
+# Each partition's supply pins are its M6 straps. The M7 straps that cross
+# them drop onto every one, so no partition strap is fed from its ends.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {dcw_bank dcw_walker} \
+  -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
