@@ -7,6 +7,7 @@ BUILD := $(ROOT)/build
 
 include tools/tools.mk
 include $(sort $(wildcard mk/*.mk))
+include tools/equiv.mk
 
 .PHONY: help
 help:
