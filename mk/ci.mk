@@ -1,0 +1,35 @@
+# ============================================================================
+# ci.mk : the checks of every landing
+# ============================================================================
+CI_LEVELS   := dcw_top dcw_walker dcw_bank
+CI_SIGNOFF  ?= lock,design,bench,mutants
+
+.PHONY: ci ci-signoff ci-early ci-floorplan
+
+ci: ## every landing: model, bench and mutants, bank placement, equivalence, early sign-off, floorplan
+	@failed=""; \
+	  for target in refmodel ci-signoff ci-place equiv-dcw_bank ci-early ci-floorplan; do \
+	    echo "=== $$target"; \
+	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	  done; \
+	  if [ -n "$$failed" ]; then echo "CI FAIL:$$failed"; exit 1; fi; \
+	  echo "CI PASS"
+
+ci-signoff: ## sign-off groups of every landing on each level
+	@failed=0; \
+	  for level in $(CI_LEVELS); do \
+	    signoff run signoff/$$level.toml --only $(CI_SIGNOFF) || failed=1; \
+	  done; \
+	  exit $$failed
+
+# The bank is checked on the database that ci-place leaves, the walker and
+# the top on their synthesized netlists.
+ci-early: synth-dcw_walker synth-dcw_top ## constraints and taps of each level before routing
+	@failed=0; \
+	  signoff run signoff/dcw_bank.toml --early $(BUILD)/dcw_bank/3_place.def || failed=1; \
+	  signoff run signoff/dcw_walker.toml --early $(BUILD)/dcw_walker/synth/dcw_walker.v || failed=1; \
+	  signoff run signoff/dcw_top.toml --early $(BUILD)/dcw_top/synth/dcw_top.v || failed=1; \
+	  exit $$failed
+
+ci-floorplan: ## floorplan and scan targets of the placed bank
+	$(MAKE) --no-print-directory check-floorplan-dcw_bank
