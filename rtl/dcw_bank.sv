@@ -4,7 +4,7 @@
 module dcw_bank
   import dcw_pkg::*;
 #(
-  parameter int FB_ENTRIES = 3
+  parameter int FB_ENTRIES = 4
 )(
   input  logic                  clk,
   input  logic                  rst_n,
@@ -76,6 +76,25 @@ module dcw_bank
   assign unused_scan_in = scan_in;
   assign scan_out       = '0;
 
+  // ------------------------------------------------------------ fill arrival register
+  // The line is written into its entry on arrival, but the entry state, the
+  // fill order and the port arbiter act on this copy one cycle later, because
+  // fill_valid and fill_entry arrive too late to pass through them.
+  logic       arrival_valid;
+  logic [1:0] arrival_entry;
+
+  always_ff @(posedge bank_clk) begin
+    if (!bank_rst_n) begin
+      arrival_valid <= 1'b0;
+    end else begin
+      arrival_valid <= fill_valid;
+    end
+  end
+
+  always_ff @(posedge bank_clk) begin
+    arrival_entry <= fill_entry;
+  end
+
   // ------------------------------------------------------------ signals
   logic                    replay_issue;
   logic                    s8_replay_push;
@@ -136,7 +155,8 @@ module dcw_bank
   logic [1:0]              answer_lane;
   logic [ID_W-1:0]         answer_id;
   logic [DESC_W-1:0]       answer_data;
-  logic                    answer_take;
+  logic                    take_granted;
+  logic                    take_refused;
   logic                    answer_held;
   logic                    miss_queued;
   logic                    progress;
@@ -215,6 +235,8 @@ module dcw_bank
     .fill_valid       (fill_valid),
     .fill_entry       (fill_entry),
     .fill_data        (fill_data),
+    .arrival_valid    (arrival_valid),
+    .arrival_entry    (arrival_entry),
     .fill_request     (fill_request),
     .start_entry      (start_entry),
     .fill_wins        (fill_wins),
@@ -234,7 +256,9 @@ module dcw_bank
     .answer_lane      (answer_lane),
     .answer_id        (answer_id),
     .answer_data      (answer_data),
-    .answer_take      (answer_take),
+    .ret_grant        (ret_grant),
+    .take_granted     (take_granted),
+    .take_refused     (take_refused),
     .miss_valid       (miss_valid),
     .miss_addr        (miss_addr),
     .miss_entry       (miss_entry),
@@ -341,7 +365,8 @@ module dcw_bank
     .answer_id        (answer_id),
     .answer_data      (answer_data),
     .answer_blocked   (replay_in_flight),
-    .answer_take      (answer_take),
+    .take_granted     (take_granted),
+    .take_refused     (take_refused),
     .answer_held      (answer_held),
     .ret_valid        (ret_valid),
     .ret_answer       (ret_answer),
@@ -354,19 +379,25 @@ module dcw_bank
 
   // ------------------------------------------------------------ lookup port state
   // Input slots are held for the two cycles after a fill wins and while any
-  // lookup waits for replay.
+  // lookup waits for replay. The inner part of lookup_busy is kept apart in
+  // synthesis, so that the late lookup_valid passes a single gate.
+  (* keep *) logic busy_inside;
+
+  assign busy_inside = replay_issue || s6_valid || s7_valid || replay_queued_next;
+
   always_ff @(posedge bank_clk) begin
     if (!bank_rst_n) begin
       lookup_ready <= 1'b0;
       lookup_busy  <= 1'b0;
     end else begin
       lookup_ready <= !fill_wins && !hold_valid && !replay_queued_next;
-      lookup_busy  <= lookup_valid || replay_issue || s6_valid || s7_valid || replay_queued_next;
+      lookup_busy  <= lookup_valid || busy_inside;
     end
   end
 
   // ------------------------------------------------------------ pending work
-  assign bank_pending = s6_valid
+  assign bank_pending = arrival_valid
+                     || s6_valid
                      || s7_valid
                      || s8_valid
                      || s9_valid

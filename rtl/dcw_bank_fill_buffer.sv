@@ -4,7 +4,7 @@
 module dcw_bank_fill_buffer
   import dcw_pkg::*;
 #(
-  parameter int FB_ENTRIES = 3
+  parameter int FB_ENTRIES = 4
 )(
   input  logic                  clk,
   input  logic                  rst_n,
@@ -25,6 +25,8 @@ module dcw_bank_fill_buffer
   input  logic                  fill_valid,
   input  logic [1:0]            fill_entry,
   input  logic [LINE_BITS-1:0]  fill_data,
+  input  logic                  arrival_valid,
+  input  logic [1:0]            arrival_entry,
   output logic                  fill_request,
   output logic [1:0]            start_entry,
   input  logic                  fill_wins,
@@ -48,7 +50,9 @@ module dcw_bank_fill_buffer
   output logic [1:0]            answer_lane,
   output logic [ID_W-1:0]       answer_id,
   output logic [DESC_W-1:0]     answer_data,
-  input  logic                  answer_take,
+  input  logic                  ret_grant,
+  input  logic                  take_granted,
+  input  logic                  take_refused,
 
   // L2 misses
   output logic                  miss_valid,
@@ -144,7 +148,7 @@ module dcw_bank_fill_buffer
   always_comb begin
     fill_marked = 1'b1;
     for (int e = 0; e < FB_ENTRIES; e++) begin
-      if (fill_entry == 2'(e)) begin
+      if (arrival_entry == 2'(e)) begin
         fill_marked = entry_marked[e];
       end
     end
@@ -153,9 +157,9 @@ module dcw_bank_fill_buffer
   // A fill whose entry was outstanding at a flash clear never asks for the
   // port. One that wins in the cycle of the clear is marked at its end, so
   // its steps run without writing.
-  assign fill_fresh   = fill_valid && !fill_marked;
+  assign fill_fresh   = arrival_valid && !fill_marked;
   assign fill_request = fill_queued || fill_fresh;
-  assign start_entry  = fill_queued ? queue_head : fill_entry;
+  assign start_entry  = fill_queued ? queue_head : arrival_entry;
   assign fill_bypass  = fill_wins && !fill_queued;
 
   dcw_bank_index_fifo #(
@@ -165,7 +169,7 @@ module dcw_bank_fill_buffer
     .rst_n      (rst_n),
     .clear      (flush),
     .push       (fill_fresh && !fill_bypass),
-    .push_index (fill_entry),
+    .push_index (arrival_entry),
     .pop        (fill_wins && fill_queued),
     .not_empty  (fill_queued),
     .head       (queue_head)
@@ -234,66 +238,90 @@ module dcw_bank_fill_buffer
   assign data_word = data_half ? data_line[DESC_W +: DESC_W] : data_line[0 +: DESC_W];
 
   // ------------------------------------------------------------ entries
+  // ret_grant and flush arrive late. The entry state and the answer count
+  // are formed from flops for both outcomes of the grant and kept apart in
+  // synthesis, so that the allocation of S8, the flash clear and the grant
+  // are the last selects in front of the registers. Allocation takes only a
+  // free entry, the clear only a waiting one and the last answer only an
+  // answering one, so none of them can meet another.
   logic [FB_ENTRIES-1:0] entry_done;
-  logic [FB_ENTRIES-1:0] entry_freed;
+  logic [FB_ENTRIES-1:0] entry_last;
 
   for (genvar e = 0; e < FB_ENTRIES; e++) begin : gen_entry
-    logic fill_here;
-    logic start_here;
-    logic take_here;
+    logic                    line_here;
+    logic                    fill_here;
+    logic                    start_here;
+    logic                    answer_here;
+    logic                    freed;
+    (* keep *) logic         clear_here;
+    (* keep *) logic         freed_granted;
+    (* keep *) logic         freed_refused;
+    (* keep *) entry_state_t state_settled;
+    (* keep *) logic [1:0]   served_granted;
+    (* keep *) logic [1:0]   served_refused;
 
-    assign fill_here  = fill_valid && (fill_entry == 2'(e));
-    assign start_here = fill_wins && (start_entry == 2'(e));
-    assign take_here  = answer_take && (answer_index == 2'(e));
+    assign line_here   = fill_valid && (fill_entry == 2'(e));
+    assign fill_here   = arrival_valid && (arrival_entry == 2'(e));
+    assign start_here  = fill_wins && (start_entry == 2'(e));
+    assign answer_here = (answer_index == 2'(e));
 
-    assign entry_done[e]  = done_valid && (done_entry == 2'(e));
-    assign entry_freed[e] = take_here && ({1'b0, entry_served[e]} == entry_count[e] - 3'd1);
+    assign entry_done[e] = done_valid && (done_entry == 2'(e));
+    assign entry_last[e] = answer_here && ({1'b0, entry_served[e]} == entry_count[e] - 3'd1);
 
     // state
+    assign clear_here = !start_here
+                     && (entry_state[e] == ENTRY_QUEUED
+                      || (entry_state[e] == ENTRY_MISS && fill_here && !entry_marked[e]));
+
+    assign freed_granted = take_granted && entry_last[e];
+    assign freed_refused = take_refused && entry_last[e];
+    assign freed         = ret_grant ? freed_granted : freed_refused;
+
+    always_comb begin
+      state_settled = entry_state[e];
+      case (entry_state[e])
+        ENTRY_MISS: begin
+          if (fill_here) begin
+            if (entry_marked[e]) begin
+              state_settled = ENTRY_ANSWER;
+            end else if (start_here) begin
+              state_settled = ENTRY_WRITE;
+            end else begin
+              state_settled = ENTRY_QUEUED;
+            end
+          end
+        end
+        ENTRY_QUEUED: begin
+          if (start_here) begin
+            state_settled = ENTRY_WRITE;
+          end
+        end
+        ENTRY_WRITE: begin
+          if (entry_done[e]) begin
+            state_settled = ENTRY_ANSWER;
+          end
+        end
+        ENTRY_FREE,
+        ENTRY_ANSWER: begin
+          state_settled = entry_state[e];
+        end
+        default: begin
+          state_settled = ENTRY_FREE;
+        end
+      endcase
+    end
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         entry_state[e] <= ENTRY_FREE;
+      end else if (alloc[e]) begin
+        entry_state[e] <= ENTRY_MISS;
+      end else if (flush && clear_here) begin
+        entry_state[e] <= ENTRY_ANSWER;
+      end else if (freed) begin
+        entry_state[e] <= ENTRY_FREE;
       end else begin
-        case (entry_state[e])
-          ENTRY_FREE: begin
-            if (alloc[e]) begin
-              entry_state[e] <= ENTRY_MISS;
-            end
-          end
-          ENTRY_MISS: begin
-            if (fill_here) begin
-              if (entry_marked[e]) begin
-                entry_state[e] <= ENTRY_ANSWER;
-              end else if (start_here) begin
-                entry_state[e] <= ENTRY_WRITE;
-              end else if (flush) begin
-                entry_state[e] <= ENTRY_ANSWER;
-              end else begin
-                entry_state[e] <= ENTRY_QUEUED;
-              end
-            end
-          end
-          ENTRY_QUEUED: begin
-            if (start_here) begin
-              entry_state[e] <= ENTRY_WRITE;
-            end else if (flush) begin
-              entry_state[e] <= ENTRY_ANSWER;
-            end
-          end
-          ENTRY_WRITE: begin
-            if (entry_done[e]) begin
-              entry_state[e] <= ENTRY_ANSWER;
-            end
-          end
-          ENTRY_ANSWER: begin
-            if (entry_freed[e]) begin
-              entry_state[e] <= ENTRY_FREE;
-            end
-          end
-          default: begin
-            entry_state[e] <= ENTRY_FREE;
-          end
-        endcase
+        entry_state[e] <= state_settled;
       end
     end
 
@@ -327,11 +355,16 @@ module dcw_bank_fill_buffer
       end
     end
 
+    assign served_granted = entry_served[e] + {1'b0, take_granted && answer_here};
+    assign served_refused = entry_served[e] + {1'b0, take_refused && answer_here};
+
     always_ff @(posedge clk) begin
       if (alloc[e]) begin
         entry_served[e] <= '0;
-      end else if (take_here) begin
-        entry_served[e] <= entry_served[e] + 2'd1;
+      end else if (ret_grant) begin
+        entry_served[e] <= served_granted;
+      end else begin
+        entry_served[e] <= served_refused;
       end
     end
 
@@ -350,7 +383,7 @@ module dcw_bank_fill_buffer
 
     // line data
     always_ff @(posedge clk) begin
-      if (fill_here) begin
+      if (line_here) begin
         entry_data[e] <= fill_data;
       end
     end
@@ -358,7 +391,12 @@ module dcw_bank_fill_buffer
 
   // A freed entry, a line that stops being matchable or a flash clear can
   // let a queued lookup through.
-  assign progress = flush || (entry_done != '0) || (entry_freed != '0);
+  (* keep *) logic progress_granted;
+  (* keep *) logic progress_refused;
+
+  assign progress_granted = (entry_done != '0) || (take_granted && (entry_last != '0));
+  assign progress_refused = (entry_done != '0) || (take_refused && (entry_last != '0));
+  assign progress         = flush || (ret_grant ? progress_granted : progress_refused);
 
   // ------------------------------------------------------------ L2 miss requests
   logic              miss_load;

@@ -20,7 +20,10 @@ module dcw_bank_return
   input  logic [ID_W-1:0]   answer_id,
   input  logic [DESC_W-1:0] answer_data,
   input  logic              answer_blocked,
-  output logic              answer_take,
+  (* keep *)
+  output logic              take_granted,
+  (* keep *)
+  output logic              take_refused,
   output logic              answer_held,
 
   // return crossbar
@@ -33,35 +36,89 @@ module dcw_bank_return
   output logic              ret_late
 );
 
-  logic              answer_gone;
-  logic              answer_stays;
+  typedef struct packed {
+    logic       held;
+    logic [3:0] wait_count;
+    logic       late;
+    logic       valid;
+    logic       answer;
+    logic [1:0] lane;
+  } control_t;
+
+  logic              answer_shown;
+  logic              answer_ready;
   logic              replay_hit;
-  logic              answer_new;
+  logic              answer_stays;
+  logic              answer_take;
+  (* keep *) logic   stays_granted;
+  (* keep *) control_t control_next [2];
   logic [1:0]        held_lane;
   logic [ID_W-1:0]   held_id;
   logic [DESC_W-1:0] held_data;
   logic [3:0]        wait_count;
 
-  assign answer_gone  = ret_valid && ret_answer && ret_grant;
-  assign answer_stays = answer_held && !answer_gone;
-  assign answer_take  = answer_available && !answer_blocked && !answer_stays;
+  assign answer_shown = ret_valid && ret_answer;
+  assign answer_ready = answer_available && !answer_blocked;
   assign replay_hit   = s9_valid && s9_replay;
-  assign answer_new   = replay_hit || answer_take;
+
+  // ------------------------------------------------------------ grant outcomes
+  // ret_grant comes late from the return crossbar. Everything that it steers
+  // is formed from flops for both outcomes and kept apart in synthesis, so
+  // that the grant stays the last select in front of the registers.
+  assign stays_granted = answer_held && !answer_shown;
+  assign take_granted  = answer_ready && !stays_granted;
+  assign take_refused  = answer_ready && !answer_held;
+
+  assign answer_stays = ret_grant ? stays_granted : answer_held;
+  assign answer_take  = ret_grant ? take_granted : take_refused;
+
+  // ------------------------------------------------------------ control registers
+  // Hits are never blocked. The answer in the answer register is shown in
+  // every cycle without a hit until a cycle that shows it is granted. A new
+  // answer is shown in the cycle it enters the answer register, so answers
+  // can leave one per cycle. ret_late pulses every 16 cycles that one answer
+  // stays.
+  always_comb begin
+    for (int granted = 0; granted < 2; granted++) begin
+      logic stays;
+      logic take;
+
+      stays = (granted == 1) ? stays_granted : answer_held;
+      take  = (granted == 1) ? take_granted : take_refused;
+
+      control_next[granted].held       = replay_hit || take || stays;
+      control_next[granted].wait_count = (replay_hit || take) ? 4'd0 : wait_count + {3'd0, answer_held};
+      control_next[granted].late       = stays && (wait_count == 4'd15);
+      control_next[granted].valid      = s9_valid || stays || take;
+
+      if (s9_valid) begin
+        control_next[granted].answer = s9_replay;
+        control_next[granted].lane   = s9_lane;
+      end else if (stays) begin
+        control_next[granted].answer = 1'b1;
+        control_next[granted].lane   = held_lane;
+      end else if (take) begin
+        control_next[granted].answer = 1'b1;
+        control_next[granted].lane   = answer_lane;
+      end else begin
+        control_next[granted].answer = ret_answer;
+        control_next[granted].lane   = ret_lane;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      {answer_held, wait_count, ret_late, ret_valid, ret_answer, ret_lane} <= '0;
+    end else begin
+      {answer_held, wait_count, ret_late, ret_valid, ret_answer, ret_lane} <= ret_grant ? control_next[1] : control_next[0];
+    end
+  end
 
   // ------------------------------------------------------------ answer register
   // A replayed lookup that hits lands here, never in the descriptor register.
   // The replay is issued only into an empty answer register and blocks the
   // fill buffer until it has passed S9, so this load never meets a held answer.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      answer_held <= 1'b0;
-    end else if (answer_new) begin
-      answer_held <= 1'b1;
-    end else if (answer_gone) begin
-      answer_held <= 1'b0;
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (replay_hit) begin
       held_lane <= s9_lane;
@@ -74,46 +131,7 @@ module dcw_bank_return
     end
   end
 
-  // ------------------------------------------------------------ late answer pulse
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      wait_count <= '0;
-      ret_late   <= 1'b0;
-    end else begin
-      ret_late <= answer_stays && (wait_count == 4'd15);
-      if (answer_new) begin
-        wait_count <= '0;
-      end else if (answer_held) begin
-        wait_count <= wait_count + 4'd1;
-      end
-    end
-  end
-
   // ------------------------------------------------------------ descriptor register
-  // Hits are never blocked. The answer in the answer register is shown in
-  // every cycle without a hit until a cycle that shows it is granted. A new
-  // answer is shown in the cycle it enters the answer register, so answers
-  // can leave one per cycle.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ret_valid  <= 1'b0;
-      ret_answer <= 1'b0;
-      ret_lane   <= '0;
-    end else begin
-      ret_valid <= s9_valid || answer_stays || answer_take;
-      if (s9_valid) begin
-        ret_answer <= s9_replay;
-        ret_lane   <= s9_lane;
-      end else if (answer_stays) begin
-        ret_answer <= 1'b1;
-        ret_lane   <= held_lane;
-      end else if (answer_take) begin
-        ret_answer <= 1'b1;
-        ret_lane   <= answer_lane;
-      end
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (s9_valid) begin
       ret_id   <= s9_id;
