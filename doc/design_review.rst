@@ -3,103 +3,117 @@ Tekoa-DCW design review
 =======================
 
 The table holds each fault that the reviews of the plan showed with a failing
-case, its severity, the fix now in the specification and the test or run that
-covers it. Rows R1 to R9 come from the review made before design work and rows
-R10 to R13 from a second review of the plan. Both reviews worked cases by
-reading, and none of the covering runs had been made when the table was
-written.
+case, its severity, the fix now in the specification and what covers it. Rows
+R1 to R9 come from the review made before design work and rows R10 to R13
+from a second review of the plan. Both reviews worked cases by reading. The
+last column names the testbench runs (+test=name), the Murphi models of the
+fill protocol, the four-state reset simulation (make xcheck) or the layout
+run that exercises each case. It records coverage and gives a result only for
+R8.
 
 +------+----------------------------------------+----------+------------------------------------+------------------------------+
 | Row  | Failing case                           | Severity | Fix                                | Covered by                   |
 +======+========================================+==========+====================================+==============================+
 | R1   | The array is idle with every root gate | high     | Reset synchronizers, partition     | +test=core_reset (reset      |
-|      | closed when rst_n is asserted. No edge |          | reset registers, wake logic and    | while idle, then a request   |
-|      | reaches the synchronous resets, so     |          | register-port synchronizers run on | to a set bound before it).   |
-|      | pointers, valid bits and credits       |          | the ungated clock, and each root   | The four-state reset         |
-|      | survive and a later request hits a     |          | gate is held open during its       | simulation.                  |
-|      | stale line.                            |          | synchronized reset.                |                              |
+|      | closed when rst_n is asserted. No edge |          | reset registers, wake logic and    | after a long idle, then a    |
+|      | reaches the synchronous resets, so     |          | register-port synchronizers run on | request, and a rebind of a   |
+|      | pointers, valid bits and credits       |          | the ungated clock, and each root   | set bound before it whose    |
+|      | survive and a later request hits a     |          | gate is held open during its       | lines must be fetched        |
+|      | stale line.                            |          | synchronized reset.                | again). make xcheck.         |
 +------+----------------------------------------+----------+------------------------------------+------------------------------+
 | R2   | With every root gate closed and        | high     | seq_req_valid from the port opens  | +test=idle_wake (first       |
-|      | seq_req_ready at 1, an accepted        |          | the walker's gate. The top's gate  | request after a long idle,   |
-|      | request never reaches the request      |          | stays open while an L2 request is  | fill after a long L2 delay). |
-|      | register of the walker. A late fill or |          | outstanding, and the walker's      | +test=rebind (long MMU       |
-|      | MMU response, which have no ready, is  |          | while a translation is.            | delay).                      |
-|      | lost the same way.                     |          |                                    |                              |
+|      | seq_req_ready at 1, an accepted        |          | the walker's gate. The top's gate  | request after idle gaps of   |
+|      | request never reaches the request      |          | stays open while an L2 request is  | up to 1,500 cycles at the    |
+|      | register of the walker. A late fill or |          | outstanding, and the walker's      | exact hit latency, a fill    |
+|      | MMU response, which have no ready, is  |          | while a translation is.            | and a translation after      |
+|      | lost the same way.                     |          |                                    | 1,500-cycle delays with no   |
+|      |                                        |          |                                    | other traffic).              |
 +------+----------------------------------------+----------+------------------------------------+------------------------------+
 | R3   | A bound set is rebound. If the pointer | high     | The old base, generation and state | +test=rebind (requests to    |
-|      | is put in the translating state,       |          | stay in use until the translation  | the set in every cycle of an |
-|      | requests during the MMU round trip     |          | returns, and base and generation   | MMU round trip of hundreds   |
-|      | return errors instead of using the old |          | then change in one cycle. A        | of cycles).                  |
+|      | is put in the translating state,       |          | stay in use until the translation  | the set in every cycle of a  |
+|      | requests during the MMU round trip     |          | returns, and base and generation   | 400-cycle MMU round trip,    |
+|      | return errors instead of using the old |          | then change in one cycle. A        | then the same with a fault). |
 |      | binding. The acknowledge reaches       |          | request between the write and its  |                              |
 |      | clk_reg 20 to 60 ns after the commit,  |          | acknowledge may use either         |                              |
 |      | so requests before it already see the  |          | binding.                           |                              |
 |      | new binding.                           |          |                                    |                              |
 +------+----------------------------------------+----------+------------------------------------+------------------------------+
-| R4   | Misses to one line of bank 0 merge     | high     | Each bank has an answer register.  | +test=workload (merged       |
-|      | while every lane carries a hit in      |          | After every 16 cycles that an      | misses during sustained      |
-|      | every cycle. The third answer waits in |          | answer waits, seq_req_ready is     | hits, every lookup answered  |
-|      | the descriptor register that the next  |          | held at 0 for one cycle, which     | once). +test=fills. The bank |
-|      | hit needs, so it is overwritten or the |          | frees a slot on every lane 11      | pipeline model.              |
-|      | hit is late, without bound.            |          | cycles later.                      |                              |
+| R4   | Misses to one line of bank 0 merge     | high     | Each bank has an answer register.  | +test=workload (three merged |
+|      | while every lane carries a hit in      |          | An answer still waiting 17 cycles  | misses to one line of bank 0 |
+|      | every cycle. The third answer waits in |          | after it was loaded, and every 16  | among hits on every lane,    |
+|      | the descriptor register that the next  |          | cycles after that, holds           | every lookup answered once). |
+|      | hit needs, so it is overwritten or the |          | seq_req_ready at 0 for one cycle,  | +test=fills. The bank        |
+|      | hit is late, without bound.            |          | which frees a slot on every lane   | pipeline model.              |
+|      |                                        |          | 11 cycles later.                   |                              |
 +------+----------------------------------------+----------+------------------------------------+------------------------------+
 | R5   | A lane that selected generation 15     | high     | The walker stops accepting and     | +test=wrap (sixteen rebinds  |
 |      | reaches S8 after the clear of a wrap,  |          | clears only after every earlier    | with lookups and misses in   |
-|      | then allocates and installs its line,  |          | lane has passed S8. Entries        | flight, the CTRL clear). The |
-|      | which hits again fifteen rebinds       |          | outstanding at the clear answer    | bank pipeline model. The     |
-|      | later. A CTRL clear has the same hole, |          | their lookups, take no new merge   | bank protocol model.         |
-|      | and a later lookup can merge into an   |          | and install nothing.               |                              |
-|      | entry from before the clear.           |          |                                    |                              |
+|      | then allocates and installs its line,  |          | lane has passed S8. Entries        | flight, then the old lines   |
+|      | which hits again fifteen rebinds       |          | outstanding at the clear answer    | fetched again, and CTRL      |
+|      | later. A CTRL clear has the same hole, |          | their lookups, take no new merge   | clears with misses           |
+|      | and a later lookup can merge into an   |          | and install nothing.               | outstanding). The bank       |
+|      | entry from before the clear.           |          |                                    | pipeline and protocol        |
+|      |                                        |          |                                    | models.                      |
 +------+----------------------------------------+----------+------------------------------------+------------------------------+
 | R6   | A fill that takes a single input       | medium   | A fill takes the lookup input for  | +test=fills (fills among     |
-|      | cycle, m, for its tag finds the data   |          | two cycles, writes its tag in the  | back-to-back hits and merges |
-|      | SRAMs free of lookups only in cycle m  |          | first and its halves in the two    | in one bank). The bank       |
-|      | + 3. Its second half needs cycle m +   |          | free S9 cycles three cycles later, | pipeline model in both       |
-|      | 4, when the lookup that entered S6 in  |          | and stays matchable until the      | revisions.                   |
-|      | cycle m + 1 reads them.                |          | second write.                      |                              |
+|      | cycle, m, for its tag finds the data   |          | two cycles. It writes its tag in   | back-to-back hits and merges |
+|      | SRAMs free of lookups only in cycle m  |          | the first S6 cycle that they free  | in one bank, one fetch per   |
+|      | + 3. Its second half needs cycle m +   |          | and its halves in the two data     | line). +test=conflicts (a    |
+|      | 4, when the lookup that entered S6 in  |          | SRAM cycles that those S6 cycles   | fill delays the hits of its  |
+|      | cycle m + 1 reads them.                |          | free two cycles later, and it      | bank by two cycles at most). |
+|      |                                        |          | stays matchable until the second   | The bank pipeline model in   |
+|      |                                        |          | write.                             | both revisions.              |
 +------+----------------------------------------+----------+------------------------------------+------------------------------+
 | R7   | A request with four lanes on bank 0    | medium   | The 12-cycle limit applies to hits | +test=workload (FIGURE       |
 |      | delays the next request, whose hits in |          | whose request meets no stall. The  | hit_latency_cycles).         |
-|      | banks 1 to 3 then take 14 cycles. A    |          | interface specification gives the  | +test=conflicts (the latency |
-|      | fill delays hits by up to two cycles.  |          | cycles that each stall adds, and   | of each kind of stall).      |
-|      | A figure taken over all hits fails     |          | hit_latency_cycles covers only     |                              |
-|      | with one conflict or fill.             |          | hits that met none.                |                              |
+|      | banks 1 to 3 then take 14 cycles. A    |          | interface specification gives the  | +test=conflicts (every hit   |
+|      | fill delays hits by up to two cycles.  |          | grant rules and the latest cycle   | and error no later than the  |
+|      | A figure taken over all hits fails     |          | that the stalls allow, and         | stated latest cycle).        |
+|      | with one conflict or fill.             |          | hit_latency_cycles covers only     |                              |
+|      |                                        |          | hits that met none.                |                              |
 +------+----------------------------------------+----------+------------------------------------+------------------------------+
 | R8   | With the walker in the south-west      | medium   | The walker sits on the south edge  | Placed timing of S5 at SS in |
 |      | corner, S5 to bank 3 is at least 471   |          | under bank 1, which brings S5 to   | the first placement of the   |
-|      | um and needs about 440 ps, against the |          | about 390 um. The spare pipeline   | top, recorded in runs/.      |
-|      | 435 ps left to the top after partition |          | cycle goes to S5 if placed timing  |                              |
-|      | shares, OCV and uncertainty.           |          | needs it. Only the gaps between    |                              |
-|      |                                        |          | banks are channels.                |                              |
+|      | um and needs about 440 ps, against the |          | about 390 um. The spare pipeline   | top (commit ee8f33c): +124   |
+|      | 435 ps left to the top after partition |          | cycle goes to S5 if placed timing  | ps, so the spare cycle is    |
+|      | shares, OCV and uncertainty.           |          | needs it. Only the gaps between    | not needed there. Only the   |
+|      |                                        |          | banks are channels.                | placed figure is recorded    |
+|      |                                        |          |                                    | here.                        |
 +------+----------------------------------------+----------+------------------------------------+------------------------------+
 | R9   | A clk_reg reset abandons a pointer     | medium   | The core side finishes an          | +test=reg_reset (clk_reg     |
-|      | write that waits for the MMU. An       |          | abandoned access without an        | reset during a pointer       |
-|      | access started right after the reset   |          | acknowledge, and the bus side      | write, then an access in the |
-|      | takes the late acknowledge of the      |          | starts no access while its         | first clk_reg cycle after    |
-|      | abandoned write as its own.            |          | synchronized acknowledge is 1.     | it).                         |
+|      | write that waits for the MMU. An       |          | abandoned access without an        | reset during a pointer write |
+|      | access started right after the reset   |          | acknowledge, and the bus side      | that waits 300 cycles for    |
+|      | takes the late acknowledge of the      |          | starts no access while its         | the MMU, then an access in   |
+|      | abandoned write as its own.            |          | synchronized acknowledge is 1.     | the first clk_reg cycle      |
+|      |                                        |          | Right after the reset the reset    | after it, and resets at      |
+|      |                                        |          | itself keeps that gap, which needs | twelve phases of an          |
+|      |                                        |          | a clk_reg period of at least three | acknowledged read).          |
+|      |                                        |          | clk periods.                       |                              |
 +------+----------------------------------------+----------+------------------------------------+------------------------------+
-| R10  | A lookup replayed for want of a        | high     | Lookups in S6 to S8 complete and   | +test=credits (a replayed    |
-|      | fill-buffer entry hits and returns at  |          | only misses are replayed. A        | lookup against a hit of      |
-|      | the fixed hit latency. It meets a hit  |          | replayed lookup returns through    | another bank on its lane).   |
-|      | of another bank on the same return     |          | the answer register, which yields  | The bank pipeline model.     |
-|      | lane, and one descriptor is lost.      |          | to hits and errors.                |                              |
+| R10  | A lookup replayed for want of a fill-  | high     | Lookups in S6 to S8 complete and   | +test=credits (replayed      |
+|      | buffer entry hits and returns at the   |          | only misses are replayed. A        | lookups of bank 1 against    |
+|      | fixed hit latency. It meets a hit of   |          | replayed lookup returns through    | hits of bank 2, both on lane |
+|      | another bank on the same return lane,  |          | the answer register, which yields  | 2). The bank pipeline model. |
+|      | and one descriptor is lost.            |          | to hits and errors.                |                              |
 +------+----------------------------------------+----------+------------------------------------+------------------------------+
 | R11  | An L2 credit that returns after the    | high     | The top's gate stays open while    | +test=credits (credits       |
 |      | last fill meets the closed root gate   |          | the credit count is below its      | returned after the array     |
-|      | of the top and is lost. After eight    |          | start value.                       | went idle). +test=idle_wake. |
-|      | such losses no miss is ever sent.      |          |                                    |                              |
+|      | of the top and is lost. After eight    |          | start value.                       | went idle). +test=idle_wake  |
+|      | such losses no miss is ever sent.      |          |                                    | (eight misses after every    |
+|      |                                        |          |                                    | credit came back in idle).   |
 +------+----------------------------------------+----------+------------------------------------+------------------------------+
-| R12  | A request accepted before a pointer    | high     | The commit waits until those       | +test=rebind (a request      |
-|      | write, but still ahead of pointer      |          | requests have selected their       | stalled ahead of pointer     |
-|      | select at the commit, uses the new     |          | pointer. At a wrap, the drain and  | select across a rebind).     |
-|      | binding. At a wrap it takes generation |          | the clear come before the commit.  | +test=wrap.                  |
-|      | 0 while lines of the previous          |          |                                    |                              |
-|      | generation 0 are still valid.          |          |                                    |                              |
+| R12  | A request accepted before a pointer    | high     | Requests ahead of pointer select   | +test=rebind (requests held  |
+|      | write, but still ahead of pointer      |          | when the write is decoded are      | in S1 to S4 and the skid     |
+|      | select at the commit, uses the new     |          | marked, and the commit or fault    | registers behind a stopped   |
+|      | binding. At a wrap it takes generation |          | waits until no mark is left. At a  | lane register while their    |
+|      | 0 while lines of the previous          |          | wrap, the drain and the clear come | pointer is rewritten).       |
+|      | generation 0 are still valid.          |          | before the commit.                 | +test=wrap.                  |
 +------+----------------------------------------+----------+------------------------------------+------------------------------+
-| R13  | A set is rebound to another layout     | medium   | The write of half 1 stores the     | +test=rebind (layout change  |
-|      | while in use. A request between the    |          | whole word in one SRAM cycle.      | of a quiesced set).          |
-|      | layout and pointer writes mixes the    |          | Software quiesces the set until    | +test=regport (layout        |
-|      | base of one binding with the offsets   |          | its layout and pointer writes are  | accesses against walker      |
-|      | of the other, and a layout word        |          | acknowledged, as the interface     | reads).                      |
-|      | written as two halves can be read half |          | specification states.              |                              |
-|      | updated.                               |          |                                    |                              |
+| R13  | A set is rebound to another layout     | medium   | The write of half 1 stores the     | +test=rebind (layout and     |
+|      | while in use. A request between the    |          | whole word in one SRAM cycle.      | pointer of a quiesced set    |
+|      | layout and pointer writes mixes the    |          | Software quiesces the set until    | rewritten while another set  |
+|      | base of one binding with the offsets   |          | its layout and pointer writes are  | of the bind point reads its  |
+|      | of the other, and a layout word        |          | acknowledged, as the interface     | layout). +test=regport       |
+|      | written as two halves can be read half |          | specification states.              | (layout accesses against     |
+|      | updated.                               |          |                                    | walker reads).               |
 +------+----------------------------------------+----------+------------------------------------+------------------------------+

@@ -87,12 +87,13 @@ and binding. A request with mask 0 is accepted and returns nothing.
 
 seq_req_ready is 0 in the following cases:
 
-* while the core is in reset,
-* while S1 to S4 can take no further request,
-* from the start of a drain for a generation wrap or a CTRL clear until its
-  end (specification, section 4.6),
-* for one cycle after each ans_late pulse (section 6.12),
-* in a cycle that the walker needs for a register access to a layout SRAM.
+* in every cycle in which the walker is in reset (section 7.1),
+* while the request skid register holds a request, which it takes when a
+  request is accepted while S1 holds, in a stall or in a cycle that a
+  register access takes from the layout SRAM (specification, section 3.2),
+* from the cycle after the start of a drain for a generation wrap or a CTRL
+  clear until the cycle after its flush_req (specification, section 4.6),
+* for one cycle after each ans_late pulse (section 6.12).
 
 2.2 Status and address
 ----------------------
@@ -131,43 +132,64 @@ descriptor of it is outstanding.
 2.4 Latency
 -----------
 
-A request accepted at the edge that ends cycle 0 has the descriptors of its
-hits and errors valid at the ports in cycle 11, when it meets no stall. The
-limit for such hits is 12 cycles. Misses have no fixed latency. The latency of
-a hit or error on lane l is
+A request accepted at the edge that ends cycle a has the descriptors of its
+hits and errors valid at the ports in cycle a + 11 when it meets no stall. The
+limit for such hits is 12 cycles. Misses have no fixed latency.
 
-   L = 11 + A + G
+A hit or error on lane l returns in cycle g + 6, where g is the cycle in which
+the request crossbar grants the lane (S5). The request enters the lane
+register in cycle E, which is a + 5 when nothing stalls it, and the grants
+follow from E by these rules:
 
-where A is the number of cycles by which the request reached the lane register
-late, and G the number of cycles that lane l then waited for its grant. The
-stalls that make up A and G are given in the following table.
+* an error lane is granted in cycle E,
+* a lane with status 0 whose bank is named by n lower used lanes of the same
+  request with status 0 is granted in the (n + 1)-th cycle, counted from E,
+  in which the lookup input of that bank is free,
+* the request leaves the lane register in the cycle of its last grant.
 
-============================================ ==== ================================================================
-Stall                                        Term Cycles added
-============================================ ==== ================================================================
-bank conflict among the lanes of the request G    n for the lane that is n-th on its bank after lower lanes of the
-                                                  same request (n = 1, 2 or 3)
-bank input held (fill slots, replay queue)   G    1 for every cycle in which the bank of the lane has lookup_ready
-                                                  at 0 when the lane is offered
-earlier request held in the lane register    A    1 for every cycle that the earlier request spends in the lane
-                                                  register after its first, while this request is in S1 to S3 or
-                                                  the skid register
-register access to a layout SRAM             A    at most 1
-============================================ ==== ================================================================
+These rules are exact. The lookup input of a bank is held while a fill holds
+it (specification, section 4.2) and while its replay queue holds a lookup.
+The request reaches the lane register by the pipeline rules of the
+specification, section 3.2. The latest E is the first cycle that meets both
+of the following conditions:
 
-Lanes with an error status are never held, so G is 0 for them. Lanes on other
-banks are not delayed by a conflict among the lanes of one bank, but the whole
-request stays in the lane register until its last lane is granted. For
-example, a request with all four lanes on bank 0 returns them in cycles 11,
-12, 13 and 14, and a request accepted one cycle later that meets no other
-stall returns its hits in cycle 15, with a latency of 14.
+* it follows the last grant of the request ahead,
+* E - a - 5 is at least the number of cycles from a to E - 1 in which the lane
+  register holds an earlier request for the second or a later cycle, plus the
+  cycles in that range in which a register access took the layout SRAM.
 
-In the base revision a fill holds its bank's input for two consecutive cycles.
-With a fill on l2_fill in cycle f, these are at the earliest cycles f + 2 and
-f + 3, and later if the input is already held. A lane offered in the first of
-them waits two cycles and one offered in the second waits one. In the ECO
-revision the fill takes the same two cycles once it wins, at most four cycles
-after it arrived or at once when no fill-buffer entry is free.
+The design can return a stalled request earlier than this latest cycle,
+because a cycle in which the lane register holds a request delays the
+requests behind it only while a request waits in the lane skid register. The
+reference model (specification, section 11.1) gives the exact cycle. The
+latency is exact in the cases given in the following table.
+
+========================================== ========================================
+Case                                       Latency of the hits and errors
+========================================== ========================================
+no stall                                   11 cycles
+n used lanes of one request on one bank,   11, 12, ... 10 + n cycles in lane order
+no other stall
+a lane whose bank input is held for k      11 + k cycles
+cycles from cycle a + 5, no other stall
+a request accepted in the cycle after one  10 + m cycles
+that stays m cycles in the lane register,
+no other stall
+========================================== ========================================
+
+Lanes on other banks are not delayed by a conflict among the lanes of one
+bank, but the whole request stays in the lane register until its last lane is
+granted. For example, a request with all four lanes on bank 0 returns them in
+cycles 11, 12, 13 and 14, and a request accepted one cycle later that meets no
+other stall returns its hits in cycle 15, with a latency of 14.
+
+In the base revision a fill holds the lookup input of its bank for two
+consecutive cycles. For a fill on l2_fill in cycle f these are cycles f + 3
+and f + 4, or the next two cycles after an earlier fill to the same bank has
+held its own. A lane that is first offered in the first of them waits two
+cycles, and one offered in the second waits one. In the ECO revision the fill
+takes the same two cycles once it wins, at most four cycles after it arrived
+or at once when no fill-buffer entry is free.
 
 With every lane of every request on its own bank and every lookup a hit, the
 block accepts one request per cycle and returns four descriptors per cycle.
@@ -182,13 +204,15 @@ A write to PTR_HI of pointer p sends one translation request with mmu_req_id =
 p and mmu_req_vaddr = the new virtual base. mmu_req_valid stays at 1, with the
 fields stable, until mmu_req_ready is 1 at a clock edge. The register port
 runs one access at a time, so at most one translation is outstanding.
-mmu_rsp_ready is 1 except during a core reset.
+mmu_rsp_ready is 0 in every cycle in which the walker is in reset and 1
+otherwise.
 
 A response is taken at an edge at which mmu_rsp_valid and mmu_rsp_ready are
 both 1. Its id must be that of the outstanding translation. With mmu_rsp_fault
 at 1 the pointer becomes faulted and keeps its pbase and gen. Otherwise
-mmu_rsp_paddr becomes the new pbase at the commit. A response that matches no
-outstanding translation is ignored. The MMU may take any number of cycles, and
+mmu_rsp_paddr becomes the new pbase at the commit. Only a response with the
+id of the outstanding translation is used. Any other response is taken, since
+mmu_rsp_ready is 1, and dropped. The MMU may take any number of cycles, and
 requests to the set use the old binding meanwhile.
 
 4 L2 port
@@ -202,6 +226,9 @@ l2_req_valid is a one-cycle pulse, at most one per cycle, with l2_req_id =
 sends a request only while it holds a credit. It has L2_CREDITS = 8 credits
 after a core reset, spends one per request and regains one per l2_req_credit
 pulse. A request and a credit in the same cycle leave the count unchanged.
+The requests of one bank are at least two cycles apart. A credit returned in
+cycle c can be spent from cycle c + 1, so a request that waited for it leaves
+on l2_req in cycle c + 3 at the earliest.
 
 L2 must return one credit and one fill for every request, in either order and
 after any delay. A credit can come before or after the fill of its request,
@@ -218,6 +245,10 @@ back and in any order, to the same bank or to different banks. A fill whose id
 names no outstanding request is a protocol error. During a core reset, fills
 and credits are ignored, and L2 resets with the block.
 
+A fill on l2_fill in cycle f holds the lookup input of its bank as given in
+section 2.4. The first lookup that waits for it can return at desc_ret in
+cycle f + 10 at the earliest.
+
 5 Register port
 ===============
 
@@ -231,12 +262,13 @@ The register port is a four-phase handshake on clk_reg.
 2. The block performs the access and raises reg_ack. For a read, reg_rdata is
    valid while reg_ack is 1.
 3. The master drops reg_req.
-4. The block drops reg_ack. The master raises reg_req again only after it has
-   seen reg_ack at 0.
+4. The block drops reg_ack one clk_reg cycle after reg_req falls. The master
+   raises reg_req again only after it has seen reg_ack at 0.
 
 An access has no fixed latency. Request and acknowledge each pass two
 synchronizer stages, a pointer write waits for the MMU, and a CTRL clear or a
-wrap waits for the drain. reg_rdata carries no meaning after a write.
+wrap waits for the drain. reg_rdata keeps its value until the next access is
+acknowledged, and it is 0 after a write.
 
 5.2 Register map
 ----------------
@@ -275,7 +307,9 @@ PTR_HI[p] 16:0  vbase[48:32], with vbase[31:5] from the staging register vbase[4
 
 One staging register serves all 16 pointers, so a pointer is written low half
 first and high half second, with no other PTR_LO write between them. A PTR_HI
-write is acknowledged after the commit, or after the fault response. The
+write is acknowledged after the commit, or after the fault response, and both
+wait until every request accepted before the write reached the walker has
+passed pointer select (specification, section 2.2). The
 acknowledge does not tell the two apart, so software reads PTR_HI to see
 whether the pointer is bound or faulted.
 
@@ -348,24 +382,27 @@ banks are granted in their first cycle.
 Two lookups to one line, owner and gen that reach S8 one cycle apart, or two
 lanes of one request on the same line, cause at most one L2 request. If the
 first misses, it allocates an entry and the second merges into it. The entry
-answers both after the fill, in the order in which they joined. An entry takes
+answers both after the fill, in the order in which they joined. Entries of one
+bank that answer at the same time go lowest-numbered first. An entry takes
 four lookups, the first included, and a fifth is replayed (section 6.11). Two
 lanes with the same address each return the same descriptor on their own lane.
 
 6.3 A lookup and a fill on one set
 ----------------------------------
 
-A fill writes its tag in cycle s, the first cycle in which S6 is free for it
-(specification, section 4.2). A lookup that reads the tags before cycle s sees
-the set as it was. It hits the lines that were valid, including the victim,
-whose data it reads before the overwrite, and a lookup to the line being
-filled merges into the entry. A lookup that reads the tags from cycle s + 2 on
-sees the new line and no longer the victim. No lookup ever sees a half-written
-line.
+A fill writes its tag in the first of the two S6 cycles that it frees, which
+is cycle f + 4 for a fill on l2_fill in cycle f that finds the port free in
+the base revision (specification, section 4.2). A lookup granted before cycle
+f + 3 sees the set as it was. It hits the lines that were valid, including
+the victim, whose data it reads before the overwrite, and a lookup to the
+line being filled merges into the entry. A lookup granted from cycle f + 5 on
+sees the new line and no longer the victim. No lookup ever sees a
+half-written line.
 
 Two fills to one set install in the order of their tag writes, and each takes
-its own way, because the first updates the pseudo-LRU bits before the second
-chooses.
+its own way, because the first sets its valid bit and updates the pseudo-LRU
+bits before the second chooses. The victim is the lowest-numbered invalid way,
+or the way that the pseudo-LRU bits name (specification, section 2.5).
 
 6.4 A rebind against lookups and fills in flight
 ------------------------------------------------
@@ -389,7 +426,8 @@ its own copy.
 ---------------------------------------------
 
 When the MMU answers a rebind that takes gen from 15 to 0, seq_req_ready falls
-and stays 0 until the commit, which follows the drain and the clear. Every
+and stays 0 until the commit, which comes in the cycle of the clear after the
+drain. Every
 lane accepted before this returns its descriptor under the old binding. The
 clear comes after the last of those lanes has passed S8, so no line that they
 install survives it. Entries still waiting for L2 at the clear answer their
@@ -419,34 +457,40 @@ With no credit, the banks hold their miss requests and no l2_req is sent. Hits
 go on. Further misses to a pending line merge, and misses to other lines
 allocate the remaining entries. When a bank has no free entry, its next such
 miss is replayed as in section 6.11. Each returned credit releases one
-request. The banks are served round robin, so the order of L2 requests among
-banks is free.
+request. The banks are served round robin and a bank is never served in two
+cycles in a row, so the order of L2 requests among banks is free.
 
 6.10 Answers among banks
 ------------------------
 
-Answers of different banks for one lane are granted round robin, and an answer
-can be passed by later hits and errors on its lane, so the order of answers
-against hits and among banks is free. Every lookup is answered once.
+Answers of different banks for one lane are granted round robin, with a
+separate order for each lane, and an answer can be passed by later hits and
+errors on its lane, so the order of answers against hits and among banks is
+free. Every lookup is answered once.
 
 6.11 Fill buffer full
 ---------------------
 
 A miss that finds no free entry and no match, or whose entry already holds
-four lookups, enters the replay queue, and the bank's lookup_ready falls. Hits
-behind it in S6 to S8 complete at their fixed latency. The queued lookups run
-again once an entry has been freed and are answered through the answer path,
-hits included. While the queue is not empty, the request whose lane waits for
-this bank stays in the lane register, so every later request waits as well.
+four lookups, enters the replay queue, and the lookup_ready of the bank falls.
+Hits behind it in S6 to S8 complete at their fixed latency. A queued lookup
+runs again after an entry is freed, an entry finishes its second data write
+or a flash clear (specification, section 4.4). Replays go one at a time, in
+queue order, and a replay that misses again goes to the back of the queue.
+Replayed lookups are answered through the answer path, hits included. While
+the queue is not empty, the request whose lane waits for this bank stays in
+the lane register, so every later request waits as well.
 
 6.12 An answer waiting for a return lane
 ----------------------------------------
 
-An answer is granted in a cycle in which its lane carries no hit and no error.
-After every 16 cycles of waiting, ans_late makes the walker hold seq_req_ready
-at 0 for one cycle, which leaves a free slot on every lane 11 cycles later, or
-later if the pipeline is stalled. An answer therefore never waits without
-bound.
+An answer on lane l is granted only in a cycle in which no lane-l lookup or
+error was granted five cycles earlier, so it never competes with a hit or
+error of its lane, and a lane whose lookup missed is left free in that cycle
+as well. An answer that is still waiting 17 cycles after it was loaded, and
+again after every further 16 cycles, makes the walker hold seq_req_ready at 0
+for one cycle. That leaves a free slot on every lane 11 cycles later, or later
+if the pipeline is stalled. An answer therefore never waits without bound.
 
 7 Resets
 ========
@@ -459,16 +503,18 @@ at least two clk cycles. It reaches the logic of the top two clk edges after
 it is first sampled low and the partitions one edge later. While it is in
 effect the outputs have the values given in the following table.
 
-============== ======================================================
-Port           Value
-============== ======================================================
-seq_req_ready  0
-desc_ret_valid 0
-mmu_req_valid  0
-mmu_rsp_ready  0
-l2_req_valid   0
-reg_ack        not raised for an access that starts or is in progress
-============== ======================================================
+=========================================== ======================================================
+Port                                        Value
+=========================================== ======================================================
+seq_req_ready                               0
+desc_ret_valid                              0
+desc_ret_id, desc_ret_status, desc_ret_data not reset, meaningful only with desc_ret_valid
+mmu_req_valid                               0
+mmu_rsp_ready                               0
+l2_req_valid                                0
+reg_ack                                     not raised for an access that starts or is in progress
+reg_rdata                                   unchanged
+=========================================== ======================================================
 
 In a core reset in mid-traffic, descriptors that have not reached the ports
 when the reset takes effect are never returned. Translations and L2 requests
@@ -476,14 +522,19 @@ in flight are dropped, and the credit count returns to 8. All pointers become
 empty, every valid bit is cleared, and the layout SRAMs keep their contents. A
 core reset alone leaves the clk_reg side as it is.
 
-seq_req_ready rises a few cycles after rst_n is sampled high, once the walker
-has left reset. A request presented in the first cycle in which it is 1 is
-accepted as usual. Because every pointer is empty, all its used lanes return
-status 3 in cycle 11. A register access that starts while the core is in reset
-waits and is performed when the reset ends. An access that was in progress
-when the reset began is performed again from the start. It then finds the
-staging registers cleared, so software writes both halves of every pointer and
-layout word again after a core reset.
+seq_req_ready and mmu_rsp_ready are 0 in every cycle in which the walker is
+in reset and 1 from the first cycle after it, which is the cycle after the
+third rising edge of clk at which rst_n is 1. A request presented in that
+cycle is accepted as usual. Because every pointer is empty, all its used
+lanes return status 3 in cycle 11.
+
+A register access that starts or waits while the core is in reset is
+performed when the reset ends. So is an access that was in progress when the
+reset began, and one that the core side had finished but whose acknowledge
+had not reached the bus side yet, which is then performed a second time. A
+repeated write of a high half stores a low half of 0, because a core reset
+clears the staging registers. Software therefore writes both halves of every
+pointer and layout word again after a core reset.
 
 7.2 Register-side reset
 -----------------------
@@ -494,10 +545,12 @@ are unaffected. An access in progress is abandoned at the port. The core side
 still finishes it without an acknowledge, so an abandoned write takes effect,
 and a pointer write still commits when the MMU answers.
 
-The master can raise reg_req in the first clk_reg cycle after the reset ends.
-The access starts once the acknowledge of any abandoned access has fallen and
-the core side has finished it. It receives its own acknowledge and never that
-of the abandoned access.
+rst_reg_n also clears reg_rdata to 0. The master can raise reg_req in the
+first clk_reg cycle after the reset ends. The access starts once the
+acknowledge of any abandoned access has fallen and the core side has finished
+it. It receives its own acknowledge and never that of the abandoned access.
+This needs a clk_reg period of at least three clk periods (specification,
+section 5.3).
 
 7.3 Both resets
 ---------------
@@ -516,11 +569,13 @@ Their port budgets are given in the specification, section 9.2.
 +==============+============+============+==============================+================================+
 | ``lane_``    | walker     | request    | valid (4), addr (4 x 46),    | lanes held until granted, a    |
 |              |            | crossbar   | status (4 x 2), id, owner,   | grant takes the lane at the    |
-|              |            |            | gen, grant (4) back          | end of its cycle               |
+|              |            |            | gen, grant (4) back          | end of its cycle, lane_grant   |
+|              |            |            |                              | reaches only the lane register |
 +--------------+------------+------------+------------------------------+--------------------------------+
 | ``cfg_``     | register   | walker     | req, we, addr (12), wdata    | req and ack are one-cycle      |
 |              | block      |            | (32), ack and rdata (32)     | pulses, one access at a time,  |
 |              |            |            | back                         | rdata held until the next req  |
+|              |            |            |                              | and 0 after a write            |
 +--------------+------------+------------+------------------------------+--------------------------------+
 | ``lookup_``  | request    | bank       | valid, addr (44), lane (2),  | valid only in a cycle with     |
 |              | crossbar   |            | id, owner, gen, ready and    | ready at 1, ready and busy     |
@@ -529,14 +584,19 @@ Their port budgets are given in the specification, section 9.2.
 | ``ret_``     | bank       | return     | valid, answer, lane (2), id, | a hit is shown for one cycle   |
 |              |            | crossbar   | data (256), grant back, late | and always taken, an answer is |
 |              |            |            |                              | held until granted, late       |
-|              |            |            |                              | pulses every 16 cycles of      |
-|              |            |            |                              | waiting                        |
+|              |            |            |                              | pulses 17 cycles after an      |
+|              |            |            |                              | answer is loaded and every 16  |
+|              |            |            |                              | cycles after that              |
 +--------------+------------+------------+------------------------------+--------------------------------+
 | ``fill_``    | fill       | bank       | valid, entry (2), data (512) | one cycle per line, no ready,  |
-|              | register   |            |                              | data shared by all banks       |
+|              | register   |            |                              | data shared by all banks,      |
+|              |            |            |                              | valid and entry registered in  |
+|              |            |            |                              | the bank before its port       |
+|              |            |            |                              | arbiter                        |
 +--------------+------------+------------+------------------------------+--------------------------------+
 | ``miss_``    | bank       | L2 arbiter | valid, addr (43), entry (2), | held until granted, one per    |
-|              |            |            | grant back                   | entry in allocation order      |
+|              |            |            | grant back                   | entry in allocation order, at  |
+|              |            |            |                              | least two cycles apart         |
 +--------------+------------+------------+------------------------------+--------------------------------+
 | flush        | walker     | banks      | flush_req, flush             | one-cycle pulse, registered    |
 |              |            |            |                              | once in the top                |
@@ -545,7 +605,9 @@ Their port budgets are given in the specification, section 9.2.
 | ans_late     |            |            |                              | ret_late, registered once      |
 +--------------+------------+------------+------------------------------+--------------------------------+
 | wake         | top        | walker,    | wake                         | one cycle ahead of a lookup,   |
-|              |            | banks      |                              | fill or register access        |
+|              |            | banks      |                              | fill or register access, and   |
+|              |            |            |                              | with flush for the banks,      |
+|              |            |            |                              | registered first in the walker |
 +--------------+------------+------------+------------------------------+--------------------------------+
 
 The walker keeps the sequencer and MMU port names of the top, which pass

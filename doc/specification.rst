@@ -19,7 +19,7 @@ cycle. The block is built in ASAP7 for a 1.0 GHz core clock.
 
 The block is built as three levels, listed in the following table. The name of
 a level is also its module name and the name of its sign-off configuration.
-Cell counts are estimates until the first synthesis.
+The cell counts are the estimates of the plan.
 
 ========== ================== ========= =============================================================
 Level      Instances          Own cells SRAMs per instance
@@ -34,9 +34,11 @@ This gives about 51,000 unique cells and about 111,000 placed cells with 26
 SRAMs, both estimates.
 
 The only sizing parameter is FB_ENTRIES of dcw_bank, the number of fill-buffer
-entries per bank. It is planned at 3, and any value from 2 to 4 is acceptable
-after the first synthesis. It sets the number of misses that a bank can have
-outstanding and leaves hit throughput unchanged.
+entries per bank, which may be 2 to 4. It sets the number of misses that a
+bank can have outstanding and leaves hit throughput unchanged. It was planned
+at 3, but the first synthesis of the bank at 3 gave 9,366 cells against the
+estimate of 20,000, so FB_ENTRIES is 4, the largest value allowed. The bank
+then has 11,082 cells after synthesis at SS.
 
 1.2 Targets
 -----------
@@ -126,11 +128,13 @@ bound or faulted good response   bound, with new pbase and gen + 1
 bound or faulted fault           faulted, pbase and gen unchanged
 ================ =============== =================================
 
-The commit waits until every request that was accepted before the pointer
-write reached the walker has passed pointer select. Such a request can still
-sit in the request register or the input skid register when the MMU answers,
-and it must see the old binding. A commit that takes gen from 15 to 0 first
-drains the block and clears the cache (section 4.6).
+A request that sits in the request register or the request skid register when
+the walker decodes the pointer write, one cycle after cfg_req, is marked. The
+mark moves with the request and is dropped when the request passes pointer
+select. The commit and a fault both wait until no marked request is left, so
+every request accepted before the write reached the walker sees the old
+binding. A commit that takes gen from 15 to 0 first drains the block and
+clears the cache (section 4.6).
 
 2.3 Binding-layout words
 ------------------------
@@ -184,16 +188,19 @@ that point at the same memory therefore keep separate copies of a line, and a
 line fetched under an old binding never hits after a rebind.
 
 The 128 valid bits (32 sets by 4 ways) are flops, cleared by a core reset and
-by a flash clear, so the tag SRAMs need no initialization. The two data SRAMs
-are addressed by {set, way, half}. SRAM 0 holds bits 127:0 of a descriptor and
-SRAM 1 bits 255:128, so one read delivers one descriptor and a line is written
-in two cycles, one per half.
+by a flash clear, so the tag SRAMs need no initialization. They are read in
+S6 together with the tags. The two data SRAMs are addressed by {set, way,
+half}. SRAM 0 holds bits 127:0 of a descriptor and SRAM 1 bits 255:128, so one
+read delivers one descriptor and a line is written in two cycles, one per
+half. The data SRAMs are read only for a hit.
 
 Replacement uses a tree pseudo-LRU of three flops per set, with the encoding
 given in the following table. A fill takes the lowest-numbered invalid way of
-its set, and the way that the bits point to when all four are valid. Every hit
-and every tag write of a fill makes the bits point away from the way used. The
-bits reset to 0.
+its set, and the way that the bits point to when all four are valid. The way
+is chosen in the cycle of the tag write. Every hit in S8 and every tag write
+of a fill makes the bits point away from the way used. When both fall on one
+set in the same cycle, the hit is applied first and the fill second. The bits
+reset to 0, and a flash clear leaves them as they are.
 
 === ========================= =========================
 Bit Value 0                   Value 1
@@ -209,9 +216,9 @@ pair that contains w is set to point at the other way of that pair.
 2.6 Fill buffer
 ---------------
 
-Each bank has FB_ENTRIES fill-buffer entries. An entry holds the line address
-{tag, set}, the owner and gen of the miss that allocated it, its state, a
-marked flag (section 4.6), the 512-bit line in flops and a list of up to four
+Each bank has FB_ENTRIES (4) fill-buffer entries. An entry holds the line
+address {tag, set}, the owner and gen of the miss that allocated it, its state,
+a marked flag (section 4.6), the 512-bit line in flops and a list of up to four
 waiting lookups, the allocating lookup included. A waiting lookup keeps its
 lane, id and half.
 
@@ -232,13 +239,15 @@ Cycle Level  Loaded at the end    Work
 1     walker layout SRAM address  request register holds the request, pointer select, layout SRAM
                                   address
 2     walker layout word register layout SRAM read
-3     walker check register       state, type and bounds checks, index x stride partial products
-4     walker lane register        product sum, base + offset + product, bank select
+3     walker check register       state, type and bounds checks, index x stride partial products,
+                                  pbase + offset
+4     walker lane register        sum of the partial products and pbase + offset, bank select
 5     top    lookup register      request crossbar, bank-conflict arbitration, lane_grant
-6     bank   tag SRAM address     tag SRAM read of four ways, valid and pseudo-LRU flops read
+6     bank   tag SRAM address     tag SRAM read of four ways, valid flops read
 7     bank   tag read register    tag SRAM outputs registered
 8     bank   data SRAM address    tag, owner and gen compare, fill-buffer match, allocate or merge
-                                  into the fill-buffer flops, data SRAM address
+                                  into the fill-buffer flops, pseudo-LRU update and data SRAM
+                                  address on a hit
 9     bank   descriptor register  data SRAM read of both halves
 10    top    desc_ret registers   return crossbar
 11    ports                       desc_ret valid, sampled by the sequencer at the end of the cycle
@@ -246,9 +255,11 @@ Cycle Level  Loaded at the end    Work
 
 A hit therefore has a latency of 11 cycles against a limit of 12. The spare
 cycle is kept for physical design and goes to the request crossbar (cycle 5)
-or the return crossbar (cycle 10), whichever the first placed timing of the
-top shows short. Taking it makes the hit latency 12 cycles, and both this
-specification and the interface specification change with it.
+or the return crossbar (cycle 10), whichever placed timing of the top shows
+short. Taking it makes the hit latency 12 cycles, and both this specification
+and the interface specification change with it. The first placement of the
+top left S5 with positive slack (section 9.3), so the cycle has not been
+taken.
 
 3.2 Lane issue
 --------------
@@ -256,16 +267,29 @@ specification and the interface specification change with it.
 The walker keeps a request in its lane register until every used lane has been
 granted. The request crossbar grants, for each bank, the lowest lane that
 names it, so lanes of one request on one bank go out one per cycle in lane
-order. While the lane register is held, S1 to S3 stall together, and lanes of
-later requests can never pass those of an earlier one. Each return lane
-therefore carries hits and errors in request order.
+order. Lanes of later requests can never pass those of an earlier one, and
+each return lane therefore carries hits and errors in request order.
+
+A request that leaves S4 while the lane register still holds lanes waits in a
+one-entry lane skid register, and S1 to S4 stall together from the next cycle
+until the lane register is released. Empty stages stall as well, so a gap
+between two requests does not absorb the stall. The stall is taken from the
+skid flag, a flop, so lane_grant reaches only the lane register. A request
+that is accepted while S1 holds waits in the request skid register, and
+seq_req_ready is 0 while that register is full. A stalled S2 reads its layout
+word again in every cycle.
+
+A register access takes the layout SRAM for one cycle in which S2 needs no
+read, which is a cycle in which S1 to S4 move or S2 is empty. In the first
+case the request in S1 stays there one cycle longer.
 
 Lanes with an error status need no bank. They are granted in their first cycle
 and pass a five-stage error pipe in the top, which brings them to desc_ret in
 cycle 11 like a hit.
 
 No combinational path crosses a partition boundary. Every partition output
-comes from a flop, and every input reaches a flop through a few gates.
+comes from a flop, and every input reaches a flop through a few gates, at
+most three in the bank.
 
 3.3 Stalls
 ----------
@@ -279,9 +303,10 @@ is any of the following:
   uses,
 * a register access that takes the layout SRAM from the request.
 
-The cycles that each kind adds are given in the interface specification,
-section 2.4. The workload figure hit_latency_cycles is the largest latency of
-the hits that met none of them.
+The interface specification, section 2.4, gives the rules for the grant
+cycle of each lane and the latest cycle that the stalls allow. The workload
+figure hit_latency_cycles is the largest latency of the hits that met none of
+them.
 
 4 Fill protocol
 ===============
@@ -305,47 +330,64 @@ one line can be requested from L2 twice.
 -----------------
 
 The L2 fill has no ready. The top registers each fill once and passes it to
-the bank named by its id, which writes the line into the data flops of the
-entry in the cycle it arrives. Lookups in S6 to S9 cannot be stopped, so the
-fill then needs two cycles in which S6 holds no lookup. It takes them from the
-bank's lookup input, which it holds for two cycles with lookup_ready at 0, and
-S6 is free in the cycle after each. In the base revision a waiting fill takes
-the input at once. The writes of a fill whose free S6 cycles are s and s + 1
-are given in the following table.
+the bank named by its id, so a fill on l2_fill in cycle f reaches the bank
+pins in cycle a = f + 1. The bank writes the line into the data flops of the
+entry in cycle a and registers fill_valid and fill_entry before its port
+arbiter, because they arrive too late to pass through it. Lookups in S6 to S9
+cannot be stopped, so the fill then takes the lookup input of the bank for
+two cycles with lookup_ready at 0, which leaves S6 free in the two cycles
+after. In the base revision a fill wins the port in the cycle after it
+reaches the bank. Fills win in arrival order and at most every other cycle,
+so fills that reach one bank back to back hold its input for four cycles in a
+row. The steps of a fill that wins in cycle a + 1 are given in the following
+table.
 
-===== =============================================== =======================================
-Cycle Tag SRAMs and valid bits                        Data SRAMs
-===== =============================================== =======================================
-s     tag word written, valid set, pseudo-LRU updated read by the lookup of S6 in cycle s - 3
-s + 1 idle                                            read by the lookup of S6 in cycle s - 2
-s + 2 lookups resume                                  read by the lookup of S6 in cycle s - 1
-s + 3                                                 half 0 of the line written
-s + 4                                                 half 1 of the line written
-===== =============================================== =======================================
+===== ======================= ==============================================
+Cycle Lookup input            Fill
+===== ======================= ==============================================
+a     lookups granted         line written into the data flops of the entry
+a + 1 lookups granted         fill wins the port
+a + 2 held, lookup_ready at 0
+a + 3 held, lookup_ready at 0 tag word written in the free S6 cycle, valid
+                              bit set, pseudo-LRU updated
+a + 4 lookups granted         S6 free, no write
+a + 5                         half 0 written in the free data SRAM cycle
+a + 6                         half 1 written, entry no longer matchable
+a + 8                         first answer on ``ret_``, at the earliest
+===== ======================= ==============================================
 
-The entry stays matchable until the second data write. A lookup that read the
-tags before cycle s merges into the entry instead of fetching the line into a
-second way, and a lookup that reads them later hits and reads the data SRAMs
-in cycle s + 5 or later. A lookup that hit the victim's old line read its data
-by cycle s + 2, before the overwrite.
+The entry stays matchable until its second data write. A lookup that read the
+tags before the tag write, in S6 in cycle a + 2 or earlier, merges into the
+entry instead of fetching the line into a second way. A lookup that reads the
+tags from cycle a + 5 on hits and reads the data SRAMs in cycle a + 7 or
+later. A lookup that hit the old line of the victim way read its data by
+cycle a + 4, before the overwrite.
 
 4.3 Answers
 -----------
 
 Waiting lookups are answered through an answer register in each bank, beside
-the descriptor register. After the line is written, the entry answers its
-waiting lookups one per cycle in list order and is free once the last is
-answered. The single return output of the bank shows the descriptor register
-whenever it holds a hit and the answer register otherwise. A hit is never held
-back. An answer stays until the top grants it.
+the descriptor register. After its second data write an entry answers its
+waiting lookups one per cycle, in the order in which they joined, and is free
+once the last is taken. When several entries are answering, the
+lowest-numbered one goes first. An answer is shown on ``ret_`` from the cycle
+after it enters the answer register, so at most one answer leaves a bank per
+cycle. The single return output of the bank shows the descriptor register
+whenever it holds a hit and the answer register otherwise. A hit is never
+held back. An answer stays until the top grants it.
 
 The return crossbar serves each lane from, in order, the bank that shows a hit
-for it (at most one can), the error pipe, and one answer for that lane chosen
-round robin among the banks. An answer therefore uses only slots that no hit
-or error needs. After every 16 cycles that an answer waits, its bank pulses
-ret_late. The top ORs and registers these pulses into ans_late, and the walker
-holds seq_req_ready at 0 for one cycle per pulse. That leaves one free slot on
-every lane 11 cycles later and delays no accepted request.
+for it (at most one can), the error pipe, and one answer for that lane.
+Answers for one lane are chosen round robin among the banks, with a separate
+order for each lane. The crossbar knows which lanes hits and errors will use
+from its own grants five cycles earlier, and an answer may use lane l only if
+no lane-l grant was made five cycles before. A lane whose lookup missed is
+therefore not given to an answer in that cycle either. If an answer has not
+been granted 17 cycles after it was loaded, its bank pulses ret_late, and
+again every 16 cycles while it waits. The top ORs and registers these pulses
+into ans_late, and the walker holds seq_req_ready at 0 for one cycle per
+pulse. That leaves one free slot on every lane 11 cycles later and delays no
+accepted request.
 
 4.4 Replay
 ----------
@@ -358,20 +400,34 @@ and misses that cannot be placed join the queue. Four places cover the worst
 case, which is the lookup in S8, the two behind it and one loaded in the last
 cycle before lookup_ready fell.
 
-Queued lookups pass S6 to S8 again once an entry has been freed. A replayed
-lookup returns through the answer register even when it hits, so it never
-meets a fixed-latency hit of another bank on its return lane.
+A queued lookup is issued again only after one of the following events has
+happened since it failed, an event in the cycle of the failure included:
+
+* an entry is freed, when its last answer is taken,
+* an entry finishes its second data write,
+* a flash clear.
+
+The lookup at the head of the queue is issued, one at a time. It is issued
+only in a cycle in which the answer register is empty and no entry is
+answering, and never into an S6 cycle that a fill has freed for itself. No
+answer is loaded while it passes S6 to S9. A replayed lookup that misses again
+goes to the back of the queue. One that hits returns through the answer
+register, so it never meets a fixed-latency hit of another bank on its return
+lane.
 
 4.5 L2 requests and credits
 ---------------------------
 
 Each bank presents its miss requests to the L2 arbiter of the top in
-allocation order and holds each until it is granted. The arbiter keeps a
-credit count that starts at L2_CREDITS = 8, falls by one with each L2 request
-and rises by one with each l2_req_credit pulse. While the count is above 0 it
-grants one bank per cycle, round robin, and sends l2_req from a flop in the
-next cycle with l2_req_id = {bank, entry}. A credit can come back after the
-fill of its request.
+allocation order and holds each until it is granted. A request appears on
+``miss_`` two cycles after its allocation in S8. The bank reloads its miss
+register only when it is empty, so the requests of one bank are at least two
+cycles apart. The arbiter keeps a credit count that starts at L2_CREDITS = 8.
+It chooses the bank to grant one cycle ahead, round robin among the banks
+with a request, leaving out the bank that it grants in the current cycle, and
+holds the choice in a flop (miss_grant). A credit is spent in the cycle of the
+grant, and l2_req is sent from a flop in the next cycle with l2_req_id =
+{bank, entry}. A credit can come back after the fill of its request.
 
 4.6 Generations and flash clears
 --------------------------------
@@ -382,23 +438,30 @@ every bank is cleared before such a commit. Lanes already in flight carry the
 old generation and could allocate and install a line after the clear, so the
 block drains first. The sequence is as follows.
 
-1. The walker stops accepting requests.
-2. It waits until S1 to S4 are empty.
-3. It waits until bank_busy has been 0 for three cycles in a row, which
-   covers the register stage of the top after the last grant. A bank's
-   lookup_busy is 1 while its lookup register, S6 to S8 or its replay queue
-   holds a lookup.
-4. It pulses flush_req for one cycle. The top registers it once and drives
-   flush to all four banks, which clear every valid bit in that cycle.
-5. For a wrap, the pointer commits.
-6. The register access is acknowledged, and requests are accepted again.
+1. The walker stops accepting requests, and seq_req_ready is 0 from the
+   next cycle.
+2. It waits for three cycles in a row in which S1 to S4, both skid registers
+   and the lane register are empty, seq_req_ready is 0 and bank_busy is 0.
+   bank_busy is the OR of the lookup_busy outputs of the banks, registered
+   once in the top. A bank's lookup_busy is 1 while its lookup register, S6
+   to S8 or its replay queue holds a lookup. The three cycles cover the busy
+   flop of the bank and the register of the top behind it, so every lane
+   granted before the drain has passed S8.
+3. It pulses flush_req for one cycle. The top registers it once and drives
+   flush to all four banks. flush opens their root gates, and the banks clear
+   every valid bit in that cycle.
+4. For a wrap, the pointer commits in the cycle of flush_req.
+5. The register access is acknowledged, and requests are accepted again.
 
-A write of 1 to bit 0 of CTRL runs the same sequence without step 5.
+A write of 1 to bit 0 of CTRL runs the same sequence without step 4.
 
 An entry that is outstanding at a clear is marked. It answers its waiting
 lookups from the fill data when the fill arrives, takes no further merge and
-writes neither tag nor data, so it takes no slots. A later miss to the same
-line allocates a new entry.
+writes neither tag nor data. Its fill takes no slots if it arrives after the
+clear or is still waiting for the port. A flash clear wins over a tag write in
+the same cycle, and a fill that wins the port in the cycle of the clear still
+holds its two input slots but writes neither tag nor data. A later miss to
+the same line allocates a new entry.
 
 5 Clocks, resets and modes
 ==========================
@@ -442,7 +505,8 @@ rst_n     clk     set pointers, valid bits, fill buffers, replay queues, answer
                   registers, pipeline valids, staging registers, L2 credits (to
                   8), outstanding MMU and L2 transactions, core side of the
                   register port
-rst_reg_n clk_reg bus side of the register port, reg_ack
+rst_reg_n clk_reg bus side of the register port, reg_ack, reg_rdata (to 0), the
+                  synchronizer of the core acknowledge
 ========= ======= =============================================================
 
 rst_n is the core reset of the shader array and is shared by the sequencer,
@@ -459,6 +523,13 @@ in progress, while bindings and cache contents stay. The core side finishes an
 access abandoned this way without acknowledging it, and the bus side starts no
 new access while its synchronized acknowledge is still 1, so a new access can
 never take the acknowledge of the old one.
+
+The synchronizer of the acknowledge on the bus side is itself cleared by
+rst_reg_n, so that guard sees 0 in the first clk_reg cycles after the reset.
+The reset covers this window. After its synchronizer it lasts at least two
+clk_reg cycles (40 ns), and the core side drops its acknowledge about 3 ns
+after the request of the bus side falls. This holds while the clk_reg period
+is at least three clk periods, which the 20 ns period meets by a wide margin.
 
 No port accepts a transfer while the logic behind it is in reset. The outcome
 of each reset at the ports is given in the interface specification, section 7.
@@ -477,7 +548,7 @@ Root gate      Open while
 walker         own work pending (pipeline, drain, translation outstanding),
                wake, seq_req_valid at the port, synchronized reset
 each bank      own work pending (lookups, fills, misses, answers, replays),
-               wake, synchronized reset
+               wake, flush, synchronized reset
 top core logic own work pending (lanes, error pipe, returns, fill register,
                register access), L2 request outstanding, credit count below 8,
                synchronized reset
@@ -490,13 +561,16 @@ because credits can return after the last fill. The clk_reg logic is small and
 has no root gate.
 
 The top raises the wake of bank b in the cycle before the bank must load a
-flop, when the lane register holds a valid lane with status 0 for bank b or
-the fill register of the top holds a fill for it. The wake of the walker is
-raised one cycle before each cfg_req and with each ans_late pulse. The reset
-synchronizers, the reset register of each partition, the wake logic and the
-register-port synchronizers run on the ungated clock, so a reset never waits
-for a gate. The test enable of every gate is scan_en. An idle array keeps
-every root gate closed while clk runs at the port.
+flop, when the lane register holds a valid lane with status 0 for bank b or the
+fill register of the top holds a fill for it, and with every flush, because a
+flash clear can reach a bank whose gate has closed after the drain. The wake of
+the walker is raised in the cycle before each cfg_req and with each ans_late
+pulse. The walker registers it before its root-gate enable, which is why it
+comes one cycle ahead. The reset synchronizers, the reset register of each
+partition, the wake logic and the register-port synchronizers run on the
+ungated clock, so a reset never waits for a gate. The test enable of every gate
+is scan_en. An idle array keeps every root gate closed while clk runs at the
+port.
 
 6 Floorplan
 ===========
@@ -807,7 +881,8 @@ The arbitration also needs lookup_ready of every bank in the same cycle.
 lookup_ready is a bank flop, but from u_bank3 it crosses the same 390 um back
 to the crossbar, so that path and the lane_grant budget are checked in the
 first placed timing of the top together with the lane data. If S5 comes out
-short, the spare pipeline cycle of section 3.1 goes there.
+short, the spare pipeline cycle of section 3.1 goes there. The first
+placement of the top left S5 with a setup slack of +124 ps at SS.
 
 9.4 Bank loop and root-gate enables
 -----------------------------------
@@ -839,12 +914,16 @@ window of at least 2 us for the power analysis.
 --------------------
 
 A Python reference model (model/dcw_model.py) is written from this
-specification before the RTL. It covers the set pointers with rebind, commit,
-fault and wrap, the layout words and register map, the status and address of
-each lane, bank selection, the cache state of each bank with its pseudo-LRU
-and fill buffer, and the hit latency with the cycles that each stall adds. It
-generates the walk vectors (tests/cases/walk_vectors.hex) that one testbench
-run drives through the ports.
+specification. It covers the set pointers with rebind, commit, fault and
+wrap, the layout words and register map, the status and address of each lane,
+bank selection, and the cache state of each bank with its pseudo-LRU, fill
+buffer and replay queue. For a given sequence of accepted requests, bank
+input stalls and register accesses it gives the exact grant and return cycle
+of every lane by the rules of section 3.2, and the latest cycle that the
+interface specification, section 2.4, states. Its self-check runs with make
+refmodel. It generates the walk vectors (tests/cases/walk_vectors.hex) that
+one testbench run drives through the ports, and make vectors checks that they
+are unchanged.
 
 11.2 Model checking
 -------------------
@@ -895,7 +974,7 @@ Run              Contents
 +test=wrap       sixteen rebinds with lookups and misses in flight, then lookups
                  to the same lines, and the clear through CTRL
 +test=errors     unbound binding, index out of range, pointer not bound, MMU
-                 fault
+                 fault, the walk vectors
 +test=credits    credits exhausted, fill buffer full with replay, a replayed
                  lookup against another bank's hit on its lane, credits returned
                  after the array went idle
@@ -905,8 +984,8 @@ Run              Contents
                  by a request to a set bound before it
 +test=reg_reset  clk_reg reset in the middle of a pointer write, then an access
                  in the first clk_reg cycle after it
-+test=idle_wake  a request in the first cycle after a long idle, and a fill after
-                 a long L2 delay with no other traffic
++test=idle_wake  a request in the first cycle after a long idle, and a fill and a
+                 translation after a long delay with no other traffic
 +test=random     a seeded random mix
 ================ ================================================================
 
@@ -921,8 +1000,7 @@ every chain, a four-state simulation in which no control output is unknown
 after reset, flat timing across the hierarchy, and a check of each target that
 the sign-off command does not measure.
 
-None of the checks in this section had been run when this revision was
-written.
+This specification does not record their results.
 
 12 ECO
 ======

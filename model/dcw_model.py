@@ -22,7 +22,7 @@ DADDR_W         = 46
 TAG_W           = 38
 DESC_W          = 256
 LINE_BITS       = 512
-FB_ENTRIES      = 3
+FB_ENTRIES      = 4
 FB_ENTRIES_MIN  = 2
 FB_ENTRIES_MAX  = 4
 WAIT_DEPTH      = 4
@@ -55,6 +55,7 @@ RETURN_DELAY    = 6
 HIT_LATENCY     = LANE_CYCLE + RETURN_DELAY
 LATENCY_LIMIT   = 12
 FILL_SLOTS      = 2
+FILL_HOLD_DELAY = 2
 
 STALL_KINDS     = ("layout_port", "earlier_request", "own_conflict", "bank_not_ready")
 
@@ -348,7 +349,8 @@ def plru_touch(bits, way):
 
 
 class Bank:
-    def __init__(self, number=0, fb_entries=FB_ENTRIES):
+    def __init__(self, number=0, fb_entries=None):
+        fb_entries = FB_ENTRIES if fb_entries is None else fb_entries
         if not FB_ENTRIES_MIN <= fb_entries <= FB_ENTRIES_MAX:
             raise ValueError(f"FB_ENTRIES {fb_entries} is outside {FB_ENTRIES_MIN} to {FB_ENTRIES_MAX}")
         self.number = number
@@ -514,7 +516,7 @@ class L2Request:
 
 
 class Block:
-    def __init__(self, fb_entries=FB_ENTRIES):
+    def __init__(self, fb_entries=None):
         self.walker = Walker()
         self.banks = [Bank(number, fb_entries) for number in range(BANKS)]
         self.reset()
@@ -683,11 +685,14 @@ class RequestTiming:
     lanes: list
 
 
+# The bank registers fill_valid before its port arbiter, so the first held
+# slot comes two cycles after the fill reaches the bank pins. Fills win in
+# arrival order and hold their slots back to back.
 def fill_slots(arrivals):
     slots = set()
     last = None
     for cycle in sorted(arrivals):
-        first = cycle + 1 if last is None else max(cycle + 1, last + 1)
+        first = cycle + FILL_HOLD_DELAY if last is None else max(cycle + FILL_HOLD_DELAY, last + 1)
         slots.update(range(first, first + FILL_SLOTS))
         last = first + FILL_SLOTS - 1
     return slots
@@ -722,12 +727,14 @@ def lane_timings(flight, blocked):
     return timings
 
 
-# S1 to S4 move together. While a stage_request waits in the skid behind the lane
+# S1 to S4 move together. While a request waits in the skid behind the lane
 # register, every earlier stage stalls, empty ones included, so a gap
-# between two requests does not absorb the hold.
-def schedule(requests, blocked=None, layout_busy=()):
+# between two requests does not absorb the hold. A register access waits for
+# a cycle in which S2 needs no layout read, and S1 holds if it was to move.
+def schedule(requests, blocked=None, layout_access=(), slots=None):
     blocked = blocked or {}
-    layout_busy = set(layout_busy)
+    accesses = sorted(layout_access)
+    slots = [] if slots is None else slots
     flights = []
     for accept, lanes in requests:
         if len(lanes) != LANES:
@@ -739,7 +746,7 @@ def schedule(requests, blocked=None, layout_busy=()):
 
     request_skid = stage_request = stage_select = stage_check = stage_sum = lane_skid = lane = None
     cycle = flights[0].accept if flights else 0
-    while not all(flight.done for flight in flights):
+    while accesses or not all(flight.done for flight in flights):
 
         # grants, errors at once, lowest lane first in each bank
         if lane is not None:
@@ -758,9 +765,13 @@ def schedule(requests, blocked=None, layout_busy=()):
         if lane is not None and lanes_done:
             lane.done = True
 
-        # stage enables
+        # stage enables and the layout SRAM port
         advance = lane_skid is None
-        issue = advance and stage_request is not None and cycle not in layout_busy
+        slot = bool(accesses) and accesses[0] <= cycle and (advance or stage_select is None)
+        if slot:
+            accesses.pop(0)
+            slots.append(cycle)
+        issue = advance and stage_request is not None and not slot
         if advance and stage_request is not None and not issue:
             stage_request.layout_wait += 1
         if issue:
@@ -805,6 +816,45 @@ def schedule(requests, blocked=None, layout_busy=()):
         timings.append(RequestTiming(flight.accept, flight.read, flight.enter, release,
                                      lane_timings(flight, blocked)))
     return timings
+
+
+# Latest grant of each lane under the stall bound. A request enters the lane
+# register after the last grant of the one ahead, and loses at most one cycle
+# for each cycle from its acceptance on in which the lane register holds an
+# earlier request past its first cycle or a register access takes the layout
+# port. From the lane register on, the grant follows the bank's ready cycles.
+def latest_grants(timings, blocked=None, slots=()):
+    blocked = blocked or {}
+    slots = set(slots)
+    held = set()
+    release = None
+    latest = []
+    for timing in timings:
+        enter = timing.accept + LANE_CYCLE
+        if release is not None:
+            enter = max(enter, release + 1)
+        while enter - timing.accept - LANE_CYCLE < sum(1 for cycle in range(timing.accept, enter)
+                                                       if cycle in held or cycle in slots):
+            enter += 1
+        grants = {}
+        for lane in timing.lanes:
+            if lane.bank == "error":
+                grants[lane.lane] = enter
+                continue
+            position = sum(1 for other in timing.lanes if other.bank == lane.bank and other.lane < lane.lane)
+            cycle = enter
+            while True:
+                if cycle not in blocked.get(lane.bank, ()):
+                    if position == 0:
+                        break
+                    position -= 1
+                cycle += 1
+            grants[lane.lane] = cycle
+        latest.append(grants)
+        if timing.enter is not None:
+            held.update(range(timing.enter + 1, timing.release + 1))
+            release = timing.release
+    return latest
 
 
 # ============================================================================
@@ -884,14 +934,16 @@ def command_schedule(arguments):
     for bank, cycle in arguments.fill:
         arrivals.setdefault(bank, []).append(cycle)
     blocked = {bank: fill_slots(cycles) for bank, cycles in arrivals.items()}
-    timings = schedule(arguments.requests, blocked, arguments.layout_busy)
-    print(f"{'req':>3} {'lane':>4} {'bank':>5} {'accept':>6} {'grant':>5} {'return':>6} {'latency':>7}  "
+    slots = []
+    timings = schedule(arguments.requests, blocked, arguments.layout_access, slots)
+    latest = latest_grants(timings, blocked, slots)
+    print(f"{'req':>3} {'lane':>4} {'bank':>5} {'accept':>6} {'grant':>5} {'return':>6} {'latency':>7} {'latest':>6}  "
           + " ".join(STALL_KINDS))
     for number, timing in enumerate(timings):
         for lane in timing.lanes:
             stalls = " ".join(f"{lane.stalls[kind]:>{len(kind)}}" for kind in STALL_KINDS)
             print(f"{number:>3} {lane.lane:>4} {str(lane.bank):>5} {timing.accept:>6} {lane.grant:>5} "
-                  f"{lane.ret:>6} {lane.latency:>7}  {stalls}")
+                  f"{lane.ret:>6} {lane.latency:>7} {latest[number][lane.lane] + RETURN_DELAY:>6}  {stalls}")
 
 
 def main(argv=None):
@@ -923,8 +975,8 @@ def main(argv=None):
     timing.add_argument("requests", type=parse_request, nargs="+")
     timing.add_argument("--fill", type=parse_bank_cycle, action="append", default=[],
                         metavar="BANK:CYCLE", help="fill_valid at the bank in CYCLE")
-    timing.add_argument("--layout-busy", type=int, action="append", default=[],
-                        metavar="CYCLE", help="register access holds the layout SRAM port")
+    timing.add_argument("--layout-access", type=int, action="append", default=[],
+                        metavar="CYCLE", help="register access asks for the layout SRAM port from CYCLE")
     timing.set_defaults(handler=command_schedule)
 
     arguments = parser.parse_args(argv)

@@ -5,6 +5,7 @@
 import argparse
 import contextlib
 import io
+import random
 import sys
 import traceback
 
@@ -219,22 +220,23 @@ def test_clear_drain(check):
     block.register_write(model.layout_address(0, 0, 0, 1), 0x1010_0800)
     bind(block, 0, 0, 0, 0x1000)
 
-    # four lines in bank 0 with three entries
+    # five lines in bank 0 with four entries
     results = block.request(1, 0, 0, 0, 0b1111, [0, 1, 2, 3])
-    check.equal("outcomes", [result.outcome for result in results], ["allocate", "allocate", "allocate", "replay"])
-    check.equal("held", block.request(2, 0, 0, 0, 0b0001, [0, 0, 0, 0])[0].outcome, "held")
+    check.equal("outcomes", [result.outcome for result in results], ["allocate"] * 4)
+    check.equal("fifth line", block.request(2, 0, 0, 0, 0b0001, [4, 0, 0, 0])[0].outcome, "replay")
+    check.equal("held", block.request(3, 0, 0, 0, 0b0001, [0, 0, 0, 0])[0].outcome, "held")
 
     # the clear waits for the replay and the held lookup
     check.equal("clear waits", block.register_write(0x000, 1), False)
     check.equal("not ready", block.ready, False)
-    check.raises("request during drain", model.ModelError, lambda: block.request(3, 0, 0, 0, 1, [0, 0, 0, 0]))
+    check.raises("request during drain", model.ModelError, lambda: block.request(4, 0, 0, 0, 1, [0, 0, 0, 0]))
     requests = block.issue_l2()
-    check.equal("l2 ids", [request.l2_id for request in requests], [0, 1, 2])
+    check.equal("l2 ids", [request.l2_id for request in requests], [0, 1, 2, 3])
     block.l2_fill(0, line_of(0xA0, 0xA1))
     check.equal("answer, then held hit", block.take_returns(),
-                [model.Return(0, 1, 0, 0xA0, True), model.Return(0, 2, 0, 0xA0, False)])
+                [model.Return(0, 1, 0, 0xA0, True), model.Return(0, 3, 0, 0xA0, False)])
     check.equal("clear done", block.access_pending, False)
-    check.equal("entries marked", [entry.marked for entry in block.banks[0].entries], [True, True, True])
+    check.equal("entries marked", [entry.marked for entry in block.banks[0].entries], [True] * 4)
 
     # marked entries answer but do not install
     block.l2_fill(1, line_of(0xB0, 0xB1))
@@ -276,13 +278,18 @@ def test_bank_wait_list(check):
 
 
 def test_bank_full(check):
-    bank = model.Bank(0, 3)
-    outcomes = [bank.lookup(tag, 0, 0, 1, 1, 0, tag)[0] for tag in (1, 2, 3, 4)]
-    check.equal("three entries", outcomes, ["allocate", "allocate", "allocate", "replay"])
-    check.equal("allocation order", [bank.grant_miss()[0] for _ in range(3)], [0, 1, 2])
+    bank = model.Bank(0)
+    check.equal("FB_ENTRIES default", len(bank.entries), 4)
+    outcomes = [bank.lookup(tag, 0, 0, 1, 1, 0, tag)[0] for tag in (1, 2, 3, 4, 5)]
+    check.equal("four entries", outcomes, ["allocate"] * 4 + ["replay"])
+    check.equal("allocation order", [bank.grant_miss()[0] for _ in range(4)], [0, 1, 2, 3])
     answers = bank.fill(1, line_of(0x22, 0))
     check.equal("answer", answers, [model.Answer(0, 0, 2, 0x22, False)])
-    check.equal("replay allocates", bank.grant_miss(), (1, 0x80))
+    check.equal("replay allocates", bank.grant_miss(), (1, 0xA0))
+
+    three = model.Bank(0, 3)
+    outcomes = [three.lookup(tag, 0, 0, 1, 1)[0] for tag in (1, 2, 3, 4)]
+    check.equal("FB_ENTRIES 3", outcomes, ["allocate"] * 3 + ["replay"])
 
     small = model.Bank(0, 2)
     outcomes = [small.lookup(tag, 0, 0, 1, 1)[0] for tag in (1, 2, 3)]
@@ -396,19 +403,30 @@ def test_timing(check):
     check.equal("seven accepted", len(model.schedule([(cycle, [0, 0, 0, 0]) for cycle in range(7)])), 7)
     check.raises("ready low", ValueError, lambda: model.schedule([(cycle, [0, 0, 0, 0]) for cycle in range(8)]))
 
-    # fills take two input slots
-    check.equal("fill slots", model.fill_slots([4]), {5, 6})
-    check.equal("fill slots back to back", model.fill_slots([4, 5]), {5, 6, 7, 8})
-    timings = model.schedule([(0, [0, 1, "error", None])], {0: model.fill_slots([4])})
+    # fills take two input slots, two cycles after the bank pins
+    check.equal("fill slots", model.fill_slots([4]), {6, 7})
+    check.equal("fill slots back to back", model.fill_slots([4, 5]), {6, 7, 8, 9})
+    check.equal("fill slots apart", model.fill_slots([4, 7]), {6, 7, 9, 10})
+    timings = model.schedule([(0, [0, 1, "error", None])], {0: model.fill_slots([3])})
     check.equal("fill stall", lane_cycles(timings[0]), [(0, 7, 13, 13), (1, 5, 11, 11), (2, 5, 11, 11)])
     check.equal("fill stall kind", timings[0].lanes[0].stalls["bank_not_ready"], 2)
 
     # register access on the layout port
-    timings = model.schedule([(0, [0, None, None, None]), (1, [1, None, None, None])], layout_busy=[1])
+    timings = model.schedule([(0, [0, None, None, None]), (1, [1, None, None, None])], layout_access=[1])
     check.equal("layout port", lane_cycles(timings[0]), [(0, 6, 12, 12)])
     check.equal("layout port behind", lane_cycles(timings[1]), [(0, 7, 13, 12)])
     check.equal("layout port kinds",
                 (timings[0].lanes[0].stalls["layout_port"], timings[1].lanes[0].stalls["earlier_request"]), (1, 1))
+
+    # access deferred behind a stall
+    slots = []
+    timings = model.schedule([(0, [0, 0, 0, 0]), (1, [1, None, None, None]), (4, [2, None, None, None]),
+                              (5, [3, None, None, None])], layout_access=[6], slots=slots)
+    check.equal("layout access waits", slots, [9])
+    check.equal("layout access behind a stall", [lane_cycles(timing)[0][1] for timing in timings[1:]], [9, 12, 14])
+    check.equal("layout access charged", timings[3].lanes[0].stalls["layout_port"], 1)
+    timings = model.schedule([(0, [0, None, None, None])], layout_access=[0, 3])
+    check.equal("layout access on an empty S1", lane_cycles(timings[0]), [(0, 5, 11, 11)])
 
     # empty mask
     timings = model.schedule([(0, [None] * 4), (1, [2, None, None, None])])
@@ -417,10 +435,60 @@ def test_timing(check):
 
     # latency is the hit latency plus every stall
     timings = model.schedule([(0, [0, 0, 1, 1]), (1, [1, 1, 1, 2]), (5, [3, "error", 3, 0])],
-                             {1: model.fill_slots([6]), 3: {12, 13}}, layout_busy=[2])
+                             {1: model.fill_slots([6]), 3: {12, 13}}, layout_access=[2])
     sums = [lane.latency == model.HIT_LATENCY + sum(lane.stalls.values())
             for timing in timings for lane in timing.lanes]
     check.equal("stall sum", all(sums), True)
+
+
+# A request is offered in every cycle until seq_req_ready lets it in.
+def random_requests(generator, count, blocked, accesses):
+    requests = []
+    cycle = 0
+    while len(requests) < count:
+        cycle += generator.choice((1, 1, 1, 2, 4))
+        lanes = [generator.choice((None, "error", 0, 0, 0, 1, 2, 3)) for _ in range(model.LANES)]
+        while True:
+            try:
+                model.schedule(requests + [(cycle, lanes)], blocked, accesses)
+                break
+            except ValueError:
+                cycle += 1
+        requests.append((cycle, lanes))
+    return requests
+
+
+def test_stall_bound(check):
+    # exact where the interface gives exact values
+    timings = model.schedule([(0, [0, 1, 2, 3]), (1, [0, 0, 0, 0]), (10, [2, 2, None, 3])])
+    latest = model.latest_grants(timings)
+    check.equal("no stall", [lane.latency for lane in timings[0].lanes], [11] * 4)
+    check.equal("one bank", [lane.latency for lane in timings[1].lanes], [11, 12, 13, 14])
+    check.equal("two on one bank", [lane.latency for lane in timings[2].lanes], [11, 12, 11])
+    grants = [[lane.grant for lane in timing.lanes] for timing in timings]
+    bounds = [[latest[number][lane] for lane in sorted(latest[number])] for number in range(3)]
+    check.equal("bound exact", bounds, grants)
+
+    # the stated latest cycle is an upper bound, and not always reached
+    generator = random.Random(11)
+    late = early = lanes = 0
+    for _ in range(40):
+        blocked = {}
+        for bank in range(model.BANKS):
+            arrivals = [generator.randrange(0, 400) for _ in range(generator.randrange(0, 12))]
+            blocked[bank] = model.fill_slots(arrivals)
+        accesses = [generator.randrange(0, 300) for _ in range(generator.randrange(0, 3))]
+        requests = random_requests(generator, 60, blocked, accesses)
+        slots = []
+        timings = model.schedule(requests, blocked, accesses, slots)
+        latest = model.latest_grants(timings, blocked, slots)
+        for number, timing in enumerate(timings):
+            for lane in timing.lanes:
+                lanes += 1
+                late += lane.grant > latest[number][lane.lane]
+                early += lane.grant < latest[number][lane.lane]
+    check.equal("never after the stated latest", late, 0)
+    check.equal("sometimes before it", (lanes > 5000, early > 0), (True, True))
 
 
 # ============================================================================
@@ -473,17 +541,25 @@ def tag_match_without_gen(word, tag, owner, gen):
     return (word.tag, word.owner) == (tag, owner)
 
 
+def latest_without_stalls(timings, blocked=None, slots=()):
+    return [{lane.lane: timing.accept + model.LANE_CYCLE for lane in timing.lanes} for timing in timings]
+
+
 MUTANTS = {
     "no_wrap":          lambda: setattr(model, "DADDR_MASK", (1 << 64) - 1),
     "count_first":      lambda: setattr(model, "lane_status", lane_status_count_first),
     "hit_without_gen":  lambda: setattr(model.Bank, "tag_match", staticmethod(tag_match_without_gen)),
     "victim_way_0":     lambda: setattr(model, "plru_victim", lambda bits: 0),
     "one_fill_slot":    lambda: setattr(model, "FILL_SLOTS", 1),
+    "fill_hold_one":    lambda: setattr(model, "FILL_HOLD_DELAY", 1),
+    "three_entries":    lambda: setattr(model, "FB_ENTRIES", 3),
+    "latest_no_stall":  lambda: setattr(model, "latest_grants", latest_without_stalls),
 }
 
 TESTS = [test_layout, test_lane, test_address_fields, test_register_map, test_registers, test_rebind,
          test_generation_wrap, test_clear_drain, test_bank_merge, test_bank_wait_list, test_bank_full,
-         test_bank_flush, test_plru, test_l2_credits, test_timing, test_command_line, test_vector_coverage]
+         test_bank_flush, test_plru, test_l2_credits, test_timing, test_stall_bound, test_command_line,
+         test_vector_coverage]
 
 
 def main():
