@@ -15,11 +15,16 @@ ci: ## every landing: model, bench and mutants, bank placement, equivalence, ear
 	  if [ -n "$$failed" ]; then echo "CI FAIL:$$failed"; exit 1; fi; \
 	  echo "CI PASS"
 
+# The three levels run side by side, four cores each, each in its own folder.
 ci-signoff: ## sign-off groups of every landing on each level
-	@failed=0; \
-	  for level in $(CI_LEVELS); do \
-	    signoff run signoff/$$level.toml --only $(CI_SIGNOFF) || failed=1; \
+	@mkdir -p $(BUILD)/ci
+	@for level in $(CI_LEVELS); do \
+	    signoff run signoff/$$level.toml --only $(CI_SIGNOFF) -j 4 \
+	      --out $(BUILD)/ci/$$level > $(BUILD)/ci/$$level.log 2>&1 & \
 	  done; \
+	  failed=0; \
+	  for job in $$(jobs -p); do wait $$job || failed=1; done; \
+	  for level in $(CI_LEVELS); do tail -3 $(BUILD)/ci/$$level.log; done; \
 	  exit $$failed
 
 # The bank is checked on the database that ci-place leaves, the walker and

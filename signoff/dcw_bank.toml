@@ -27,6 +27,63 @@ model = ["tb/sram/fakeram_32x46.sv"]
 name  = "fakeram_256x128"
 model = ["tb/sram/fakeram_256x128.sv"]
 
+# The walker's SRAM stands only in the testbench, which runs the whole block.
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["tb/sram/fakeram7_128x64.sv"]
+
+# ------------------------------------------------------------ port budgets
+# Functional budgets of the partition's ports, derived from the top's with
+# the top's wire and logic on its side. The first entry that names a port
+# binds it, so each exception stands ahead of the group that it leaves.
+[[timing.port]]
+name = ["lookup_ready", "lookup_busy"]
+modes = ["func"]
+output_ns = [0.0, 0.75]
+
+[[timing.port]]
+name = ["lookup_*"]
+modes = ["func"]
+input_ns = [0.0, 0.75]
+
+[[timing.port]]
+name = ["ret_grant", "miss_grant"]
+modes = ["func"]
+input_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = ["ret_*", "miss_*"]
+modes = ["func"]
+output_ns = [0.0, 0.75]
+
+[[timing.port]]
+name = ["fill_*", "wake"]
+modes = ["func"]
+input_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = ["flush", "rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+# Shift mode holds every port to 45% of its period, as the top does.
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 45.0]
+output_pct = [0.0, 45.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
 # ------------------------------------------------------------ scan
 [[inserted]]
 hold   = { scan_en = 0 }

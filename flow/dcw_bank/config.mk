@@ -6,7 +6,8 @@
 export PLATFORM              = asap7
 export DESIGN_NAME           = dcw_bank
 export DESIGN_NICKNAME       = dcw_bank
-export SDC_FILE              = $(DESIGN_DIR)/../scripts/flow.sdc
+export LAYOUT_SDC            = $(DESIGN_DIR)/../scripts/flow.sdc
+export SDC_FILE              = $(LAYOUT_SDC)
 
 # ---------------------------------------------------------------- libraries
 export ASAP7_USE_VT          = RVT LVT SLVT
@@ -48,3 +49,30 @@ export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/../scripts/scan_stitch.tcl
 export POST_RESIZE_TCL       = $(DESIGN_DIR)/../scripts/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL  = $(DESIGN_DIR)/../scripts/eco_room.tcl
 export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/../scripts/place_report.tcl
+
+# ---------------------------------------------------------------- clock tree
+export PRE_CTS_TCL           = $(DESIGN_DIR)/../scripts/cts_prepare.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL          = $(DESIGN_DIR)/../scripts/cts_repair.tcl
+# The tree is built of SLVT buffers. Every enable of the root gate counts
+# from the flops' mean clock arrival, so the tree's insertion delay below the
+# gate comes straight off its budget (about 260 ps of RVT against 180).
+export CTS_BUF_LIST          = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export GATE_SLACK_MARGIN     = 20
+# Hold keeps 10 ps in hand, since sign-off times each corner alone on its
+# own extraction.
+export HOLD_SLACK_MARGIN     = 10
+
+# ---------------------------------------------------------------- routing
+export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/../scripts/grt_report.tcl
+# Detailed routing starts only within 20 ps of setup at global route.
+export ROUTE_SETUP_FLOOR     = -20
+export PRE_DETAIL_ROUTE_TCL  = $(DESIGN_DIR)/../scripts/route_check.tcl
+export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/../../tools/hooks/route_repair.tcl
+export ROUTE_HOLD_MARGIN     = $(HOLD_SLACK_MARGIN)
+# Decap cells carry M1 shapes that can break spacing to the routed wires,
+# so the rows are filled with plain fillers.
+export FILL_CELLS            = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+
+# ---------------------------------------------------------------- finish
+export POST_FINAL_REPORT_TCL = $(DESIGN_DIR)/../scripts/final_summary.tcl

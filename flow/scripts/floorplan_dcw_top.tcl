@@ -2,13 +2,13 @@
 # floorplan_dcw_top.tcl : partition placement and channels of the top
 # ============================================================================
 
-source $::env(DESIGN_DIR)/../scripts/macro_util.tcl
+source $::env(DESIGN_DIR)/../scripts/plan_top.tcl
 
 set block [ord::get_db_block]
-lassign [core_box] core_x0 core_y0 core_x1 core_y1
+set core_y1 [ord::dbu_to_microns [[$block getCoreArea] yMax]]
 
 # ---------------------------------------------------------------- partitions
-set plan [top_plan]
+set plan [bank_row_plan]
 foreach name {u_bank0 u_bank1 u_bank2 u_bank3 u_walker} {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
@@ -32,3 +32,14 @@ for {set index 0} {$index < 3} {incr index} {
   set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
   $blockage setSoft
 }
+
+# ---------------------------------------------------------------- strip under the bank row
+# No cell stands in the 4.32 um under the bank row. The bank pins, the L2
+# wires that come down past banks 1 and 2 on M7 and the fill broadcast to all
+# four banks all turn there, and with the fill register and its repeaters in
+# the same rows the horizontal routes overflowed.
+lassign [dict get $plan u_bank0] row_x0 bank_y
+lassign [dict get $plan u_bank3] row_x1
+odb::dbBlockage_create $block \
+  [ord::microns_to_dbu $row_x0] [ord::microns_to_dbu [expr {$bank_y - 4.32}]] \
+  [ord::microns_to_dbu [expr {$row_x1 + $bank_w}]] [ord::microns_to_dbu $bank_y]

@@ -3,9 +3,9 @@
 # ============================================================================
 
 # Cell and wire parts of a path, in ps: a step into an instance output is a
-# cell delay, any other step is the wire before a load. A register start
-# counts its clock-to-output as logic, and a port start leaves its input
-# delay out, since that time is spent outside.
+# cell delay, any other step is the wire before a load. The start's own
+# time is left out, a register's clock-to-output as well as a port's input
+# delay, so that the clock tree's latency never shows as logic.
 proc path_parts {path_end} {
   set cell 0.0
   set wire 0.0
@@ -15,16 +15,13 @@ proc path_parts {path_end} {
     set pin [get_property $point pin]
     set arrival [get_property $point arrival]
     set cell_output [expr {![get_property $pin is_port] && [get_property $pin direction] eq "output"}]
-    if {$previous eq ""} {
+    if {$previous ne ""} {
       if {$cell_output} {
-        set cell $arrival
+        set cell [expr {$cell + $arrival - $previous}]
         incr cells
+      } else {
+        set wire [expr {$wire + $arrival - $previous}]
       }
-    } elseif {$cell_output} {
-      set cell [expr {$cell + $arrival - $previous}]
-      incr cells
-    } else {
-      set wire [expr {$wire + $arrival - $previous}]
     }
     set previous $arrival
   }

@@ -2,6 +2,8 @@
 # pdn_top.tcl : top grid, M8 and M9 mesh down to the partitions
 # ============================================================================
 
+source $::env(DESIGN_DIR)/../scripts/plan_top.tcl
+
 # ---------------------------------------------------------------- nets
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
@@ -9,16 +11,22 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ---------------------------------------------------------------- core grid
-# Rails and M5 and M6 straps serve the top's own cells. M7 runs everywhere at
-# 9.6 um for each net, over the partitions too, and the M8 and M9 mesh above
-# it carries the supply from the bump sites, which stand 40 um apart for each
-# rail on M9.
+# Rails and M5 and M6 straps serve the top's own cells, which are sparse.
+# Every horizontal route of the band must cross each M5 column, and the via
+# stacks from the rails up to a strap take M4 tracks there. The M5 straps of
+# the two nets therefore stand apart, each net every 10.8 um, so that a
+# column holds a stack every other row only. With the partitions' pairs of
+# straps every 5.4 um these columns overflowed under the bank row. M7 runs
+# everywhere at 9.6 um for each net, over the partitions too, and the M8 and
+# M9 mesh above it carries the supply from the bump sites, which stand 40 um
+# apart for each rail on M9.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.256 -pitch 9.6  -offset 2.0
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 5.28  -pitch 10.8 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width $::m7_strap_width -spacing $::m7_strap_spacing \
+  -pitch $::m7_strap_pitch -offset $::m7_strap_offset
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 8.4   -pitch 20.0 -offset 5.0
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 18.4  -pitch 40.0 -offset 10.0
 add_pdn_connect -grid core -layers {M1 M2}

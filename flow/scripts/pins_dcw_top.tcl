@@ -3,13 +3,13 @@
 # ============================================================================
 
 source $::env(DESIGN_DIR)/../scripts/pin_edges.tcl
-source $::env(DESIGN_DIR)/../scripts/macro_util.tcl
+source $::env(DESIGN_DIR)/../scripts/plan_top.tcl
 
 set die [[ord::get_db_block] getDieArea]
 set width [ord::dbu_to_microns [$die dx]]
 set height [ord::dbu_to_microns [$die dy]]
 set margin 4.0
-set plan [top_plan]
+set plan [bank_row_plan]
 lassign [dict get $plan u_walker] walker_x walker_y
 lassign [dict get $plan walker_size] walker_w walker_h
 lassign [dict get $plan bank_size] bank_w bank_h
@@ -24,23 +24,56 @@ proc lane_bits {lane} {
 }
 
 # ---------------------------------------------------------------- south
-# The sequencer request lies right under the walker. Return lanes 0 and 1
-# take the edge west of it and lanes 2 and 3 the edge east of the clock,
-# which enters at the middle.
+# The sequencer request lies right under the walker, and the clock enters at
+# the middle. The four return lanes take the edge east of the clock in
+# order, beside the return crossbar, which is placed east of the walker.
+# Lanes west of the walker had to pass under it, and overflowed the strip
+# between the walker and the edge.
 set middle [expr {$width / 2}]
 place_edge_pins south M5 [concat seq_req_valid seq_req_ready [bus_bits seq_req_id] seq_req_bind \
   [bus_bits seq_req_set] [bus_bits seq_req_binding] [bus_bits seq_req_mask] [bus_bits seq_req_index]] \
   $walker_x [expr {$walker_x + $walker_w}]
-place_edge_pins south M5 [concat [lane_bits 0] [lane_bits 1]] $margin [expr {$walker_x - 1.0}]
 place_edge_pins south M5 [list rst_n clk] [expr {$middle - 1.0}] [expr {$middle + 1.0}]
-place_edge_pins south M5 [concat [lane_bits 2] [lane_bits 3]] [expr {$middle + 2.0}] [expr {$width - $margin}]
+place_edge_pins south M5 [concat [lane_bits 0] [lane_bits 1] [lane_bits 2] [lane_bits 3]] \
+  [expr {$middle + 2.0}] [expr {$width - $margin}]
 
 # ---------------------------------------------------------------- north
-# L2 sits above the two middle banks, and its buses cross them on M7.
-place_edge_pins north M7 [concat \
+# L2 sits above the two middle banks, and its buses cross them on M7. Each
+# pin takes an M7 track clear of the grid's M7 straps, so that its wire runs
+# straight down over the bank. A pin under a strap would need a jog in the
+# few um above the bank row, which overflowed there.
+set layer [[ord::get_db_tech] findLayer M7]
+set grid [[ord::get_db_block] findTrackGrid $layer]
+set track_start [ord::dbu_to_microns [lindex [$grid getGridPatternX 0] 0]]
+set track_pitch [ord::dbu_to_microns [lindex [$grid getGridPatternX 0] 2]]
+set core_x0 [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]
+set strap_step [expr {$::m7_strap_width + $::m7_strap_spacing}]
+set keep_off [expr {$::m7_strap_width / 2 + 0.04 + [ord::dbu_to_microns [$layer getWidth]] / 2}]
+
+set north_pins [concat \
   l2_req_valid [bus_bits l2_req_id] [bus_bits l2_req_addr] l2_req_credit \
-  l2_fill_valid [bus_bits l2_fill_id] [bus_bits l2_fill_data]] \
-  $bank1_x [expr {$bank2_x + $bank_w}]
+  l2_fill_valid [bus_bits l2_fill_id] [bus_bits l2_fill_data]]
+set free_tracks {}
+set x [expr {$track_start + ceil(($bank1_x - $track_start) / $track_pitch) * $track_pitch}]
+while {$x < $bank2_x + $bank_w} {
+  set from_strap [expr {fmod($x - $core_x0 - $::m7_strap_offset, $strap_step)}]
+  if {$from_strap > $keep_off && $strap_step - $from_strap > $keep_off} {
+    lappend free_tracks $x
+  }
+  set x [expr {$x + $track_pitch}]
+}
+set step [expr {double([llength $free_tracks]) / [llength $north_pins]}]
+if {$step < 2} {
+  error "pins: [llength $north_pins] north pins on [llength $free_tracks] free M7 tracks"
+}
+set pin_width [ord::dbu_to_microns [$layer getWidth]]
+set position [expr {$step / 2}]
+foreach pin $north_pins {
+  set x [lindex $free_tracks [expr {int($position)}]]
+  place_pin -pin_name $pin -layer M7 -location [list $x $height] -pin_size [list $pin_width 0.2] \
+    -force_to_die_boundary
+  set position [expr {$position + $step}]
+}
 
 # ---------------------------------------------------------------- west
 # The MMU port, level with the walker.

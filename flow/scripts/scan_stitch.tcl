@@ -169,3 +169,6 @@ foreach {index flops} $chains {
   utl::info FLW 902 "Scan chain $index: [llength $flops] flops."
 }
 close $report
+
+# The port buffers made here join the supply nets like every other cell.
+global_connect
