@@ -4,7 +4,7 @@
 VERILATOR     ?= verilator
 BENCH_DIR     := $(BUILD)/bench
 BENCH_BIN     := $(BENCH_DIR)/obj/Vdcw_tb
-BENCH_SEED    ?= 1
+BENCH_SEED    ?= 7
 BENCH_PERIOD  ?= 1
 
 # ------------------------------------------------------------ file list

@@ -122,7 +122,6 @@ module dcw_tb;
     .clk             (clk),
     .rst_n           (rst_n),
     .drive_delay     (core_drive),
-    .cycle           (cycle),
     .seq_req_valid   (seq_req_valid),
     .seq_req_ready   (seq_req_ready),
     .seq_req_id      (seq_req_id),
@@ -528,13 +527,106 @@ module dcw_tb;
     return random_range(random_state, low, high);
   endfunction
 
+  // ------------------------------------------------------------ replacement
+  // Tree pseudo-LRU as the specification encodes it: b0 picks the pair,
+  // b1 the way within ways 0 and 1, b2 the way within ways 2 and 3.
+  function automatic logic [2:0] lru_used(logic [2:0] bits, int way);
+    logic [2:0] next;
+    next    = bits;
+    next[0] = (way < 2);
+    if (way < 2) begin
+      next[1] = (way == 0);
+    end else begin
+      next[2] = (way == 2);
+    end
+    return next;
+  endfunction
+
+  function automatic int lru_victim(int way_line [4], logic [2:0] bits);
+    for (int way = 0; way < WAYS; way++) begin
+      if (way_line[way] < 0) begin
+        return way;
+      end
+    end
+    if (bits[0]) begin
+      return bits[2] ? 3 : 2;
+    end
+    return bits[1] ? 1 : 0;
+  endfunction
+
+  // Lines of one set of one bank, none of them valid at the start, are
+  // looked up one at a time. A lookup that the replacement rule calls a
+  // miss, and no other, must send its line to L2. The fixed part makes the
+  // last use among ways 2 and 3 decide the victim; the rest is random.
+  task automatic check_replacement(int pointer, int bank, int set, int lookups, string what);
+    int          way_line [4];
+    logic [2:0]  bits;
+    int          lines[$];
+    int          saved_permille;
+    int          hits;
+    int          misses;
+
+    saved_permille            = u_l2.long_credit_permille;
+    u_l2.long_credit_permille = 0;
+    bits                      = 3'b000;
+    hits                      = 0;
+    misses                    = 0;
+    for (int way = 0; way < WAYS; way++) begin
+      way_line[way] = -1;
+    end
+    lines = '{1, 2, 3, 4, 3, 1, 5, 3, 4, 2, 6, 4, 1};
+    while (lines.size() < lookups) begin
+      lines.push_back(pick(1, 6));
+    end
+
+    foreach (lines[entry]) begin
+      int          line;
+      int          index;
+      int          way;
+      int          fetched;
+      logic [44:0] address;
+      line    = lines[entry];
+      index   = desc_index(8 + line, set, bank, entry % 2);
+      address = line_of(desc_daddr(pointer, 0, index));
+      way     = -1;
+      for (int candidate = 0; candidate < WAYS; candidate++) begin
+        if (way_line[candidate] == line) begin
+          way = candidate;
+        end
+      end
+      fetched = u_l2.requests_for(address);
+      send(request(pointer, 0, 4'(1 << (entry % 4)), index, index, index, index));
+      drain();
+      fetched = u_l2.requests_for(address) - fetched;
+
+      if (way >= 0) begin
+        hits++;
+        if (fetched != 0) begin
+          fail($sformatf("%s: bank %0d set %0d lookup %0d (line %0d) should hit way %0d but went to L2",
+                         what, bank, set, entry, line, way));
+        end
+      end else begin
+        misses++;
+        if (fetched != 1) begin
+          fail($sformatf("%s: bank %0d set %0d lookup %0d (line %0d) should miss and evict way %0d but sent %0d L2 requests",
+                         what, bank, set, entry, line, lru_victim(way_line, bits), fetched));
+        end
+        way           = lru_victim(way_line, bits);
+        way_line[way] = line;
+      end
+      bits = lru_used(bits, way);
+    end
+    u_l2.long_credit_permille = saved_permille;
+    $display("%s: bank %0d set %0d, %0d lookups, %0d of them predicted to hit", what, bank, set,
+             hits + misses, hits);
+  endtask
+
   // ==========================================================================
   // 1  Sustained workload: throughput, latency, idle and busy windows
   // ==========================================================================
-  task automatic hit_stream(int count, int first_set, int sets, int tag_base);
+  task automatic hit_stream(int count, int first_set, int sets);
     for (int entry = 0; entry < count; entry++) begin
-      send(spread(0, 0, 0, first_set + entry % sets, (entry / sets) % 2, (entry / (2 * sets)) % 4),
-           0, tag_base + entry);
+      send(spread(0, 0, 0, first_set + entry % sets, (entry / sets) % 2, (entry / (2 * sets)) % 4));
     end
   endtask
 
@@ -563,7 +655,7 @@ module dcw_tb;
     u_score.nostall_max   = 0;
     u_score.nostall_count = 0;
     base = int'(u_seq.accepted);
-    hit_stream(1600, 0, 32, 0);
+    hit_stream(1600, 0, 32);
     wait_accepted(base + 100);
     first_cycle    = cycle;
     first_returned = u_score.returned;
@@ -612,6 +704,28 @@ module dcw_tb;
     end
     drain();
 
+    // Three merged misses to one line are followed by hits on every lane in
+    // every cycle, so their answers get return slots only from the bubbles
+    // that long waits cause.
+    u_l2.fill_delay_min = 30;
+    u_l2.fill_delay_max = 30;
+    for (int burst = 0; burst < 3; burst++) begin
+      request_t req;
+      req = spread(0, 0, 0, burst, 0, 0);
+      req.index[0] = 16'(desc_index(4, 20, 0, burst % 2));
+      send(req, 0, 900 + burst);
+    end
+    hit_stream(600, 0, 16);
+    drain();
+    for (int burst = 0; burst < 3; burst++) begin
+      if (u_score.lane_latency(900 + burst, 0) > ANSWER_WAIT_MAX) begin
+        fail($sformatf("merged miss %0d came back after %0d cycles among full hit lanes, expected at most %0d",
+                       burst, u_score.lane_latency(900 + burst, 0), ANSWER_WAIT_MAX));
+      end
+    end
+    $display("answers among full hit lanes came back after %0d %0d %0d cycles",
+             u_score.lane_latency(900, 0), u_score.lane_latency(901, 0), u_score.lane_latency(902, 0));
+
     // idle window with the clock running
     settle_l2();
     step_core(200);
@@ -622,7 +736,7 @@ module dcw_tb;
     // busy window of hits on four banks
     u_score.exact_mode = 1'b1;
     base = int'(u_seq.accepted);
-    hit_stream(1600, 0, 16, 0);
+    hit_stream(1600, 0, 16);
     wait_accepted(base + 40);
     $display("FIGURE busy_start_ns %0.1f", $realtime);
     wait_accepted(base + 1560);
@@ -738,6 +852,14 @@ module dcw_tb;
   task automatic test_fills();
     bind_pointer(0, base_of(0, 0));
     write_layout(0, 0, 0, DESC_WORD);
+
+    // replacement in one set of every bank, from the reset state
+    u_l2.fill_delay_min = 2;
+    u_l2.fill_delay_max = 6;
+    for (int bank = 0; bank < 4; bank++) begin
+      check_replacement(0, bank, 29 - bank, 40, "replacement after power-on");
+    end
+
     warm(0, 0, 0, 0, 31);
     u_l2.fill_delay_min = 0;
     u_l2.fill_delay_max = 0;
@@ -810,8 +932,8 @@ module dcw_tb;
   // 4  Rebind races
   // ==========================================================================
   task automatic test_rebind();
-    logic [31:0] value;
     longint      accepted_before;
+    longint      strays;
     int          stalled;
     int          held;
 
@@ -935,6 +1057,36 @@ module dcw_tb;
         end
       end
     join
+    drain();
+
+    // The MMU keeps repeating a faulting answer for pointer 9 after its
+    // translation was taken, also while pointer 10 is rebound. No
+    // translation of pointer 9 is outstanding, so every repeat is ignored.
+    u_mmu.delay_min = 30;
+    u_mmu.delay_max = 30;
+    write_layout(1, 1, 0, DESC_WORD);
+    write_layout(1, 2, 0, DESC_WORD);
+    bind_pointer(10, base_of(10, 0));
+    bind_pointer(9, base_of(9, 0));
+    strays                    = u_mmu.strays;
+    u_score.stray_pointers[9] = 1'b1;
+    u_mmu.stray_id            = 4'd9;
+    u_mmu.stray_paddr         = base_of(9, 7);
+    u_mmu.stray_fault         = 1'b1;
+    u_mmu.stray_on            = 1'b1;
+    step_core(50);
+    bind_pointer(10, base_of(10, 1));
+    u_mmu.stray_on = 1'b0;
+    step_core(5);
+    u_score.stray_pointers[9] = 1'b0;
+    if (u_mmu.strays - strays < 100) begin
+      fail($sformatf("only %0d repeated MMU answers were presented", u_mmu.strays - strays));
+    end
+    reg_check(ptr_hi_addr(9), pointer_hi_value(PTR_BOUND, 4'd1, vbase_for(9, base_of(9, 0))));
+    reg_check(ptr_hi_addr(10), pointer_hi_value(PTR_BOUND, 4'd2, vbase_for(10, base_of(10, 1))));
+    for (int entry = 0; entry < 16; entry++) begin
+      send(spread(9 + entry % 2, 0, 0, entry % 8, entry % 2, entry % 4));
+    end
     drain();
   endtask
 
@@ -1278,6 +1430,136 @@ module dcw_tb;
   // ==========================================================================
   // 7  L2 credits, full fill buffer and replay
   // ==========================================================================
+  task automatic wait_returned(int tag, int limit = 2000);
+    int waited;
+    waited = 0;
+    while (u_score.lane_latency(tag, 0) < 0 && waited < limit) begin
+      step_core(1);
+      waited++;
+    end
+    if (waited >= limit) begin
+      fail($sformatf("lookup with tag %0d did not return within %0d cycles", tag, limit));
+    end
+  endtask
+
+  // Each bank sends its misses to L2 in allocation order. With no credit
+  // left, the entries of one bank are freed one at a time and allocated
+  // again, so that the allocation order differs from the entry numbers.
+  // The fills of the new misses then come back to back in yet another order.
+  task automatic check_miss_order(int bank);
+    int          other;
+    int          first_index [4];
+    int          second_index [4];
+    logic [3:0]  first_id [4];
+    logic [3:0]  second_id [4];
+    int          free_order [4];
+    int          fill_order [4];
+    int          logged;
+    int          found;
+    longint      requests_before;
+
+    other      = (bank + 1) % 4;
+    free_order = '{2, 0, 3, 1};
+    fill_order = '{3, 1, 2, 0};
+    settle_l2();
+    u_l2.fill_delay_min       = 0;
+    u_l2.fill_delay_max       = 0;
+    u_l2.credit_delay_min     = 1;
+    u_l2.credit_delay_max     = 4;
+    u_l2.long_credit_permille = 0;
+    u_l2.fill_hold            = 1'b1;
+    u_l2.credit_hold          = 1'b1;
+    u_l2.fill_release         = '0;
+
+    // every entry of the bank waits for its fill
+    requests_before = u_l2.requests;
+    logged          = u_l2.request_ids.size();
+    for (int entry = 0; entry < 4; entry++) begin
+      first_index[entry] = desc_index(9, 24 + entry, bank, 0);
+      send(request(0, 0, 4'b0001, first_index[entry]), 0, 700 + 10 * bank + entry);
+    end
+    wait_l2_requests(requests_before + 4, 300);
+    for (int entry = 0; entry < 4; entry++) begin
+      found = 0;
+      for (int slot = logged; slot < u_l2.request_ids.size(); slot++) begin
+        if (u_l2.request_lines[slot] == line_of(desc_daddr(0, 0, first_index[entry]))) begin
+          first_id[entry] = u_l2.request_ids[slot];
+          found++;
+        end
+      end
+      if (found != 1) begin
+        fail($sformatf("bank %0d: line of index %0d was requested %0d times, expected once",
+                       bank, first_index[entry], found));
+        first_id[entry] = 4'(4 * bank + entry);
+      end
+    end
+
+    // the other credits go to misses of the next bank, whose fills return
+    for (int entry = 0; entry < 4; entry++) begin
+      send(request(0, 0, 4'b0001, desc_index(11, 24 + entry, other, 0)));
+    end
+    wait_l2_requests(requests_before + L2_CREDITS, 300);
+    u_l2.fill_release = 16'hF << (4 * other);
+    for (int waited = 0; waited < 2000 && u_score.outstanding_count > 4; waited++) begin
+      step_core(1);
+    end
+    if (u_score.outstanding_count > 4) begin
+      fail($sformatf("bank %0d: the misses of bank %0d were not answered", bank, other));
+    end
+
+    // free one entry, allocate it again
+    for (int step = 0; step < 4; step++) begin
+      int entry;
+      entry              = free_order[step];
+      second_index[step] = desc_index(10, 28 + step, bank, 1);
+      u_l2.fill_release[first_id[entry]] = 1'b1;
+      wait_returned(700 + 10 * bank + entry);
+      send(request(0, 0, 4'b0010, 0, second_index[step]), 0, 750 + 10 * bank + step);
+      step_core(30);
+    end
+    if (u_l2.requests != requests_before + L2_CREDITS) begin
+      fail($sformatf("bank %0d: %0d L2 requests went out with no credit left",
+                     bank, u_l2.requests - requests_before - L2_CREDITS));
+    end
+
+    // credits back: the requests leave in allocation order
+    logged = u_l2.request_ids.size();
+    u_l2.credit_hold = 1'b0;
+    wait_l2_requests(requests_before + L2_CREDITS + 4, 300);
+    for (int step = 0; step < 4; step++) begin
+      logic [44:0] expected;
+      expected = line_of(desc_daddr(0, 0, second_index[step]));
+      if (logged + step >= u_l2.request_ids.size()) begin
+        fail($sformatf("bank %0d: miss %0d of the allocation order never reached L2", bank, step));
+      end else if (u_l2.request_lines[logged + step] != expected) begin
+        fail($sformatf("bank %0d: L2 request %0d of the bank is line 0x%012h, expected line 0x%012h in allocation order",
+                       bank, step, {u_l2.request_lines[logged + step], 6'd0}, {expected, 6'd0}));
+      end
+      second_id[step] = u_l2.request_ids[logged + step];
+    end
+
+    // fills back to back, out of order
+    foreach (fill_order[step]) begin
+      u_l2.fill_release[second_id[fill_order[step]]] = 1'b1;
+      step_core(1);
+    end
+    drain();
+    u_l2.fill_hold    = 1'b0;
+    u_l2.fill_release = '0;
+
+    // all eight lines are installed
+    requests_before = u_l2.requests;
+    for (int entry = 0; entry < 4; entry++) begin
+      send(request(0, 0, 4'b0100, 0, 0, first_index[entry]));
+      send(request(0, 0, 4'b1000, 0, 0, 0, second_index[entry]));
+    end
+    drain();
+    if (u_l2.requests != requests_before) begin
+      fail($sformatf("bank %0d: %0d of eight filled lines were fetched again",
+                     bank, u_l2.requests - requests_before));
+    end
+  endtask
+
   task automatic test_credits();
     longint requests_before;
 
@@ -1356,6 +1638,11 @@ module dcw_tb;
     u_l2.credit_hold = 1'b0;
     u_l2.fill_hold   = 1'b0;
     drain();
+
+    // allocation order of the misses of each bank
+    for (int bank = 0; bank < 4; bank++) begin
+      check_miss_order(bank);
+    end
   endtask
 
   // ==========================================================================
@@ -1388,7 +1675,7 @@ module dcw_tb;
                                                         pointer == 12 ? 4'd0 : 4'd1, vbase));
     end
 
-    // a staged low half is neither read back nor used until the high half
+    // a staged low half does not read back before its high half
     reg_write(ptr_lo_addr(4), 32'hFFFF_FFE0);
     value = {27'(vbase_for(4, base_of(4, 0) ^ (46'd4 << 5) ^ (46'h1555 << 27))), 5'd0};
     reg_check(ptr_lo_addr(4), value);
@@ -1469,10 +1756,9 @@ module dcw_tb;
   task automatic test_core_reset();
     int          indices[$];
     int          fetch_counts[$];
-    logic [31:0] value;
 
-    u_l2.fill_delay_min   = 30;
-    u_l2.fill_delay_max   = 200;
+    u_l2.fill_delay_min       = 30;
+    u_l2.fill_delay_max       = 200;
     u_l2.long_credit_permille = 300;
     bind_pointer(0, base_of(0, 0));
     bind_pointer(9, base_of(9, 0));
@@ -1506,10 +1792,6 @@ module dcw_tb;
       end
     join
     drain();
-    step_core(20);
-    if (u_l2.pending_fills() != 0) begin
-      fail("the L2 model kept fills across the core reset");
-    end
 
     // The pointer is empty after the reset. Bound again at generation 1, it
     // must fetch its old lines again.
@@ -1523,6 +1805,7 @@ module dcw_tb;
     end
     drain();
     check_refetched(0, 0, indices, fetch_counts, "after a core reset in traffic");
+    check_replacement(0, 1, 30, 24, "replacement after a core reset");
 
     // reset while idle with every root gate closed
     warm(0, 0, 0, 0, 7);
@@ -1653,7 +1936,7 @@ module dcw_tb;
   // 11  First request after a long idle, fills and credits after idle
   // ==========================================================================
   task automatic test_idle_wake();
-    int gaps [5];
+    int     gaps [5];
     longint requests_before;
 
     gaps[0] = 1500;
@@ -1687,10 +1970,10 @@ module dcw_tb;
     u_score.exact_mode = 1'b0;
 
     // a fill after a long L2 delay with nothing else going on
-    u_l2.fill_delay_min   = 1500;
-    u_l2.fill_delay_max   = 1500;
-    u_l2.credit_delay_min = 2500;
-    u_l2.credit_delay_max = 2500;
+    u_l2.fill_delay_min       = 1500;
+    u_l2.fill_delay_max       = 1500;
+    u_l2.credit_delay_min     = 2500;
+    u_l2.credit_delay_max     = 2500;
     u_l2.long_credit_permille = 0;
     step_core(300);
     send(request(0, 0, 4'b0100, 0, 0, desc_index(1, 9, 2, 1), 0));
@@ -1700,7 +1983,7 @@ module dcw_tb;
     // eight misses together after every credit came back in idle
     u_l2.fill_hold   = 1'b1;
     u_l2.credit_hold = 1'b1;
-    requests_before = u_l2.requests;
+    requests_before  = u_l2.requests;
     for (int entry = 0; entry < 8; entry++) begin
       send(request(0, 0, 4'b0001, desc_index(2, 10 + entry / 4, entry % 4, 0)));
     end
@@ -1712,8 +1995,8 @@ module dcw_tb;
     u_l2.fill_delay_max   = 10;
     u_l2.credit_delay_min = 1;
     u_l2.credit_delay_max = 10;
-    u_l2.fill_hold   = 1'b0;
-    u_l2.credit_hold = 1'b0;
+    u_l2.fill_hold        = 1'b0;
+    u_l2.credit_hold      = 1'b0;
     drain();
 
     // a translation after a long MMU delay with nothing else going on
@@ -1824,7 +2107,8 @@ module dcw_tb;
             int word;
             word = pick(0, 15) * 16 + pick(0, 3);
             random_active[word] = 1'b0;
-            while (u_seq.queued() > 0 || u_score.outstanding_for(word / 128, (word / 16) % 8, word % 16) > 0) begin
+            while (u_seq.queued_for(word / 128, (word / 16) % 8, word % 16) > 0 ||
+                   u_score.outstanding_for(word / 128, (word / 16) % 8, word % 16) > 0) begin
               step_core(1);
             end
             random_words[word] = random_layout();

@@ -29,6 +29,7 @@ module dcw_tb_l2
   int          long_credit_min   = 300;
   int          long_credit_max   = 1200;
   logic        fill_hold         = 1'b0;
+  logic [15:0] fill_release      = '0;    // ids that still fill while fill_hold is set
   logic        credit_hold       = 1'b0;
   logic [63:0] random_state      = 64'h7E57_C0DE_0000_0003;
 
@@ -42,6 +43,8 @@ module dcw_tb_l2
   longint      requests       = 0;
   longint      fills          = 0;
   int          line_requests [longint];
+  logic [3:0]  request_ids[$];
+  logic [44:0] request_lines[$];
 
   initial begin
     l2_req_credit = 1'b0;
@@ -113,6 +116,8 @@ module dcw_tb_l2
         end
         credit_due.push_back(due);
         requests = requests + 1;
+        request_ids.push_back(l2_req_id);
+        request_lines.push_back(l2_req_addr);
         if (line_requests.exists(longint'(l2_req_addr))) begin
           line_requests[longint'(l2_req_addr)]++;
         end else begin
@@ -122,13 +127,13 @@ module dcw_tb_l2
 
       // one fill per cycle, in random order among those due
       l2_fill_valid = 1'b0;
-      if (!fill_hold) begin
+      begin
         int pick;
         int due_count;
         pick      = -1;
         due_count = 0;
         for (int id = 0; id < 16; id++) begin
-          if (outstanding[id] && fill_due[id] <= cycle) begin
+          if (outstanding[id] && fill_due[id] <= cycle && (!fill_hold || fill_release[id])) begin
             due_count++;
             if (pick < 0 || random_range(random_state, 1, due_count) == 1) begin
               pick = id;

@@ -35,6 +35,10 @@ module dcw_tb_mmu
   int          ready_permille    = 1000;
   int          fault_permille    = 0;
   logic        hold              = 1'b0;
+  logic        stray_on          = 1'b0;   // repeat one response while no other is due
+  logic [3:0]  stray_id          = '0;
+  logic [45:0] stray_paddr       = '0;
+  logic        stray_fault       = 1'b0;
   logic [63:0] random_state      = 64'h0BAD_5EED_0000_0001;
 
   // Translations the tests set up; a virtual base outside the table maps to
@@ -46,6 +50,7 @@ module dcw_tb_mmu
   logic        presenting = 1'b0;
   longint      requests   = 0;
   longint      answered   = 0;
+  longint      strays     = 0;
 
   initial begin
     mmu_req_ready = 1'b0;
@@ -129,6 +134,14 @@ module dcw_tb_mmu
         if (mmu_rsp_ready) begin
           presenting = 1'b0;
           answered   = answered + 1;
+        end
+      end else if (stray_on) begin
+        mmu_rsp_valid = 1'b1;
+        mmu_rsp_id    = stray_id;
+        mmu_rsp_paddr = stray_paddr;
+        mmu_rsp_fault = stray_fault;
+        if (mmu_rsp_ready) begin
+          strays = strays + 1;
         end
       end else begin
         mmu_rsp_valid = 1'b0;

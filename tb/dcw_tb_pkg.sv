@@ -12,6 +12,7 @@ package dcw_tb_pkg;
   localparam int GRANT_TO_RETURN   = 6;   // S5 grant to desc_ret
   localparam int FIRST_GRANT       = 5;   // acceptance to the earliest S5 cycle
   localparam int FILL_STALL_MAX    = 2;   // input slots that one fill takes
+  localparam int ANSWER_WAIT_MAX   = 250; // three merged misses among full hit lanes
   localparam int CORE_RESET_SETTLE = 6;   // clk cycles before outputs must show reset
   localparam int REG_RESET_SETTLE  = 3;   // clk_reg cycles likewise
   localparam int WAYS              = 4;
@@ -58,7 +59,6 @@ package dcw_tb_pkg;
 
   // ------------------------------------------------------------ failures
   int unsigned fail_count = 0;
-  int unsigned note_count = 0;
 
   function automatic void fail(string message);
     fail_count++;
@@ -67,17 +67,7 @@ package dcw_tb_pkg;
     end
   endfunction
 
-  function automatic void note(string message);
-    note_count++;
-    $display("note at %0.3f ns: %s", $realtime, message);
-  endfunction
-
-  // ------------------------------------------------------------ layout word
-  function automatic logic [63:0] layout_word(logic [3:0] kind, logic [11:0] count,
-                                              logic [15:0] stride, logic [31:0] offset);
-    return {kind, count, stride, offset};
-  endfunction
-
+  // ------------------------------------------------------------ lane rules
   function automatic logic [1:0] lane_status(logic [1:0] state, logic [63:0] word,
                                              logic [15:0] index);
     if (state != PTR_BOUND) begin

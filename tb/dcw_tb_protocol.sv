@@ -73,6 +73,10 @@ module dcw_tb_protocol
         fail("l2_req_valid is high while the core is in reset");
       end
 
+      if (rst_n && core_high > 8 && !mmu_rsp_ready) begin
+        fail("mmu_rsp_ready is low outside a core reset");
+      end
+
       // MMU request holds until taken
       if (rst_n && core_low == 0 && mmu_waiting) begin
         if (!mmu_req_valid) begin

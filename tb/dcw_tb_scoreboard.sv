@@ -135,6 +135,7 @@ module dcw_tb_scoreboard
 
   // counters for the tests
   logic        exact_mode      = 1'b0;
+  logic [15:0] stray_pointers  = '0;   // responses the tests repeat, which must be ignored
   longint      serial_count    = 0;
   longint      returned        = 0;
   longint      accepted        = 0;
@@ -160,7 +161,6 @@ module dcw_tb_scoreboard
   logic        access_write   = 1'b0;
   logic [11:0] access_addr    = '0;
   logic [31:0] access_wdata   = '0;
-  longint      access_start_ps = 0;
   longint      request_rise_ps = 0;
   logic        request_seen   = 1'b0;
   logic        ack_seen       = 1'b0;
@@ -188,7 +188,7 @@ module dcw_tb_scoreboard
   end
 
   // ==========================================================================
-  // Helpers
+  // Common functions
   // ==========================================================================
   function automatic longint now_ps();
     return longint'($realtime * 1000.0);
@@ -284,8 +284,9 @@ module dcw_tb_scoreboard
     line_wanted.delete();
     hold_first.delete();
     hold_last.delete();
-    closed_end = -1000;
-    stated_end = -1000;
+    closed_end    = -1000;
+    stated_end    = -1000;
+    last_reset_ps = now_ps();
   endfunction
 
   // ==========================================================================
@@ -711,6 +712,10 @@ module dcw_tb_scoreboard
     pointer_t next;
     int       pointer;
     pointer = int'(mmu_rsp_id);
+    if (stray_pointers[pointer] &&
+        !(pending_write[pointer].valid && pending_write[pointer].requested && !pending_write[pointer].responded)) begin
+      return;
+    end
     if (!pending_write[pointer].valid || !pending_write[pointer].requested ||
         pending_write[pointer].responded) begin
       fail($sformatf("MMU response for pointer %0d, which has no request outstanding", pointer));
@@ -876,7 +881,6 @@ module dcw_tb_scoreboard
     access_write    = reg_we;
     access_addr     = reg_addr;
     access_wdata    = reg_wdata;
-    access_start_ps = request_rise_ps;
     if (!reg_we) begin
       return;
     end

@@ -9,7 +9,6 @@ module dcw_tb_sequencer
   input  logic                     clk,
   input  logic                     rst_n,
   input  real                      drive_delay,
-  input  longint                   cycle,
 
   output logic                     seq_req_valid,
   input  logic                     seq_req_ready,
@@ -29,7 +28,6 @@ module dcw_tb_sequencer
   int          gap_left    = -1;
   logic [5:0]  next_id     = 6'd0;
   longint      accepted    = 0;
-  longint      last_accept = 0;
   int          bubble_permille = 0;
   logic [63:0] random_state = 64'h1234_5678_9ABC_DEF1;
 
@@ -55,6 +53,22 @@ module dcw_tb_sequencer
 
   function automatic int queued();
     return items.size() + (presenting ? 1 : 0);
+  endfunction
+
+  function automatic int queued_for(int bind_point, int set, int binding);
+    int count;
+    count = 0;
+    foreach (items[entry]) begin
+      if (items[entry].req.bind_point == 1'(bind_point) && items[entry].req.set == 3'(set) &&
+          items[entry].req.binding == 4'(binding)) begin
+        count++;
+      end
+    end
+    if (presenting && current.req.bind_point == 1'(bind_point) && current.req.set == 3'(set) &&
+        current.req.binding == 4'(binding)) begin
+      count++;
+    end
+    return count;
   endfunction
 
   function automatic void reseed(int seed);
@@ -118,7 +132,6 @@ module dcw_tb_sequencer
         if (seq_req_ready) begin
           presenting  = 1'b0;
           accepted    = accepted + 1;
-          last_accept = cycle;
         end
       end else begin
         seq_req_valid = 1'b0;
