@@ -98,7 +98,7 @@ orfs = flock $(BUILD)/flow/$(1).lock \
 image_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
              $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
              $(foreach sram,$(SRAMS_$(1)),$(PLATFORM_DIR)/lef/$(sram).lef) \
-             $(if $(filter dcw_top,$(1)),$(foreach part,$(PARTITIONS),$(BUILD)/$(part)/$(part).lef))
+             $(if $(filter dcw_top,$(1)),$(foreach part,$(PARTITIONS),$(or $(wildcard $(BUILD)/$(part)/views/$(part).lef),$(BUILD)/$(part)/$(part).lef)))
 
 # $(call layout_image,LEVEL,DEF,PNG,GRID) draws a layout with the open viewer.
 layout_image = LAYOUT_LEFS="$(call image_lefs,$(1))" LAYOUT_DEF=$(2) LAYOUT_IMAGE=$(3) LAYOUT_GRID=$(4) \

@@ -7,11 +7,10 @@ source $::env(DESIGN_DIR)/../scripts/flow.sdc
 # ---------------------------------------------------------------- resets
 # The placement gate wants a clocked delay on every input. Both resets reach
 # only their synchronizers, and the bound that the constraints give them
-# with set_max_delay still wins over this delay for setup. Shift mode times
-# the resets with hold like any input, so the layout keeps that hold check.
+# with set_max_delay still wins over this delay for setup. Their hold check
+# stays, as in shift mode, so the flow repairs it like any input.
 set_input_delay {*}[at_mean_arrival clk] 0 [get_ports rst_n]
 set_input_delay {*}[at_mean_arrival clk_reg] 0 [get_ports rst_reg_n]
-reset_path -hold -from [get_ports {rst_n rst_reg_n}]
 
 # ---------------------------------------------------------------- scan enable
 # The flow gives scan_en ten core cycles by a multicycle path, but on its
