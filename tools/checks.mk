@@ -21,3 +21,8 @@ scan_sim = $(SIM_EXE) sim --top scan_shift_tb --seed 1 --threads $(CHECK_THREADS
 # $(call netlist_write,DB,NETLIST,LOG): Verilog of a placed database
 netlist_write = NETLIST_DB=$(1) NETLIST_OUT=$(2) $(PNR_EXE) -exit -no_splash \
                   -threads $(CHECK_THREADS) $(ROOT)/scripts/write_netlist.tcl > $(3) 2>&1
+
+# $(call flat_sta,LOG): one flat timing session, set up by the FLAT_
+# variables of its environment
+flat_sta = $(PNR_EXE) -exit -no_splash -threads $(CHECK_THREADS) \
+             $(ROOT)/scripts/flat_timing.tcl > $(1) 2>&1
