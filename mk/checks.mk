@@ -14,11 +14,11 @@ CHECK_LAYOUT   ?= 3_place
 # a missing layout fails the check instead of starting the flow.
 checks_row = $(CHECKS_PYTHON) -B $(ROOT)/scripts/pending.py $(CHECKS_PENDING) $(1) $(2)
 
-.PHONY: checks checks-floorplan checks-scan checks-vt xcheck checks-selftest
+.PHONY: checks checks-floorplan checks-scan checks-vt checks-flat checks-ir xcheck checks-selftest
 
-checks: ## run every project check, floorplan, reset, scan and SLVT
+checks: ## run every project check, floorplan, reset, scan, SLVT, flat timing and drop
 	@failed=0; \
-	  for target in checks-floorplan xcheck checks-scan checks-vt; do \
+	  for target in checks-floorplan xcheck checks-scan checks-vt checks-flat checks-ir; do \
 	    $(MAKE) --no-print-directory $$target || failed=1; \
 	  done; \
 	  exit $$failed
@@ -146,6 +146,74 @@ checks-vt: ## SLVT at most 35% of the cells of each level
 	  exit $$failed
 
 # ============================================================================
+# Flat timing across the hierarchy
+# ============================================================================
+# Every level's routed netlist with its own parasitics, one corner a session,
+# so that no corner's views leak into another's. The SRAM models have one
+# corner only, so their figures are estimates at either corner.
+FLAT_DIR      := $(CHECKS_DIR)/flat
+FLAT_LEVEL    ?= dcw_top
+FLAT_STAGE    ?= final
+FLAT_MODES    ?= func shift
+FLAT_CORNERS  ?= SS FF
+FLAT_SDC_func  ?= constraints/$(FLAT_LEVEL).func.sdc
+FLAT_SDC_shift ?= constraints/$(FLAT_LEVEL).shift.sdc
+FLAT_LIB_DIR   = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# $(call flat_libs,CORNER): cells of every threshold and the SRAMs
+flat_libs = $(foreach vt,RVT LVT SLVT, \
+              $(FLAT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+              $(FLAT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+              $(FLAT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+              $(FLAT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+              $(FLAT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
+            $(foreach sram,$(SRAMS_dcw_bank) $(SRAMS_dcw_walker),$(FLAT_LIB_DIR)/$(sram).lib)
+
+flat_file = $(BUILD)/$(1)/$(FLAT_STAGE)/$(1).$(2)
+
+FLAT_NETLISTS_dcw_top    = $(call flat_file,dcw_top,v) $(call flat_file,dcw_bank,v) $(call flat_file,dcw_walker,v)
+FLAT_NETLISTS_dcw_bank   = $(call flat_file,dcw_bank,v)
+FLAT_NETLISTS_dcw_walker = $(call flat_file,dcw_walker,v)
+
+# pairs of instance and parasitics, "-" for the level's own
+FLAT_SPEFS_dcw_top    = - $(call flat_file,dcw_top,spef) \
+                        u_walker $(call flat_file,dcw_walker,spef) \
+                        $(foreach bank,0 1 2 3,u_bank$(bank) $(call flat_file,dcw_bank,spef))
+FLAT_SPEFS_dcw_bank   = - $(call flat_file,dcw_bank,spef)
+FLAT_SPEFS_dcw_walker = - $(call flat_file,dcw_walker,spef)
+
+FLAT_WORK  = $(FLAT_DIR)/$(FLAT_LEVEL)
+FLAT_LOGS  = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_WORK)/$(mode)_$(corner).log))
+
+# $(call flat_session,MODE,CORNER): a session that fails is judged by its log
+define flat_session
+	@echo "$(FLAT_LEVEL): flat timing, $(1) mode at $(2)"
+	@FLAT_TOP=$(FLAT_LEVEL) FLAT_LIBS="$(strip $(call flat_libs,$(2)))" \
+	  FLAT_NETLISTS="$(strip $(FLAT_NETLISTS_$(FLAT_LEVEL)))" \
+	  FLAT_SPEFS="$(strip $(FLAT_SPEFS_$(FLAT_LEVEL)))" FLAT_SDC=$(FLAT_SDC_$(1)) \
+	  $(call flat_sta,$(FLAT_WORK)/$(1)_$(2).log) || true
+
+endef
+
+checks-flat: ## flat setup and hold of the top with every partition in place
+	@rm -rf $(FLAT_WORK) && mkdir -p $(FLAT_WORK)
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_session,$(mode),$(corner))))
+	@$(CHECKS_PYTHON) -B scripts/check_flat.py $(FLAT_LOGS) --key flat-$(FLAT_LEVEL) --pending $(CHECKS_PENDING)
+
+# ============================================================================
+# Static drop of the hierarchy
+# ============================================================================
+# The drops of a partition and of the top add, so each rail's top drop and
+# its worst partition's are summed from the sign-off reports of each level.
+IR_REPORTS ?= $(BUILD)/signoff
+
+checks-ir: ## static drop of the top and its worst partition at most 3% a rail
+	@echo "dcw_top: static drop with the partitions"
+	@$(CHECKS_PYTHON) -B scripts/check_ir_sum.py --top $(IR_REPORTS)/dcw_top/report.json \
+	  --partitions $(IR_REPORTS)/dcw_bank/report.json $(IR_REPORTS)/dcw_walker/report.json \
+	  --key ir-sum --pending $(CHECKS_PENDING)
+
+# ============================================================================
 # Self-test on planted faults
 # ============================================================================
 # Every check must fail on its bad input here. The faults are planted in
@@ -200,6 +268,23 @@ checks-selftest: $(CHECKS_DIR)/models/cells.v ## every check seen to fail on a p
 # four SLVT cells of ten
 	$(call expect_fail,vt,$(CHECKS_PYTHON) -B scripts/check_vt.py tests/cases/vt_slvt_heavy.v \
 	  --key vt-selftest --pending $(SELFTEST_DIR)/pending,MISS  SLVT)
+
+# hold uncertainty of the bank far over its hold slack
+	$(call expect_fail,flat,$(MAKE) --no-print-directory checks-flat FLAT_LEVEL=dcw_bank FLAT_MODES=func \
+	  FLAT_SDC_func=tests/cases/flat_hold_late.sdc FLAT_DIR=$(SELFTEST_DIR)/flat \
+	  CHECKS_PENDING=$(SELFTEST_DIR)/pending,MISS  flat timing)
+
+# no routed netlist or parasitics
+	$(call expect_fail,flat-unbuilt,$(MAKE) --no-print-directory checks-flat FLAT_LEVEL=dcw_bank FLAT_MODES=func \
+	  FLAT_STAGE=unbuilt FLAT_DIR=$(SELFTEST_DIR)/flat CHECKS_PENDING=$(SELFTEST_DIR)/pending,cannot run)
+
+# drops of 1.4% at the top and 1.7% in the bank on VDD
+	$(call expect_fail,ir,$(MAKE) --no-print-directory checks-ir IR_REPORTS=tests/cases/ir_sum \
+	  CHECKS_PENDING=$(SELFTEST_DIR)/pending,MISS  VDD)
+
+# no sign-off report of the top
+	$(call expect_fail,ir-unrun,$(MAKE) --no-print-directory checks-ir IR_REPORTS=$(SELFTEST_DIR)/unrun \
+	  CHECKS_PENDING=$(SELFTEST_DIR)/pending,cannot check)
 
 	@echo "selftest: rows written for the planted faults"
 	@sed 's/^/  /' $(SELFTEST_DIR)/pending
