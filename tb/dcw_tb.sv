@@ -265,6 +265,20 @@ module dcw_tb;
     cycle = cycle + 1;
   end
 
+  // ------------------------------------------------------------ port events
+  longint reg_request_cycle = -1;
+  longint fill_cycle [16];
+
+  always @(posedge reg_req) begin
+    reg_request_cycle = cycle;
+  end
+
+  always @(negedge clk) begin
+    if (l2_fill_valid) begin
+      fill_cycle[l2_fill_id] = cycle;
+    end
+  end
+
   // ==========================================================================
   // Common steps
   // ==========================================================================
@@ -556,15 +570,19 @@ module dcw_tb;
 
   // Lines of one set of one bank, none of them valid at the start, are
   // looked up one at a time. A lookup that the replacement rule calls a
-  // miss, and no other, must send its line to L2. The fixed part makes the
-  // last use among ways 2 and 3 decide the victim; the rest is random.
-  task automatic check_replacement(int pointer, int bank, int set, int lookups, string what);
+  // miss, and no other, must send its line to L2. The first fixed order
+  // makes the last use among ways 2 and 3 decide the victim; the rest is
+  // random. The second uses every bit after a hit and after a fill, and its
+  // line 0 lies in the next set, so that its hits must leave this set alone.
+  task automatic check_replacement(int pointer, int bank, int set, int lookups, string what,
+                                   int order = 0);
     int          way_line [4];
     logic [2:0]  bits;
     int          lines[$];
     int          saved_permille;
     int          hits;
     int          misses;
+    logic        other_fetched;
 
     saved_permille            = u_l2.long_credit_permille;
     u_l2.long_credit_permille = 0;
@@ -574,7 +592,12 @@ module dcw_tb;
     for (int way = 0; way < WAYS; way++) begin
       way_line[way] = -1;
     end
-    lines = '{1, 2, 3, 4, 3, 1, 5, 3, 4, 2, 6, 4, 1};
+    other_fetched             = 1'b0;
+    if (order == 0) begin
+      lines = '{1, 2, 3, 4, 3, 1, 5, 3, 4, 2, 6, 4, 1};
+    end else begin
+      lines = '{1, 2, 3, 4, 3, 5, 6, 3, 0, 0, 1, 2, 4, 1, 6, 5, 3, 2};
+    end
     while (lines.size() < lookups) begin
       lines.push_back(pick(1, 6));
     end
@@ -589,6 +612,22 @@ module dcw_tb;
       index   = desc_index(8 + line, set, bank, entry % 2);
       address = line_of(desc_daddr(pointer, 0, index));
       way     = -1;
+
+      // next set
+      if (line == 0) begin
+        index   = desc_index(8, (set + 1) % BANK_SETS, bank, entry % 2);
+        address = line_of(desc_daddr(pointer, 0, index));
+        fetched = u_l2.requests_for(address);
+        send(request(pointer, 0, 4'(1 << (entry % 4)), index, index, index, index));
+        drain();
+        fetched = u_l2.requests_for(address) - fetched;
+        if (fetched != (other_fetched ? 0 : 1)) begin
+          fail($sformatf("%s: bank %0d set %0d lookup %0d (next set) sent %0d L2 requests, expected %0d",
+                         what, bank, set, entry, fetched, other_fetched ? 0 : 1));
+        end
+        other_fetched = 1'b1;
+        continue;
+      end
       for (int candidate = 0; candidate < WAYS; candidate++) begin
         if (way_line[candidate] == line) begin
           way = candidate;
@@ -859,6 +898,12 @@ module dcw_tb;
     for (int bank = 0; bank < 4; bank++) begin
       check_replacement(0, bank, 29 - bank, 40, "replacement after power-on");
     end
+    check_replacement(0, 0, 31, 18, "replacement, every bit", 1);
+    check_replacement(0, 0, 20, 18, "replacement, every bit", 1);
+    check_replacement(0, 1, 14, 18, "replacement, every bit", 1);
+    check_replacement(0, 1, 16, 18, "replacement, every bit", 1);
+    check_replacement(0, 2, 3, 18, "replacement, every bit", 1);
+    check_replacement(0, 3, 17, 18, "replacement, every bit", 1);
 
     warm(0, 0, 0, 0, 31);
     u_l2.fill_delay_min = 0;
@@ -925,6 +970,53 @@ module dcw_tb;
     drain();
     if (u_l2.requests_for(line_of(desc_daddr(0, 0, desc_index(7, 3, 2, 0)))) != 1) begin
       fail("twelve lookups to one line were not served by a single fetch");
+    end
+
+    // replay behind a held answer
+    // Five lookups to one line of bank 1 meet a waiting list of four, so the
+    // fifth waits for replay. Lane 3 then carries a hit of bank 2 in every
+    // cycle, so the last answer of the entry stays in the answer register
+    // after the entry is freed, and the replay must wait until it has left.
+    // The replay is on lane 3 as well, so its own hit waits there too.
+    begin
+      int     index;
+      longint requests_before;
+      longint held_return;
+      longint prior_return;
+      longint replay_return;
+
+      index           = desc_index(8, 5, 1, 0);
+      u_l2.fill_delay_min = 0;
+      u_l2.fill_delay_max = 0;
+      settle_l2();
+      requests_before = u_l2.requests;
+      u_l2.fill_hold  = 1'b1;
+      send(request(0, 0, 4'b1111, index, index | 1, index, index | 1), 0, 920);
+      send(request(0, 0, 4'b1000, 0, 0, 0, index | 1), 0, 921);
+      for (int entry = 0; entry < 160; entry++) begin
+        send(request(0, 0, 4'b1000, 0, 0, 0, desc_index(0, entry % 8, 2, entry % 2)));
+      end
+      wait_l2_requests(requests_before + 1, 300);
+      step_core(20);
+      u_l2.fill_hold = 1'b0;
+      drain();
+
+      prior_return  = u_score.lane_return(920, 2);
+      held_return   = u_score.lane_return(920, 3);
+      replay_return = u_score.lane_return(921, 3);
+      $display("replay behind a held answer: answers in cycles %0d and %0d, replay in cycle %0d",
+               prior_return, held_return, replay_return);
+      if (u_l2.requests != requests_before + 1) begin
+        fail($sformatf("replay behind a held answer: %0d L2 requests for five lookups to one line",
+                       u_l2.requests - requests_before));
+      end
+      if (held_return >= 0 && prior_return >= 0 && held_return - prior_return < 10) begin
+        fail("replay behind a held answer: the last answer of the entry never waited for its lane");
+      end
+      if (held_return >= 0 && replay_return >= 0 && replay_return <= held_return) begin
+        fail($sformatf("replay behind a held answer: the replay returned in cycle %0d, before the held answer left in cycle %0d",
+                       replay_return, held_return));
+      end
     end
   endtask
 
@@ -1088,6 +1180,32 @@ module dcw_tb;
       send(spread(9 + entry % 2, 0, 0, entry % 8, entry % 2, entry % 4));
     end
     drain();
+
+    // every fill-buffer entry under a generation with bit 2 set
+    // Pointer 3 moves to generation 4. Four misses of bank 1 take the four
+    // entries, and each line must hit once its fill has installed it.
+    bind_pointer(3, base_of(3, 0));
+    reg_check(ptr_hi_addr(3), pointer_hi_value(PTR_BOUND, 4'd4, vbase_for(3, base_of(3, 0))));
+    settle_l2();
+    u_l2.fill_hold = 1'b1;
+    for (int entry = 0; entry < 4; entry++) begin
+      send(request(3, 0, 4'(1 << entry), desc_index(2, 8 + entry, 1, 0), desc_index(2, 8 + entry, 1, 0),
+                   desc_index(2, 8 + entry, 1, 0), desc_index(2, 8 + entry, 1, 0)));
+    end
+    step_core(60);
+    u_l2.fill_hold = 1'b0;
+    drain();
+    begin
+      longint requests_before;
+      requests_before = u_l2.requests;
+      for (int entry = 0; entry < 4; entry++) begin
+        send(request(3, 0, 4'b0001, desc_index(2, 8 + entry, 1, 1)));
+      end
+      drain();
+      if (u_l2.requests != requests_before) begin
+        fail($sformatf("generation 4: %0d of four filled lines were fetched again", u_l2.requests - requests_before));
+      end
+    end
   endtask
 
   // ==========================================================================
@@ -1114,6 +1232,91 @@ module dcw_tb;
       end
       send(req, pick(1, 12));
     end
+  endtask
+
+  // A lone miss of bank 1 waits for its fill across a register clear. The
+  // clear comes in the last cycle with seq_req_ready at 0 in the drain, and
+  // a fill wins the port two cycles after it is on l2_fill. The fill is
+  // released from the fall of seq_req_ready, or for the earliest offset from
+  // reg_req with the latency of the previous clear. A lookup of the line
+  // waits at the drain and must allocate a new entry, which the freed one
+  // can be, and fetch the line again.
+  task automatic clear_against_fill(int target, int index, inout int latency, output int reached);
+    logic [44:0] line;
+    logic [3:0]  fill_id;
+    int          fetched;
+    int          waited;
+    longint      requests_before;
+    longint      fall;
+    longint      rise;
+    longint      released;
+    longint      first_fill;
+
+    line = line_of(desc_daddr(2, 0, index));
+    settle_l2();
+    fetched           = u_l2.requests_for(line);
+    requests_before   = u_l2.requests;
+    u_l2.fill_hold    = 1'b1;
+    u_l2.fill_release = '0;
+    send(request(2, 0, 4'b0001, index));
+    wait_l2_requests(requests_before + 1, 300);
+    fill_id = u_l2.request_ids[u_l2.request_ids.size() - 1];
+    fill_cycle[fill_id] = -1;
+    step_core(20);
+
+    fall              = -1;
+    rise              = -1;
+    released          = -1;
+    waited            = 0;
+    reg_request_cycle = -1;
+    fork
+      reg_write(REG_CTRL, 32'd1);
+      begin
+        while (rise < 0 && waited < 3000) begin
+          if (fall < 0 && reg_request_cycle >= 0 && !seq_req_ready) begin
+            fall = cycle;
+            send(request(2, 0, 4'b0010, 0, index));
+          end else if (fall >= 0 && seq_req_ready) begin
+            rise = cycle;
+          end
+          if (released < 0 &&
+              ((target >= -2 && fall >= 0 && cycle >= fall + 2 + target) ||
+               (target < -2 && reg_request_cycle >= 0 && cycle >= reg_request_cycle + latency + 2 + target))) begin
+            u_l2.fill_release[fill_id] = 1'b1;
+            released = cycle;
+          end
+          step_core(1);
+          waited++;
+        end
+        first_fill                 = fill_cycle[fill_id];
+        u_l2.fill_release[fill_id] = 1'b1;
+        u_l2.fill_hold             = 1'b0;
+      end
+    join
+    drain();
+
+    reached = 100;
+    if (fall < 0 || rise < 0) begin
+      fail("clear while a fill's write slots are in flight: seq_req_ready showed no drain");
+    end else begin
+      latency = int'(fall - reg_request_cycle);
+      if (first_fill >= 0) begin
+        reached = int'(first_fill + 3 - rise);
+      end
+    end
+    if (u_l2.requests_for(line) != fetched + 2) begin
+      fail($sformatf("clear while a fill's write slots are in flight (fill won %0d cycles from the clear): line of index %0d fetched %0d times, expected twice",
+                     reached, index, u_l2.requests_for(line) - fetched));
+    end
+
+    // the entry allocated after the clear installs the line
+    send(request(2, 0, 4'b0100, 0, 0, index));
+    drain();
+    if (u_l2.requests_for(line) != fetched + 2) begin
+      fail($sformatf("clear while a fill's write slots are in flight (fill won %0d cycles from the clear): line of index %0d missed after its new fill",
+                     reached, index));
+    end
+    $display("clear while a fill's write slots are in flight: fill won %0d cycles from the clear", reached);
   endtask
 
   task automatic test_wrap();
@@ -1223,6 +1426,35 @@ module dcw_tb;
         fail($sformatf("line of index %0d was fetched %0d times around a clear, expected twice",
                        indices[entry], u_l2.requests_for(line_of(desc_daddr(2, 0, indices[entry])))));
       end
+    end
+
+    // clear while a fill's write slots are in flight
+    // The fill of a lone miss wins the port from three cycles before the
+    // clear to one cycle after it. Each offset must be met at least once.
+    begin
+      int targets[$];
+      int latency;
+      int line;
+
+      targets = '{-2, -1, 0, 1, -3};
+      latency = 4;
+      line    = 0;
+      u_l2.fill_delay_min       = 0;
+      u_l2.fill_delay_max       = 0;
+      u_l2.long_credit_permille = 0;
+      foreach (targets[entry]) begin
+        int reached;
+        reached = targets[entry] - 100;
+        for (int attempt = 0; attempt < 4 && reached != targets[entry]; attempt++) begin
+          clear_against_fill(targets[entry], desc_index(15, line % 32, 1, 0), latency, reached);
+          line++;
+        end
+        if (reached != targets[entry]) begin
+          fail($sformatf("clear while a fill's write slots are in flight: no fill won the port %0d cycles from the clear",
+                         targets[entry]));
+        end
+      end
+      u_l2.long_credit_permille = 100;
     end
   endtask
 
@@ -1748,6 +1980,66 @@ module dcw_tb;
         end
       end
     join
+    drain();
+
+    // two replays behind a register clear
+    // Six lookups to one line of bank 3 meet a waiting list of four, so two
+    // wait for replay while a clear is requested. The clear drains only
+    // after both have been replayed, which needs the one freeing event of
+    // the entry to release both.
+    begin
+      int     index;
+      longint requests_before;
+      longint released;
+      longint cleared;
+      int     waited;
+
+      index               = desc_index(6, 12, 3, 0);
+      u_l2.fill_delay_min = 0;
+      u_l2.fill_delay_max = 0;
+      settle_l2();
+      requests_before     = u_l2.requests;
+      u_l2.fill_hold      = 1'b1;
+      send(request(0, 1, 4'b1111, index, index | 1, index, index | 1), 0, 940);
+      send(request(0, 1, 4'b0011, index | 1, index), 0, 941);
+      wait_l2_requests(requests_before + 1, 300);
+      step_core(30);
+      released = -1;
+      cleared  = -1;
+      fork
+        begin
+          reg_write(REG_CTRL, 32'd1);
+          cleared = cycle;
+        end
+        begin
+          step_core(400);
+          released       = cycle;
+          u_l2.fill_hold = 1'b0;
+          waited         = 0;
+          while (cleared < 0 && waited < 3000) begin
+            step_core(1);
+            waited++;
+          end
+          if (cleared < 0) begin
+            fail($sformatf("two replays behind a register clear: the clear was not acknowledged %0d cycles after the fill, with %0d lookups outstanding",
+                           waited, u_score.outstanding_count));
+          end
+        end
+      join
+      drain();
+      if (cleared >= 0 && cleared < released) begin
+        fail("two replays behind a register clear: the clear did not wait for the queued lookups");
+      end
+      if (u_score.lane_return(941, 0) < 0 || u_score.lane_return(941, 1) < 0) begin
+        fail("two replays behind a register clear: a replayed lookup was not answered");
+      end
+      if (u_l2.requests != requests_before + 1) begin
+        fail($sformatf("two replays behind a register clear: %0d L2 requests for six lookups to one line",
+                       u_l2.requests - requests_before));
+      end
+      $display("two replays behind a register clear: fill in cycle %0d, clear acknowledged in cycle %0d",
+               released, cleared);
+    end
   endtask
 
   // ==========================================================================

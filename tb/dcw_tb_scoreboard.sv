@@ -147,6 +147,7 @@ module dcw_tb_scoreboard
   longint      timed_lanes     = 0;
   longint      early_lanes     = 0;
   logic [3:0][15:0] tag_latency [int];
+  longint      tag_return [int];
 
   logic        trace = 1'b0;
 
@@ -681,6 +682,7 @@ module dcw_tb_scoreboard
         tag_latency[entry.tag] = '0;
       end
       tag_latency[entry.tag][lane] = 16'(latency);
+      tag_return[4 * entry.tag + lane] = cycle;
     end
 
     entry.pending[lane] = 1'b0;
@@ -1028,6 +1030,10 @@ module dcw_tb_scoreboard
       return -1;
     end
     return int'(tag_latency[tag][lane]);
+  endfunction
+
+  function automatic longint lane_return(int tag, int lane);
+    return tag_return.exists(4 * tag + lane) ? tag_return[4 * tag + lane] : -1;
   endfunction
 
 endmodule
