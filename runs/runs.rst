@@ -55,3 +55,33 @@ means the stage did not produce the figure.
      - \-
      - \-
      - 2137.7
+   * - final-2
+     - 591ea5b
+     - dcw_bank
+     - GDS and views
+     - +25.0
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 2757.7
+   * - final-2
+     - 591ea5b
+     - dcw_walker
+     - GDS and views
+     - +23.0
+     - 0
+     - +14.3
+     - 0
+     - 0
+     - 2012.2
+   * - place-2
+     - 591ea5b
+     - dcw_top
+     - failed in detailed placement check (DPL-0033)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
