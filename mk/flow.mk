@@ -290,18 +290,21 @@ ci-place: place-dcw_bank  ## bank through placement and its gate
 
 # ---------------------------------------------------------------- pictures
 # The placed layouts for the documents, at most 1600 pixels wide, and the
-# routed partitions at 800 pixels, which keeps each file near 200 KB.
+# routed levels at 800 pixels (the top at 1200), which keeps each file near
+# 200 KB.
 .PHONY: flow-images
 flow-images: $(foreach level,$(FLOW_LEVELS),$(ROOT)/doc/images/$(level)_placed.png) \
-             $(foreach part,$(PARTITIONS),$(ROOT)/doc/images/$(part)_routed.png)  ## layouts for the documents
+             $(foreach level,$(FLOW_LEVELS),$(ROOT)/doc/images/$(level)_routed.png)  ## layouts for the documents
 
 $(ROOT)/doc/images/%_placed.png: $(BUILD)/%/place.done
 	mkdir -p $(dir $@)
 	convert $(BUILD)/$*/place.png -resize '1600x1600>' $@
 
+routed_width = $(if $(filter dcw_top,$(1)),1200,800)
+
 $(ROOT)/doc/images/%_routed.png: $(BUILD)/%/final.done
 	mkdir -p $(dir $@)
-	convert $(BUILD)/$*/final/routed.png -resize '800x800>' -colors 64 $@
+	convert $(BUILD)/$*/final/routed.png -resize '$(call routed_width,$*)x$(call routed_width,$*)>' -colors 64 $@
 
 .PHONY: FORCE
 FORCE:

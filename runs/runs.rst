@@ -85,3 +85,13 @@ means the stage did not produce the figure.
      - \-
      - \-
      - \-
+   * - final-1
+     - bcc479c
+     - dcw_top
+     - GDS
+     - +9.4
+     - 0
+     - +16.4
+     - 6
+     - 0
+     - 2673.3
