@@ -28,9 +28,14 @@ checks: ## run every project check, floorplan, reset, scan, SLVT, flat timing an
 # ============================================================================
 .PHONY: $(addprefix check-floorplan-,$(CHECK_LEVELS))
 
+# The top is checked against the partition LEFs that its flow used, the
+# routed views where they exist and the placed abstracts before that.
+partition_lef = $(firstword $(wildcard $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/$(1).lef) $(BUILD)/$(1)/views/$(1).lef)
+CHECK_LEFS_dcw_top = $(foreach part,dcw_bank dcw_walker,--lef $(call partition_lef,$(part)))
+
 $(addprefix check-floorplan-,$(CHECK_LEVELS)): check-floorplan-%:
 	@$(CHECKS_PYTHON) -B scripts/check_floorplan.py $* --root $(ROOT) \
-	  --def $(BUILD)/$*/$(CHECK_LAYOUT).def --pending $(CHECKS_PENDING)
+	  --def $(BUILD)/$*/$(CHECK_LAYOUT).def $(CHECK_LEFS_$*) --pending $(CHECKS_PENDING)
 
 checks-floorplan: ## hold each placed level to the floorplan and scan targets
 	@failed=0; \

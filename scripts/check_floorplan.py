@@ -234,7 +234,15 @@ def read_inputs(args):
     vt_names = {"RVT": "R", "LVT": "L", "SLVT": "SL"}
     for vt in config.get("ASAP7_USE_VT", "RVT").split():
         lefs += glob.glob(os.path.join(platform, "lef", f"asap7sc7p5t_28_{vt_names.get(vt, vt)}_1x_*.lef"))
-    lefs += [os.path.normpath(path) for path in config.get("ADDITIONAL_LEFS", "").split()]
+    # The top's settings pick each partition's LEF with make functions, which
+    # are not expanded here, so the make target names those LEFs itself.
+    if args.lef:
+        lefs += [os.path.normpath(path) for path in args.lef]
+    else:
+        additional = config.get("ADDITIONAL_LEFS", "")
+        if "$(" in additional:
+            raise lf.LayoutError(f"ADDITIONAL_LEFS is not plain paths ({additional.split()[0]} ...), name the LEFs with --lef")
+        lefs += [os.path.normpath(path) for path in additional.split()]
     if len(lefs) < 2:
         raise lf.LayoutError(f"no technology or cell LEF under {platform}")
     library = lf.read_lef(lefs)
@@ -738,6 +746,8 @@ def main():
     parser.add_argument("--synth")
     parser.add_argument("--chains")
     parser.add_argument("--config")
+    parser.add_argument("--lef", action="append", default=[],
+                        help="partition LEF, in place of the settings' ADDITIONAL_LEFS")
     parser.add_argument("--platform",
                         default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
     parser.add_argument("--pending", help="file of open items to update")
