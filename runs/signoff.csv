@@ -1,11 +1,11 @@
 name,figure,value
-dcw_bank,bench_busy_end_ns,8385.9
-dcw_bank,bench_busy_start_ns,6865.9
-dcw_bank,bench_cycles,8445
+dcw_bank,bench_busy_end_ns,9007.9
+dcw_bank,bench_busy_start_ns,7487.9
+dcw_bank,bench_cycles,9067
 dcw_bank,bench_hit_descriptors_per_cycle,4
 dcw_bank,bench_hit_latency_cycles,11
-dcw_bank,bench_idle_end_ns,6825.9
-dcw_bank,bench_idle_start_ns,4625.9
+dcw_bank,bench_idle_end_ns,7447.9
+dcw_bank,bench_idle_start_ns,5247.9
 dcw_bank,cell_area_um2,2757.72
 dcw_bank,core_area_um2,9818.83
 dcw_bank,die_area_um2,10260.7
@@ -13,27 +13,27 @@ dcw_bank,excepted_endpoints,0
 dcw_bank,exceptions,2
 dcw_bank,hold_slack_ns,0.010553
 dcw_bank,period_ns,1
-dcw_bank,power_mw,37.4503
+dcw_bank,power_mw,37.991
 dcw_bank,setup_slack_ns,0.027372
 dcw_bank,synth_cells,11082
 dcw_bank,timed_endpoints,18636
 dcw_bank,wire_length_um,133389
-dcw_walker,bench_busy_end_ns,8314.9
-dcw_walker,bench_busy_start_ns,6794.9
-dcw_walker,bench_cycles,8374
+dcw_walker,bench_busy_end_ns,9007.9
+dcw_walker,bench_busy_start_ns,7487.9
+dcw_walker,bench_cycles,9067
 dcw_walker,bench_hit_descriptors_per_cycle,4
 dcw_walker,bench_hit_latency_cycles,11
-dcw_walker,bench_idle_end_ns,6754.9
-dcw_walker,bench_idle_start_ns,4554.9
-dcw_walker,cell_area_um2,2011.38
+dcw_walker,bench_idle_end_ns,7447.9
+dcw_walker,bench_idle_start_ns,5247.9
+dcw_walker,cell_area_um2,2012.17
 dcw_walker,core_area_um2,4199.04
 dcw_walker,die_area_um2,4489.67
 dcw_walker,excepted_endpoints,0
 dcw_walker,exceptions,2
-dcw_walker,hold_slack_ns,0.013893
+dcw_walker,hold_slack_ns,0.013876
 dcw_walker,period_ns,1
-dcw_walker,power_mw,11.6751
-dcw_walker,setup_slack_ns,0.029822
+dcw_walker,power_mw,11.931
+dcw_walker,setup_slack_ns,0.02758
 dcw_walker,synth_cells,8834
 dcw_walker,timed_endpoints,13554
-dcw_walker,wire_length_um,65668.5
+dcw_walker,wire_length_um,65493
