@@ -196,8 +196,18 @@ modes  = ["func"]
 reason = "both resets are asserted asynchronously and leave reset through a two-stage synchronizer"
 
 [[crossing]]
+scheme = "qualified"
+from   = ["u_reg_bus.bus_we", "u_reg_bus.bus_addr", "u_reg_bus.bus_wdata"]
+reason = "held by the bus side from the request until the acknowledge falls; the core side takes them in the cycle the synchronized request starts an access"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_core.read_data"]
+reason = "held by the core side while the acknowledge is high; the bus side takes it when the synchronized acknowledge completes the access"
+
+[[crossing]]
 scheme = "synchroniser"
-from   = ["u_reg_bus.*", "u_reg_core.*"]
+from   = ["u_reg_bus.request", "u_reg_core.acknowledge"]
 reason = "four-phase request and acknowledge between clk_reg and clk"
 
 # ------------------------------------------------------------ scan
