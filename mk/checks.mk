@@ -16,9 +16,9 @@ checks_row = $(CHECKS_PYTHON) -B $(ROOT)/scripts/pending.py $(CHECKS_PENDING) $(
 
 .PHONY: checks checks-floorplan checks-scan checks-vt checks-flat checks-ir xcheck checks-selftest
 
-checks: ## run every project check, floorplan, reset, scan, SLVT, flat timing and drop
+checks: ## run every project check, floorplan, reset, scan, SLVT, flat timing, drop, clocks and idle power
 	@failed=0; \
-	  for target in checks-floorplan xcheck checks-scan checks-vt checks-flat checks-ir; do \
+	  for target in checks-floorplan xcheck checks-scan checks-vt checks-flat checks-ir checks-clock checks-idle; do \
 	    $(MAKE) --no-print-directory $$target || failed=1; \
 	  done; \
 	  exit $$failed
@@ -293,3 +293,7 @@ checks-selftest: $(CHECKS_DIR)/models/cells.v ## every check seen to fail on a p
 
 	@echo "selftest: rows written for the planted faults"
 	@sed 's/^/  /' $(SELFTEST_DIR)/pending
+
+# clock and idle power checks, each with bad inputs of its own
+	@$(MAKE) --no-print-directory checks-clock-selftest
+	@$(MAKE) --no-print-directory checks-idle-selftest
