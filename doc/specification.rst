@@ -1002,6 +1002,28 @@ the sign-off command does not measure.
 
 This specification does not record their results.
 
+11.5 RTL freeze
+---------------
+
+The RTL is frozen as it stands at commit 35b1d55, the last change to rtl/,
+and the freeze was declared once every level had routed and the bench's
+line and branch coverage had been measured at each. The measured coverage is
+given in the following table.
+
+=========== ========== ==========
+Level       Lines      Branches
+=========== ========== ==========
+dcw_bank    98.9%      98.9%
+dcw_walker  100%       100%
+dcw_top     99.5%      99.5%
+=========== ========== ==========
+
+No line or branch is excluded. From the freeze on, coverage runs with every
+landing, and a change to rtl/ needs a reason from a sign-off report, a review
+row or a failing test, which its commit message gives. The ECO revision is
+not an RTL change of the base design. It stands as a patch applied to a copy
+(section 12).
+
 12 ECO
 ======
 

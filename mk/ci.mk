@@ -2,7 +2,7 @@
 # ci.mk : the checks of every landing
 # ============================================================================
 CI_LEVELS   := dcw_top dcw_walker dcw_bank
-CI_SIGNOFF  ?= lock,design,bench,mutants
+CI_SIGNOFF  ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-signoff ci-early ci-floorplan
 
