@@ -51,7 +51,7 @@ floorplan_inputs = $(call synth_netlist,$(1)) \
                    $(addprefix $(FLOW_SCRIPTS)/, flow.sdc routing_layers.tcl \
                      pin_edges.tcl pins_$(1).tcl macro_util.tcl floorplan_$(1).tcl write_def.tcl \
                      scan_common.tcl scan_swap.tcl eco_keep.tcl layout_image.tcl \
-                     $(if $(filter dcw_top,$(1)),pdn_top.tcl layer_rc_top.tcl,pdn_partition.tcl)) \
+                     $(if $(filter dcw_top,$(1)),pdn_top.tcl layer_rc_top.tcl plan_top.tcl sdc_top.tcl,pdn_partition.tcl)) \
                    $(if $(filter dcw_top,$(1)),$(foreach part,$(PARTITIONS),$(call views,$(part))))
 
 place_inputs = $(BUILD)/$(1)/floorplan.stamp \

@@ -30,7 +30,7 @@ top_cts_inputs   = $(TOP_BUILD)/place.stamp $(FLOW_SCRIPTS)/cts_top.tcl $(top_re
 top_grt_inputs   = $(TOP_BUILD)/cts.stamp $(FLOW_SCRIPTS)/grt_prepare_top.tcl $(FLOW_SCRIPTS)/grt_top.tcl \
                    $(FLOW_SCRIPTS)/grt_report.tcl \
                    $(top_reports)
-top_route_inputs = $(TOP_BUILD)/grt.stamp $(FLOW_SCRIPTS)/route_check.tcl $(ROOT)/tools/hooks/route_repair.tcl
+top_route_inputs = $(TOP_BUILD)/grt.stamp $(FLOW_SCRIPTS)/route_check.tcl $(ROOT)/tools/hooks/route_repair_top.tcl
 top_final_inputs = $(TOP_BUILD)/route.stamp $(FLOW_SCRIPTS)/final_top.tcl $(FLOW_SCRIPTS)/final_summary.tcl \
                    $(top_reports)
 top_gds_inputs   = $(TOP_BUILD)/final.stamp $(TOP_PART_GDS)

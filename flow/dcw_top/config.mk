@@ -89,7 +89,8 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/../scripts/grt_top.tcl
 export ROUTE_SETUP_FLOOR     = -20
 export PRE_DETAIL_ROUTE_TCL  = $(DESIGN_DIR)/../scripts/route_check.tcl
-export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/../../tools/hooks/route_repair.tcl
+export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/../../tools/hooks/route_repair_top.tcl
+export ROUTE_SETUP_MARGIN    = 20
 export ROUTE_HOLD_MARGIN     = $(HOLD_SLACK_MARGIN)
 export FILL_CELLS            = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
 

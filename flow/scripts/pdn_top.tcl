@@ -19,7 +19,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # straps every 5.4 um these columns overflowed under the bank row. M7 runs
 # everywhere at 9.6 um for each net, over the partitions too, and the M8 and
 # M9 mesh above it carries the supply from the bump sites, which stand 40 um
-# apart for each rail on M9.
+# apart for each rail on M9. M8 and M9 carry no signal, so their straps take
+# the deck's widest metal (2 um) with the 1 um spacing that it needs. With
+# M8 every 20 um and M9 every 40 um, the top's drop at the workload's power
+# was 3.3% on VDD and 3.7% on VSS, most of it in M8 between the bump columns
+# and the banks, and with M8 every 6 um it was 2.0% and 2.1%, most of it in
+# M9. M9 repeats every 8 um, the pitch at which each bump column, VSS at
+# 11.08 um and VDD at 31.08 um, still lands on a strap of its own net.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -27,8 +33,8 @@ add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 5.28  -pitch 10.8 -off
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width $::m7_strap_width -spacing $::m7_strap_spacing \
   -pitch $::m7_strap_pitch -offset $::m7_strap_offset
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 8.4   -pitch 20.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 18.4  -pitch 40.0 -offset 10.0
+add_pdn_stripe -grid core -layer M8 -width 2.0   -spacing 1.0   -pitch 6.0  -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 2.0   -spacing 2.0   -pitch 8.0  -offset 10.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
