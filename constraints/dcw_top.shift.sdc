@@ -46,12 +46,9 @@ set_output_delay {*}$outside -max 4500 $reg_out
 set_output_delay {*}$outside -min 0    $reg_out
 
 # ---------------------------------------------------------------- resets
-# Both resets are held off while the chains shift. They assert without a
-# clock and reach only their reset synchronizers, which are not on a chain,
-# so their paths are bounded to one shift period, input delay included, and
-# carry no hold check, as in func.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n rst_reg_n}]
-set_false_path -hold -from [get_ports {rst_n rst_reg_n}]
+# The tester holds both resets off while the chains shift. Their only loads
+# are the reset synchronizers, which are not on a chain.
+set_case_analysis 1 [get_ports {rst_n rst_reg_n}]
 
 # ---------------------------------------------------------------- crossings
 # Chains never cross between clk and clk_reg, and the register port moves its
