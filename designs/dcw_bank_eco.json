@@ -1,0 +1,107 @@
+{
+  "top": "dcw_bank",
+  "files": [
+    "build/eco/src/rtl/dcw_pkg.sv",
+    "build/eco/src/rtl/dcw_clock_gate.sv",
+    "build/eco/src/rtl/dcw_sram_tag.sv",
+    "build/eco/src/rtl/dcw_sram_data.sv",
+    "build/eco/src/rtl/dcw_bank_port_arb.sv",
+    "build/eco/src/rtl/dcw_bank_tag_array.sv",
+    "build/eco/src/rtl/dcw_bank_fill_buffer.sv",
+    "build/eco/src/rtl/dcw_bank_fill_steps.sv",
+    "build/eco/src/rtl/dcw_bank_index_fifo.sv",
+    "build/eco/src/rtl/dcw_bank_replay_queue.sv",
+    "build/eco/src/rtl/dcw_bank_return.sv",
+    "build/eco/src/rtl/dcw_bank_pipe.sv",
+    "build/eco/src/rtl/dcw_bank.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "dcw_tb",
+    "files": [
+      "build/eco/src/rtl/dcw_sync.sv",
+      "build/eco/src/rtl/dcw_reset_sync.sv",
+      "build/eco/src/rtl/dcw_sram_layout.sv",
+      "build/eco/src/rtl/dcw_walker_request.sv",
+      "build/eco/src/rtl/dcw_walker_pointers.sv",
+      "build/eco/src/rtl/dcw_walker_layout.sv",
+      "build/eco/src/rtl/dcw_walker_mmu.sv",
+      "build/eco/src/rtl/dcw_walker_resolve.sv",
+      "build/eco/src/rtl/dcw_walker_lane_address.sv",
+      "build/eco/src/rtl/dcw_walker_lanes.sv",
+      "build/eco/src/rtl/dcw_walker_control.sv",
+      "build/eco/src/rtl/dcw_walker.sv",
+      "build/eco/src/rtl/dcw_top_rr_pick.sv",
+      "build/eco/src/rtl/dcw_top_req_xbar.sv",
+      "build/eco/src/rtl/dcw_top_err_pipe.sv",
+      "build/eco/src/rtl/dcw_top_ret_xbar.sv",
+      "build/eco/src/rtl/dcw_top_l2_arb.sv",
+      "build/eco/src/rtl/dcw_top_fill.sv",
+      "build/eco/src/rtl/dcw_top_reg_bus.sv",
+      "build/eco/src/rtl/dcw_top_reg_core.sv",
+      "build/eco/src/rtl/dcw_top.sv",
+      "build/eco/src/tb/dcw_tb_pkg.sv",
+      "build/eco/src/tb/dcw_tb_protocol.sv",
+      "build/eco/src/tb/dcw_tb_sequencer.sv",
+      "build/eco/src/tb/dcw_tb_mmu.sv",
+      "build/eco/src/tb/dcw_tb_l2.sv",
+      "build/eco/src/tb/dcw_tb_reg_master.sv",
+      "build/eco/src/tb/dcw_tb_scoreboard.sv",
+      "build/eco/src/tb/dcw_tb_vectors.sv",
+      "build/eco/src/tb/dcw_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/walk_vectors.hex"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=conflicts",
+      "+test=fills +eco_arb",
+      "+test=rebind",
+      "+test=wrap",
+      "+test=errors",
+      "+test=credits",
+      "+test=regport",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=idle_wake",
+      "+test=random +seed=7"
+    ],
+    "instance": "dut.u_bank0"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/dcw_model.py",
+  "macros": [
+    "fakeram_32x46",
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/dcw_bank/config.mk",
+    "sdc": [
+      "constraints/dcw_bank.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
