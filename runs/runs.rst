@@ -10,7 +10,9 @@ Each row is one run of the layout flow at one level. Slack figures are at SS
 with 5% OCV and 30 ps setup uncertainty, in ps; hold is the worst hold slack
 at FF where the stage reports it. Overflow is global-route overflow, DRC the
 router's violation count, and area the standard-cell area in um2. A dash
-means the stage did not produce the figure.
+means the stage did not produce the figure. A commit marked (step) names the
+commit that holds the last of a series of settings tried in turn, each of
+them built and judged before the next, and its record gives each step.
 
 .. list-table::
    :header-rows: 1
@@ -95,3 +97,53 @@ means the stage did not produce the figure.
      - 6
      - 0
      - 2673.3
+   * - final-2
+     - d8e5bb9 (step)
+     - dcw_top
+     - GDS, M8 every 6 um
+     - +8.8
+     - 0
+     - +19.6
+     - \-
+     - 0
+     - 2663.1
+   * - final-3
+     - d8e5bb9 (step)
+     - dcw_top
+     - GDS, M9 every 8 um
+     - +2.9
+     - 0
+     - +17.9
+     - \-
+     - 0
+     - \-
+   * - final-4
+     - d8e5bb9 (step)
+     - dcw_top
+     - GDS, M7 every 4.8 um
+     - +34.7
+     - 0
+     - +11.2
+     - 19
+     - 0
+     - \-
+   * - final-5
+     - d8e5bb9 (step)
+     - dcw_top
+     - GDS, M7 0.8 um wide
+     - -9.8
+     - -81.7
+     - +17.7
+     - \-
+     - 0
+     - \-
+   * - final-6
+     - d8e5bb9
+     - dcw_top
+     - GDS, repair margin
+     - +8.7
+     - 0
+     - +17.6
+     - \-
+     - 0
+     - \-
