@@ -1045,6 +1045,20 @@ The age counts the cycles since the fill arrived at the bank. While a fill
 waits, its entry stays matchable, so lookups to its line merge, and the slot
 schedule of section 4.2 is unchanged once the fill wins.
 
+In the ECO revision a waiting fill wins the port only when its age has
+reached four or when no fill-buffer entry will be free after the current
+cycle. An entry counts as free after the cycle when it is free now and S8
+does not allocate it, or when its last answer moves into an answer register
+that was empty at the start of the cycle. Otherwise the port is left to
+lookups, whether or not a lookup arrives. The age is cleared when a fill
+wins or no fill is waiting, holds in the busy cycle after a win, and
+otherwise counts up, so a second queued fill counts from the end of the
+first fill's slots. With a free entry, a fill that arrives on l2_fill in
+cycle f holds the lookup input in f+7 and f+8 (base revision f+3 and f+4),
+and its first answer comes in f+14 (base f+10). With no free entry the
+timing is that of the base revision. The free-entry term depends on the S8
+allocation, so the ECO adds logic to the loop of section 9.4.
+
 The base bank computes the port winner as one select in one small module
 (dcw_bank_port_arb), so the ECO replaces a single cone. The ECO is one script
 that runs on the routed bank database. Any RTL or testbench change goes into
