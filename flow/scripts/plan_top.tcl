@@ -8,14 +8,16 @@
 set ::plan_grid_x 0.432
 set ::plan_grid_y 2.16
 
-# M7 straps of the top grid, VDD and VSS in turn every 2.4 um from the core
+# M7 straps of the top grid, VDD and VSS in turn every 1.2 um from the core
 # edge. The grid and the north pins both keep to these figures. Each bank
 # takes its current from its M6 pins, 0.288 um wide, so their run to the
 # nearest M7 strap of each net counts most in the drop, and at 9.6 um for
-# each net it gave up to 8 mV of the 13.4 mV of bank 2.
-set ::m7_strap_width   0.8
-set ::m7_strap_spacing 1.6
-set ::m7_strap_pitch   4.8
+# each net it gave up to 8 mV of the 13.4 mV of bank 2. The straps keep to
+# 0.544 um, the widest M7 of the router's width table, since the deck
+# allows no vertical M7 wider than 0.64 um.
+set ::m7_strap_width   0.544
+set ::m7_strap_spacing 0.656
+set ::m7_strap_pitch   2.4
 set ::m7_strap_offset  2.0
 
 proc plan_floor {value grid} {
