@@ -147,3 +147,13 @@ them built and judged before the next, and its record gives each step.
      - \-
      - 0
      - \-
+   * - final-7
+     - 5342952
+     - dcw_top
+     - GDS, M7 every 2.4 um
+     - +9.9
+     - 0
+     - +15.9
+     - \-
+     - 0
+     - 2613.0
