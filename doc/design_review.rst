@@ -72,13 +72,13 @@ R8.
 |      | with one conflict or fill.             |          | hit_latency_cycles covers only     |                              |
 |      |                                        |          | hits that met none.                |                              |
 +------+----------------------------------------+----------+------------------------------------+------------------------------+
-| R8   | With the walker in the south-west      | medium   | The walker sits on the south edge  | Placed timing of S5 at SS in |
-|      | corner, S5 to bank 3 is at least 471   |          | under bank 1, which brings S5 to   | the first placement of the   |
-|      | um and needs about 440 ps, against the |          | about 390 um. The spare pipeline   | top (commit ee8f33c): +124   |
-|      | 435 ps left to the top after partition |          | cycle goes to S5 if placed timing  | ps, so the spare cycle is    |
-|      | shares, OCV and uncertainty.           |          | needs it. Only the gaps between    | not needed there. Only the   |
-|      |                                        |          | banks are channels.                | placed figure is recorded    |
-|      |                                        |          |                                    | here.                        |
+| R8   | With the walker in the south-west      | medium   | The walker sits on the south edge  | Timing of S5 at SS in the    |
+|      | corner, S5 to bank 3 is at least 471   |          | under bank 1, which brings S5 to   | first placement of the top   |
+|      | um and needs about 440 ps, against the |          | about 390 um. The spare pipeline   | (commit ee8f33c): +124 ps,   |
+|      | 435 ps left to the top after partition |          | cycle goes to S5 if placed timing  | and on the routed top (make  |
+|      | shares, OCV and uncertainty.           |          | needs it. Only the gaps between    | gds-dcw_top at 5342952):     |
+|      |                                        |          | banks are channels.                | +89.3 ps, so the spare cycle |
+|      |                                        |          |                                    | is not needed there.         |
 +------+----------------------------------------+----------+------------------------------------+------------------------------+
 | R9   | A clk_reg reset abandons a pointer     | medium   | The core side finishes an          | +test=reg_reset (clk_reg     |
 |      | write that waits for the MMU. An       |          | abandoned access without an        | reset during a pointer write |
