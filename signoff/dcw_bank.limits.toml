@@ -39,3 +39,9 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline of the bank at its starting utilization of 52%, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+min = 10150
+max = 10370

@@ -94,3 +94,9 @@ min = 4.0
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 12
+
+# 2:1 outline of the top around the bank row with channels of at most 12 um, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+min = 116900
+max = 119300

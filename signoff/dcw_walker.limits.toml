@@ -39,3 +39,9 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline of the walker at its starting utilization of 54%, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+min = 4440
+max = 4540
