@@ -1,0 +1,453 @@
+.. ===========================================================================
+.. integration.rst : chip integration of the block and its views
+.. ===========================================================================
+
+===========================
+Tekoa-DCW integration guide
+===========================
+
+Tekoa-DCW is the descriptor-set walker and four-bank descriptor cache of one
+shader array, built in ASAP7 for a 1.0 GHz core clock. It is delivered as one
+hard block, dcw_top, which holds one walker partition (dcw_walker, instance
+u_walker) and four bank partitions (dcw_bank, instances u_bank0 to u_bank3).
+The GPU carries 48 copies. The block ships in two revisions, base and ECO,
+which differ only in the port arbitration of each bank. Every figure below
+names the run that produced it, and the runs are listed in section 10.
+
+1 Block
+=======
+
+1.1 Levels
+----------
+
+The three levels of the block are given in the following table. Outlines are
+those of the routed layouts (L1 to L3).
+
+========== ================== ======================= ============= ======================
+Level      Instances          Outline                 Routing       SRAMs per instance
+========== ================== ======================= ============= ======================
+dcw_top    1                  486.0 x 243.0 um        M2 to M7      none of its own
+dcw_bank   u_bank0 to u_bank3 101.295 x 101.295 um    M1 to M6      4 x fakeram_32x46,
+                                                                    2 x fakeram_256x128
+dcw_walker u_walker           67.005 x 67.005 um      M1 to M6      2 x fakeram7_128x64
+========== ================== ======================= ============= ======================
+
+The banks stand in a row along the north edge of the top and the walker on
+its south edge. M8 and M9 carry power only. The floorplan is derived in the
+Tekoa-DCW Specification, section 6.
+
+1.2 Pins
+--------
+
+The signal pins of the top lie on the edges given in the following table. The
+counts and layers are those of the routed top (L3).
+
+===== ====== ===== ===================================================
+Edge  Layer  Pins  Ports
+===== ====== ===== ===================================================
+south M5     1,146 ``seq_req_``, ``desc_ret_``, clk, rst_n
+north M7     568   ``l2_req_``, ``l2_fill_``, above u_bank1 and u_bank2
+west  M6     103   ``mmu_req_``, ``mmu_rsp_``
+east  M6     108   ``reg_``, clk_reg, rst_reg_n, ``scan_``
+===== ====== ===== ===================================================
+
+The bank has its 902 signal pins on M5 along its south edge, and the walker
+its 491 signal pins on M4 and M5. Both are connected inside the top only.
+
+2 Ports and budgets
+===================
+
+2.1 Top ports
+-------------
+
+Every port and its function is listed in the Tekoa-DCW Interface
+Specification, section 1. A budget is a port delay counted from the mean
+clock arrival at the port registers. An input budget is the time used outside
+the block before the pin, and an output budget the time needed outside after
+the pin. The constraints set the minimum delay of every port to 0 and take the
+reference pin with the helper that the sign-off command provides, which picks
+the register of the port's clock whose arrival lies nearest the mean. The
+budgets of the top in func mode are given in the following table.
+
+============================================== ==== ======= =========
+Ports                                          Dir  Clock   Budget
+============================================== ==== ======= =========
+``seq_req_`` (valid, id, bind, set, binding,   in   clk     400 ps
+mask, index)
+seq_req_ready                                  out  clk     450 ps
+``desc_ret_`` (valid, id, status, data)        out  clk     450 ps
+mmu_req_ready, ``mmu_rsp_`` except ready       in   clk     500 ps
+``mmu_req_`` except ready, mmu_rsp_ready       out  clk     500 ps
+l2_req_credit, ``l2_fill_``                    in   clk     550 ps
+``l2_req_`` (valid, id, addr)                  out  clk     500 ps
+scan_en, scan_in[11:0]                         in   clk     450 ps
+scan_out[11:0]                                 out  clk     450 ps
+reg_req, reg_we, reg_addr, reg_wdata,          in   clk_reg 9,000 ps
+scan_in[12]
+reg_ack, reg_rdata, scan_out[12]               out  clk_reg 9,000 ps
+============================================== ==== ======= =========
+
+The register port and the scan ports have 45% of their clock's period. In
+shift mode every port has 45% of the 10 ns period (4,500 ps), counted from
+clk_reg for the register port, rst_reg_n and chain 12 and from clk for all
+others. The resets are constrained as given in section 3.2. Every input is
+driven by BUFx2_ASAP7_75t_R and every output drives 5 fF. The sign-off runs
+S1 to S3 found every port budget met in both modes.
+
+2.2 Partition port budgets
+--------------------------
+
+The budgets of the partitions are derived from those of the top. For a port
+that continues to a top port, the top's wire and logic between the two pins
+are added to the top's budget. For a port between two partitions, or between
+a partition and a top register, the period is shared, and each partition
+keeps at least 250 ps inside. The func budgets are given in the following
+table. The reasoning behind each share is given in the Tekoa-DCW
+Specification, sections 9.2 and 9.3.
+
+========= ===================================== ======= ======== ====== ==========================================
+Partition Ports                                 In (ps) Out (ps) Inside Derivation
+========= ===================================== ======= ======== ====== ==========================================
+walker    ``seq_req_`` inputs                   450              550    top 400 ps and 50 ps of top wire
+walker    seq_req_ready                                 500      500    top 450 ps and 50 ps of top wire
+walker    ``mmu_`` inputs and outputs           600     600      400    top 500 ps and about 100 ps for 150 um of
+                                                                        top wire (estimate)
+walker    ``lane_`` outputs                             750      250    path S5, the walker keeps 250 ps
+walker    lane_grant                            550              450    round trip through the top's arbitration
+walker    ``cfg_`` inputs, wake                 650              350    top flops and logic across the band
+walker    cfg_ack, cfg_rdata, flush_req                 750      250    into top flops
+walker    bank_busy, ans_late, rst_n            600              400    from top flops and the reset synchronizer
+bank      ``lookup_`` inputs                    750              250    path S5, the bank keeps 250 ps
+bank      lookup_ready, lookup_busy, ``ret_``,          750      250    the bank keeps 250 ps from clock to pin
+          ``miss_``, ret_late
+bank      ret_grant, miss_grant                 650              350    round trip through the return crossbar
+                                                                        or the L2 arbiter
+bank      ``fill_``, wake                       650              350    fill register of the top and the 512-bit
+                                                                        bus along the bank row
+bank      flush, rst_n                          600              400    from a top flop and the reset synchronizer
+both      scan_en, ``scan_in``, ``scan_out``    450     450      550    as the top's scan ports
+========= ===================================== ======= ======== ====== ==========================================
+
+In shift mode every port of a partition has 45% of the 10 ns period. The
+budgets stand in the sign-off configurations of the partitions and were met
+in S1 and S2.
+
+3 Clocks and resets
+===================
+
+3.1 Clocks
+----------
+
+The two clocks are asynchronous to each other and are given in the following
+table. Uncertainty is 30 ps for setup and 8 ps for hold in both modes. Every
+cell and net carries a 5% OCV derate, early and late.
+
+======= ========== ========== ======================================================
+Clock   Func       Shift      Logic
+======= ========== ========== ======================================================
+clk     1.0 ns     10 ns      walker, banks, crossbars, L2 arbiter, fill register,
+                              core side of the register port, chains 0 to 11
+clk_reg 20 ns      10 ns      bus side of the register port, chain 12
+======= ========== ========== ======================================================
+
+The constraints set no clock latency. Budgets count from the clock arrival at
+the port registers, which the routed trees give. The mean arrival of clk at
+its sinks, measured from the clock pin of each level, is given in the
+following table.
+
+========== ============ ============ =========== =========== ====
+Level      Mean, SS     Mean, FF     Spread, SS  Spread, FF  Run
+========== ============ ============ =========== =========== ====
+dcw_top    386.9 ps     214.2 ps     28.4 ps     28.0 ps     L3
+dcw_bank   170.4 ps     106.3 ps     45.3 ps     30.8 ps     L1
+dcw_walker 170.6 ps     102.7 ps     44.7 ps     24.4 ps     L2
+========== ============ ============ =========== =========== ====
+
+The arrival of clk_reg at its registers is not recorded. The only paths
+between the clocks belong to the register port. Its request and acknowledge
+pass two-stage synchronizers while address, data and read data are held
+stable, so each crossing is bounded to 1,000 ps without clock latency and has
+no hold check. The clk_reg period must be at least three clk periods
+(Tekoa-DCW Specification, section 5.3).
+
+3.2 Resets
+----------
+
+Both resets are active low and may be asserted at any time. Each passes a
+two-stage synchronizer in the top, as given in the following table, whose
+flops run on the ungated clock and are not on a scan chain.
+
+========= ======= ====================== ============== ===========================
+Reset     Clock   Synchronizer           Minimum pulse  Reaches
+========= ======= ====================== ============== ===========================
+rst_n     clk     u_core_reset_sync      2 clk cycles   top logic two edges after it
+                                                        is sampled low, and each
+                                                        partition one edge later
+rst_reg_n clk_reg u_reg_reset_sync       2 clk_reg      bus side of the register
+                                         cycles         port and the acknowledge
+                                                        synchronizer
+========= ======= ====================== ============== ===========================
+
+Each partition registers its rst_n once more before use. In func mode the
+reset ports are bounded to 1,000 ps without clock latency and have no hold
+check, because their only loads are the synchronizers. In shift mode both are
+held at 1 by case analysis. The outcome of each reset at the ports is given
+in the Tekoa-DCW Interface Specification, section 7.
+
+4 Modes
+=======
+
+The block has two modes, each with its own constraints. In func mode scan_en
+is held at 0 by case analysis, so scan flops take their functional input and
+every clock gate follows its enable. In shift mode scan_en is held at 1, so
+scan flops take their scan input and every clock gate is held open. Both
+clocks then run at 100 MHz, and at the top rst_n and rst_reg_n are held at 1
+by case analysis. The partition views are written with scan_en left free, so
+that both modes can be timed on them.
+
+5 Scan chains
+=============
+
+The block has 13 scan chains. Chain i runs from scan_in[i] to scan_out[i], and
+no chain mixes the two clocks. The chains are stitched by location after the
+first global placement of each level. The chains are given in the following
+table, with the lengths written by the placements of the layouts of L1 to L3.
+
+======= ==================== ======= ===== =========
+Chains  Level                Clock   Flops Inverted
+======= ==================== ======= ===== =========
+0, 2,   u_bank0 to u_bank3,  clk     1,973 yes
+4, 6    chain 0 of each
+1, 3,   u_bank0 to u_bank3,  clk     1,972 no
+5, 7    chain 1 of each
+8, 9    u_walker             clk     1,457 yes
+10      top core logic       clk     923   yes
+11      top core logic       clk     922   no
+12      top clk_reg logic    clk_reg 79    yes
+======= ==================== ======= ===== =========
+
+Every scan flop shifts the inverse of its scan input, so a chain of odd
+length delivers the complement of what was shifted in. The scan shift check
+(make checks-scan) passed every chain at each level on these layouts (C). The
+chain order is written beside each placed layout as scan_chains.txt and is not
+part of the hand-off folder.
+
+6 Power
+=======
+
+6.1 Supply pins
+---------------
+
+Every level has one supply, VDD, and one ground, VSS, on the layers given in
+the following table. There are no power domains and no switches.
+
+========== ====== ============================================================
+Level      Layer  Form
+========== ====== ============================================================
+dcw_top    M9     straps of the M8 and M9 mesh, 2 um wide, every 8 um for
+                  each net, fed from bump sites at a pitch of 40 um for each
+                  rail
+dcw_bank   M6     pins of the partition straps, met by the top's M7 drops
+dcw_walker M6     pins of the partition straps, met by the top's M7 drops
+========== ====== ============================================================
+
+6.2 Static IR drop
+------------------
+
+The drop inside a partition adds to the drop of the top at its pins, so the
+limit of 3% per rail is shared out as 1.5% for the top and 1.5% for each
+partition (Tekoa-DCW Specification, section 7). The sum of the top
+and its worst partition is checked against 3%. The recorded figures are given
+in the following table. They were taken at the power of the sustained
+workload, with the SRAM powers that the specification assumes.
+
+=================== ========= =========== =========== =====
+Level               Limit     VDD         VSS         Run
+=================== ========= =========== =========== =====
+dcw_top             1.5%      1.01%       1.14%       S3
+dcw_bank            1.5%      met         met         S1
+dcw_walker          1.5%      met         met         S2
+top and bank        3%        2.43%       2.51%       C
+=================== ========= =========== =========== =====
+
+The drops of the bank and the walker are not recorded as figures, only as
+passing checks. The sum adds the bank, which is the worse partition. The
+power of the workload at TT recorded by the sign-off runs is 171.7 mW for the
+whole block (S3), 38.0 mW for one bank (S1) and 11.9 mW for the walker (S2).
+
+7 Revisions
+===========
+
+7.1 Base and ECO
+----------------
+
+In the base revision a waiting fill always takes the lookup input of its bank.
+In the ECO revision a lookup wins unless the fill has waited four cycles or no
+fill-buffer entry is free. The change waits for the L2 owner's approval of a
+four-cycle hold on fills, so both revisions ship. The two are compared in the
+following table.
+
+==================== ========================== =================================
+Item                 Base                       ECO
+==================== ========================== =================================
+Bank port arbiter    fill first                 lookup first, 3-bit age counter
+                                                per bank (about 40 gates and 3
+                                                flops)
+Fill on l2_fill in f holds the input in f+3     holds it in f+7 and f+8 with a
+                     and f+4                    free entry
+Hit latency          11 cycles                  11 cycles
+Ports, outline, pins as built                   frozen, unchanged
+and macros
+Clock tree and grid  as built                   frozen, three flops added on an
+                                                existing leaf
+Walker and top       as built                   the base's, with the ECO bank
+                                                merged into the top's GDS
+==================== ========================== =================================
+
+The exact arbitration of the ECO revision is given in the Tekoa-DCW
+Specification, section 12. Its three new flops join an existing leaf of the
+bank clock and the nearest scan chain of the bank, so one chain of each bank
+grows by three flops.
+
+7.2 Make targets
+----------------
+
+Each revision is built from a clean checkout with the targets given in the
+following table.
+
+====================== ============================================================
+Target                 Builds
+====================== ============================================================
+make final-dcw_bank    routed base bank, its database, netlist, extraction and GDS
+make final-dcw_walker  routed walker, the same files
+make views-dcw_bank    LEF and Liberty at SS, TT and FF of the routed bank
+make views-dcw_walker  LEF and Liberty at SS, TT and FF of the routed walker
+make gds-dcw_top       routed top with the partitions' GDS merged
+make eco-src           the ECO revision's RTL and testbench, patched onto a copy
+make eco-bench         the twelve testbench runs and eco_arb on that copy
+make handoff-base      the hand-off folder of the base revision (section 8)
+make handoff-eco       the hand-off folder of the ECO revision
+make handoff           both folders
+====================== ============================================================
+
+The hand-off targets only read the routed layouts. They never start the
+layout flow, and they stop with the list of missing files when a layout has
+not been built.
+
+7.3 State of the ECO revision
+-----------------------------
+
+The ECO revision has its RTL and testbench patch, and make eco-bench passes
+on it. Its layout script on the routed bank, its sign-off configurations and
+the top with the ECO bank are not yet in the repository, so make handoff-eco
+and make handoff stop. The following figures of the ECO revision are not yet
+recorded:
+
+* cells added and moved against the base bank, against the limit of 200,
+* setup and hold slack of the ECO bank at SS and FF, and of the bank loop,
+* router markers and DRC of the ECO bank and of the top that holds it,
+* the sign-off verdicts of the ECO bank and of the ECO top,
+* static IR drop of the ECO bank and the IR sum,
+* the scan chain lengths of the ECO bank,
+* flat timing, clock arrival and idle power of the ECO revision.
+
+The ECO revision keeps every port and budget of sections 2 to 6, because its
+outline, pins and clock tree are frozen.
+
+8 Hand-off folder
+=================
+
+make handoff-base and make handoff-eco each write one folder, build/handoff/
+base and build/handoff/eco, from the routed databases. Its content is given in
+the following table.
+
+========= ========================================= ==========================================
+Folder    Files                                     Source
+========= ========================================= ==========================================
+gds       dcw_top.gds, dcw_bank.gds, dcw_walker.gds GDS of each level, the partitions merged
+                                                    into the top's
+lef       dcw_bank.lef, dcw_walker.lef              abstract of each routed partition
+lib       dcw_bank_SS.lib to dcw_walker_FF.lib      timing model of each routed partition at
+                                                    SS, TT and FF
+verilog   dcw_top.v, dcw_bank.v, dcw_walker.v       netlist of each routed level, fill and
+                                                    tap cells left out
+spef      dcw_top_SS.spef to dcw_walker_FF.spef     extraction of each level at SS, TT and FF
+sdc       dcw_top.func.sdc to dcw_walker.shift.sdc  constraints of each level in each mode
+(top)     MANIFEST.csv                              path, size, SHA-256 and source commit of
+                                                    every file
+========= ========================================= ==========================================
+
+In the ECO folder the bank's GDS, LEF, Liberty, netlist and extraction come
+from the ECO bank, and the top's GDS holds the ECO bank. The walker's files
+and the top's netlist and extraction are those of the base revision. The
+commit in the manifest is that of the checkout that wrote the folder, marked
+dirty when the checkout held uncommitted changes.
+
+Note the following when the files are used:
+
+* The SRAM cells in the GDS are empty. The kit provides abstracts only, so the
+  SRAM layouts must be merged by the chip before DRC and LVS.
+* The SPEF files are extracted from the final database in one session per
+  corner, with the rules and layer values of the layout flow's final stage.
+  The kit's extraction rules hold a single model, so the three files of a
+  level give every net the same capacitance, and the resistances differ only
+  in one or two nets per level, by less than 0.01%. The FF file of each level
+  is identical to the final stage's own extraction (H).
+* The partition views are written from the func constraints without their
+  driving cells, on the routed clock tree, so the clock pins carry the
+  insertion delay of section 3.1.
+* The SDC files source the sign-off command's constraint helper for the
+  reference pin of the port budgets. A tool without that helper needs the
+  reference pin of each clock set by other means.
+* The top's netlist instantiates dcw_bank and dcw_walker, whose netlists are
+  in the same folder.
+
+9 Estimates and open items
+==========================
+
+9.1 Estimates
+-------------
+
+The SRAMs of the kit have a typical Liberty view only. Their arcs carry a 10%
+derate each way at SS and FF, so every timing figure of a path through an
+SRAM is an estimate. This covers the slack of S1 to S3 and the flat timing of
+C, and the arcs of the partition Liberty views that pass an SRAM. The IR drops
+and the power of the workload rest on the assumed SRAM powers of the Tekoa-DCW
+Specification, section 7 (8 mW per fakeram_256x128, 3 mW per fakeram7_128x64,
+2 mW per fakeram_32x46), and are estimates as well. The 100 ps of top wire in
+the MMU budgets of the walker is an estimate at 0.65 ps per um.
+
+9.2 Open items
+--------------
+
+The block is not signed off. Every level passes its own sign-off run, but
+flat timing, the clock check at the port registers and the walker's floorplan
+check still miss. The first two touch integration:
+
+* Flat timing across the hierarchy misses hold at SS by 6.4 ps in both modes
+  (C), from the l2_fill_data inputs into the top's fill register, whose clock
+  comes 94 ps after the mean arrival of the whole hierarchy. The top's own
+  hold at SS passes with 26.5 ps (S3).
+* The walker's clock tree takes 138.0 ps at SS from its root gate to its port
+  registers against a budget of about 100 ps (C). The root gate's enable
+  meets its gating check in sign-off.
+
+10 Runs
+=======
+
+The figures of this guide come from the runs given in the following table.
+
+==== ======================================================================
+Run  Command and layout
+==== ======================================================================
+L1   make views-dcw_bank at commit 591ea5b, routed bank and its report
+L2   make views-dcw_walker at commit 591ea5b, routed walker and its report
+L3   make gds-dcw_top at commit 5342952, routed top and its report
+S1   signoff run signoff/dcw_bank.toml --record, checkout 557ad07, on L1
+S2   signoff run signoff/dcw_walker.toml --record, checkout 43decee, on L2
+S3   signoff run signoff/dcw_top.toml --record, checkout 5342952, on L3
+C    make checks at commit 5342952 on L1 to L3
+H    make handoff-base at commit 6ad573a with the hand-off files added, on
+     L1 to L3, its SPEF files compared net by net with the extraction of
+     each level's final stage
+==== ======================================================================

@@ -1,0 +1,108 @@
+# ============================================================================
+# handoff.mk : hand-off folders of the base and ECO revisions
+# ============================================================================
+include tools/handoff.mk
+
+HANDOFF_DIR       := $(BUILD)/handoff
+HANDOFF_REVISIONS := base eco
+HANDOFF_LEVELS    := dcw_top dcw_bank dcw_walker
+HANDOFF_CORNERS   := SS TT FF
+HANDOFF_MODES     := func shift
+
+# ---------------------------------------------------------------- sources
+# Every level is taken from its routed folder and its views. The walker is
+# the same in both revisions. The ECO top keeps the base top's netlist, so
+# its database is the base top's too, and only its GDS, with the ECO bank
+# merged, is its own.
+HANDOFF_ROUTED_eco_dcw_bank := $(BUILD)/dcw_bank_eco/final
+HANDOFF_VIEWS_eco_dcw_bank  := $(BUILD)/dcw_bank_eco/views
+HANDOFF_GDS_eco_dcw_top     := $(BUILD)/dcw_top_eco/final
+
+handoff_routed = $(or $(HANDOFF_ROUTED_$(1)_$(2)),$(BUILD)/$(2)/final)
+handoff_views  = $(or $(HANDOFF_VIEWS_$(1)_$(2)),$(BUILD)/$(2)/views)
+handoff_gds    = $(or $(HANDOFF_GDS_$(1)_$(2)),$(call handoff_routed,$(1),$(2)))/$(2).gds
+
+# $(call handoff_copies,REVISION): pairs of source and place in the folder
+handoff_copies = $(foreach level,$(HANDOFF_LEVELS), \
+                   $(call handoff_gds,$(1),$(level))=gds/$(level).gds \
+                   $(call handoff_routed,$(1),$(level))/$(level).v=verilog/$(level).v \
+                   $(foreach mode,$(HANDOFF_MODES),$(ROOT)/constraints/$(level).$(mode).sdc=sdc/$(level).$(mode).sdc)) \
+                 $(foreach part,$(PARTITIONS), \
+                   $(call handoff_views,$(1),$(part))/$(part).lef=lef/$(part).lef \
+                   $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_views,$(1),$(part))/$(part)_$(corner).lib=lib/$(part)_$(corner).lib))
+
+handoff_databases = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_routed,$(1),$(level))/$(level).odb)
+handoff_inputs    = $(foreach pair,$(call handoff_copies,$(1)),$(firstword $(subst =, ,$(pair)))) \
+                    $(call handoff_databases,$(1))
+handoff_spefs     = $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),spef/$(level)_$(corner).spef))
+handoff_expected  = $(foreach pair,$(call handoff_copies,$(1)),$(lastword $(subst =, ,$(pair)))) \
+                    $(handoff_spefs)
+
+# ---------------------------------------------------------------- extraction
+# Each corner is extracted in a session of its own from the final database,
+# with the rules, libraries and layer values of the flow's final stage.
+# The kit's rules hold one model only, so every corner takes model 0. The
+# three files of a level then give every net the same capacitance, and the
+# corner's libraries change the resistance of one or two nets by less than
+# 0.01%, where they split a wire differently.
+HANDOFF_RULES     := $(PLATFORM_DIR)/rcx_patterns.rules
+HANDOFF_MODEL_SS  := 0
+HANDOFF_MODEL_TT  := 0
+HANDOFF_MODEL_FF  := 0
+HANDOFF_LIB_DIR   := $(PLATFORM_DIR)/lib/NLDM
+
+HANDOFF_LAYER_RC_dcw_top := $(FLOW_SCRIPTS)/layer_rc_top.tcl
+handoff_layer_rc = $(or $(HANDOFF_LAYER_RC_$(1)),$(PLATFORM_DIR)/setRC.tcl)
+
+# $(call handoff_libs,REVISION,LEVEL,CORNER): cells of every threshold, the
+# level's SRAMs, and at the top the partitions' views
+handoff_libs = $(foreach vt,RVT LVT SLVT, \
+                 $(HANDOFF_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(3)_nldm_211120.lib.gz \
+                 $(HANDOFF_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(3)_nldm_220122.lib.gz \
+                 $(HANDOFF_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(3)_nldm_211120.lib.gz \
+                 $(HANDOFF_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(3)_nldm_220123.lib \
+                 $(HANDOFF_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(3)_nldm_211120.lib.gz) \
+               $(foreach sram,$(SRAMS_$(2)),$(HANDOFF_LIB_DIR)/$(sram).lib) \
+               $(if $(filter dcw_top,$(2)),$(foreach part,$(PARTITIONS),$(call handoff_views,$(1),$(part))/$(part)_$(3).lib))
+
+# $(call handoff_extract,REVISION,LEVEL,CORNER): one shell command
+handoff_extract = echo "handoff $(1): $(2) at $(3)"; \
+                  SPEF_DB=$(call handoff_routed,$(1),$(2))/$(2).odb \
+                  SPEF_LIBS="$(strip $(call handoff_libs,$(1),$(2),$(3)))" \
+                  SPEF_LAYER_RC=$(call handoff_layer_rc,$(2)) PLATFORM_DIR=$(PLATFORM_DIR) \
+                  SPEF_RULES=$(HANDOFF_RULES) SPEF_MODEL=$(HANDOFF_MODEL_$(3)) SPEF_CORNER=$(3) \
+                  SPEF_OUT=$(HANDOFF_DIR)/$(1)/spef/$(2)_$(3).spef \
+                  $(call handoff_spef,$(HANDOFF_DIR)/logs/$(1)/$(2)_$(3).log) || \
+                  { echo "FAIL  handoff $(1): extraction of $(2) at $(3), see $(HANDOFF_DIR:$(ROOT)/%=%)/logs/$(1)/$(2)_$(3).log"; exit 1; };
+
+# ---------------------------------------------------------------- folders
+# The folders are made from what the flow has built and never start it, so
+# a layout that is missing stops the target instead of being rebuilt.
+.PHONY: handoff handoff-base handoff-eco
+
+handoff: ## hand-off folders of both revisions
+	@failed=0; \
+	  for revision in $(HANDOFF_REVISIONS); do \
+	    $(MAKE) --no-print-directory handoff-$$revision || failed=1; \
+	  done; \
+	  exit $$failed
+
+handoff-base: ## GDS, LEF, Liberty, netlists, SPEF and SDC of the base revision
+handoff-eco:  ## the same for the ECO revision, from the ECO bank and top
+
+handoff-base handoff-eco: handoff-%:
+	@missing=""; \
+	  for file in $(call handoff_inputs,$*); do \
+	    [ -s $$file ] || missing="$$missing $${file#$(ROOT)/}"; \
+	  done; \
+	  if [ -n "$$missing" ]; then \
+	    echo "FAIL  handoff $*: not built:$$missing"; exit 1; \
+	  fi
+	@rm -rf $(HANDOFF_DIR)/$* $(HANDOFF_DIR)/logs/$*
+	@mkdir -p $(HANDOFF_DIR)/$* $(HANDOFF_DIR)/logs/$*
+	@for pair in $(call handoff_copies,$*); do \
+	    install -D -m 644 $${pair%%=*} $(HANDOFF_DIR)/$*/$${pair#*=} || exit 1; \
+	  done
+	@$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_extract,$*,$(level),$(corner))))
+	@python3 -B $(ROOT)/scripts/handoff_list.py $(HANDOFF_DIR)/$* --root $(ROOT) \
+	  --expect $(call handoff_expected,$*)
