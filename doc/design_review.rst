@@ -2,14 +2,25 @@
 Tekoa-DCW design review
 =======================
 
-The table holds each fault that the reviews of the plan showed with a failing
-case, its severity, the fix now in the specification and what covers it. Rows
-R1 to R9 come from the review made before design work and rows R10 to R13
-from a second review of the plan. Both reviews worked cases by reading. The
-last column names the testbench runs (+test=name), the Murphi models of the
-fill protocol, the four-state reset simulation (make xcheck) or the layout
-run that exercises each case. It records coverage and gives a result only for
-R8.
+The table holds each fault that the reviews showed with a failing case, its
+severity, the fix now in the specification or the interface specification
+and what covers it. Rows R1 to R9 come from the review made before design
+work and rows R10 to R13 from a second review of the plan. Rows R14 to R20
+come from a review of the ECO revision's port arbitration, which worked from
+the requirements, the specification and the interface specification. All
+three reviews worked cases by reading. The last column names the testbench
+runs (+test=name), the Murphi models of the fill protocol, the four-state
+reset simulation (make xcheck) or the layout run that exercises each case. It
+records coverage and gives a result only for R8.
+
+The review of the ECO revision found no fault where S8 takes the last free
+entry in the cycle in which a fill would win, for a core or register-side
+reset while a fill waits, in hit latency, or in deadlock, fairness between
+banks and throughput. The questions that it left open are answered in the
+specification: the reset of the age flops (section 5.3), the depth of the
+fill order (section 4.2), and the stalls that the hit latency limit excludes,
+the term added to the S8 loop, the answer register in the free-entry term and
+the runs and model of the ECO revision (sections 11 and 12).
 
 +------+----------------------------------------+----------+------------------------------------+------------------------------+
 | Row  | Failing case                           | Severity | Fix                                | Covered by                   |
@@ -116,4 +127,68 @@ R8.
 |      | of the other, and a layout word        |          | acknowledged, as the interface     | layout). +test=regport       |
 |      | written as two halves can be read half |          | specification states.              | (layout accesses against     |
 |      | updated.                               |          |                                    | walker reads).               |
++------+----------------------------------------+----------+------------------------------------+------------------------------+
+| R14  | Three fills to one bank are on l2_fill | medium   | The counter stays as the           | +test=eco_arb (two and three |
+|      | in cycles f, f + 1 and f + 2 behind a  |          | requirements size it. The          | fills back to back behind a  |
+|      | hit in every cycle, with one entry     |          | specification states the rule      | hit in every cycle, each     |
+|      | free. The single age counter of the    |          | win(n) = max(r(n) + 4,             | held cycle checked).         |
+|      | bank starts for the second and third   |          | win(n - 1) + 6) for the fill at    |                              |
+|      | fills only after the slots of the fill |          | the head of the fill order, and    |                              |
+|      | ahead, so they win in f + 12 and       |          | the interface gives the held       |                              |
+|      | f + 18. The third waits 14 cycles at   |          | cycles of a lone fill and of fills |                              |
+|      | the arbiter, 12 more than in the base  |          | queued back to back.               |                              |
+|      | revision, and the interface's bound of |          |                                    |                              |
+|      | four cycles after arrival is false.    |          |                                    |                              |
++------+----------------------------------------+----------+------------------------------------+------------------------------+
+| R15  | A lone fill is on l2_fill in cycle f.  | medium   | The specification defines the age  | +test=eco_arb (a fill in     |
+|      | The specification's age since arrival  |          | and its first cycle once, with the | each bank behind a hit in    |
+|      | at the bank gives a win in f + 5, its  |          | win in f + 6. The interface gives  | every cycle, with the held   |
+|      | counter rule f + 6 and the interface's |          | the held cycles f + 7 and f + 8    | cycles and the latency of    |
+|      | four cycles after arrival f + 4, so a  |          | and the first answer in f + 14.    | the hits accepted in f + 1   |
+|      | lane of the bank accepted in f + 1     |          |                                    | and f + 2, and a lone fill   |
+|      | returns after 13, 11 or 12 cycles,     |          |                                    | with no other traffic).      |
+|      | depending on the sentence read.        |          |                                    |                              |
++------+----------------------------------------+----------+------------------------------------+------------------------------+
+| R16  | Every entry is in use, and the last    | low      | The free-entry term stays as the   | +test=eco_arb (every entry   |
+|      | answer of one moves into the empty     |          | ECO computes it. The interface now | in use, the first fill wins  |
+|      | answer register in the cycle in which  |          | says that a fill wins at once in a | at once and frees its entry  |
+|      | the arbiter first sees a fill. The     |          | cycle after which no entry will be | in the cycle in which a      |
+|      | specification counts that entry as     |          | free, and refers to the            | second fill, six cycles      |
+|      | free after the cycle and lets the fill |          | specification's definition.        | behind it, reaches the       |
+|      | wait until f + 6, while the            |          |                                    | arbiter).                    |
+|      | interface's rule of no free entry lets |          |                                    |                              |
+|      | it win in f + 2.                       |          |                                    |                              |
++------+----------------------------------------+----------+------------------------------------+------------------------------+
+| R17  | A CTRL clear or a wrap comes while a   | low      | Interface sections 6.6 and 6.7     | +test=eco_arb (CTRL clears 0 |
+|      | fill has reached the port arbiter but  |          | state that such a fill takes no    | to 3 cycles after the fill   |
+|      | not won it, a window that the ECO      |          | slots and installs nothing, and    | reached the arbiter, each    |
+|      | widens by four cycles. The interface   |          | that its entry answers from the    | answered from the line       |
+|      | gives the outcome only for entries     |          | line flops, the first answer three | flops, with the line fetched |
+|      | still waiting for L2.                  |          | cycles after the clear.            | again).                      |
++------+----------------------------------------+----------+------------------------------------+------------------------------+
+| R18  | A lookup to the line being filled is   | medium   | Interface section 6.3 gives the    | +test=eco_arb (lookups of    |
+|      | granted in f + 5. The interface says   |          | ECO's cycles. The tag is written   | the filled line granted in   |
+|      | that it sees the new line, but in the  |          | two cycles after the win, lookups  | f + 5 and f + 6 merge and    |
+|      | ECO the tag is written in f + 8, so    |          | granted up to the win see the set  | those granted in f + 9 and   |
+|      | the lookup merges and is answered      |          | as it was, and lookups from three  | f + 10 hit, each at its      |
+|      | later through the answer path instead  |          | cycles after the win see the new   | exact return cycle).         |
+|      | of hitting at its fixed latency.       |          | line.                              |                              |
++------+----------------------------------------+----------+------------------------------------+------------------------------+
+| R19  | The age flops join a leaf behind a     | medium   | The specification requires the     | +test=fills +eco_arb on the  |
+|      | clock gate that synthesis inserted,    |          | three age flops on a leaf whose    | ECO netlist (a lone fill in  |
+|      | whose enable is 0 while a fill waits   |          | only gate is the root gate of the  | each bank after 1,500 idle   |
+|      | (the fill-buffer write enable, for     |          | bank, which is open while a fill   | cycles). The RTL run cannot  |
+|      | example). After an idle period the age |          | waits.                             | show this fault.             |
+|      | of a lone fill stays at 0, the fill    |          |                                    |                              |
+|      | never wins, its lookup never returns,  |          |                                    |                              |
+|      | and the root gate of the bank stays    |          |                                    |                              |
+|      | open.                                  |          |                                    |                              |
++------+----------------------------------------+----------+------------------------------------+------------------------------+
+| R20  | A clear comes in the cycle in which    | low      | The specification states that a    | +test=eco_arb (a clear in    |
+|      | the arbiter first sees a fill. If the  |          | fill waiting at a clear leaves the | the cycle in which the fill  |
+|      | marked fill stayed in the arbitration, |          | arbitration at the end of the      | reaches the arbiter,         |
+|      | it would win four cycles later and     |          | clear cycle, and that a fill whose | answered three cycles after  |
+|      | hold the first two S5 cycles of the    |          | entry was marked before it reached | the clear).                  |
+|      | requests accepted after the drain, so  |          | the arbiter never requests the     |                              |
+|      | their first lane would take 13 cycles. |          | port.                              |                              |
 +------+----------------------------------------+----------+------------------------------------+------------------------------+

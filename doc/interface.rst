@@ -187,9 +187,18 @@ In the base revision a fill holds the lookup input of its bank for two
 consecutive cycles. For a fill on l2_fill in cycle f these are cycles f + 3
 and f + 4, or the next two cycles after an earlier fill to the same bank has
 held its own. A lane that is first offered in the first of them waits two
-cycles, and one offered in the second waits one. In the ECO revision the fill
-takes the same two cycles once it wins, at most four cycles after it arrived
-or at once when no fill-buffer entry is free.
+cycles, and one offered in the second waits one.
+
+In the ECO revision a fill holds the two cycles after it wins the port, by
+the rule of the specification, section 12.1. A fill with a free entry and no
+fill ahead of it in its bank holds cycles f + 7 and f + 8. Fills on l2_fill
+in cycles f, f + 1 and f + 2 to one bank with a free entry hold f + 7 and
+f + 8, f + 13 and f + 14, and f + 19 and f + 20. A waiting fill wins at once,
+as in the base revision, in a cycle after which no fill-buffer entry will be
+free, as the specification, section 12.1, defines it. An entry whose last
+answer moves into an empty answer register in a cycle counts as free after
+that cycle, so a fill that the arbiter first sees in that cycle, with every
+other entry in use, waits its four cycles.
 
 With every lane of every request on its own bank and every lookup a hit, the
 block accepts one request per cycle and returns four descriptors per cycle.
@@ -247,7 +256,7 @@ and credits are ignored, and L2 resets with the block.
 
 A fill on l2_fill in cycle f holds the lookup input of its bank as given in
 section 2.4. The first lookup that waits for it can return at desc_ret in
-cycle f + 10 at the earliest.
+cycle f + 10 at the earliest, or f + 14 in the ECO revision.
 
 5 Register port
 ===============
@@ -399,6 +408,16 @@ line being filled merges into the entry. A lookup granted from cycle f + 5 on
 sees the new line and no longer the victim. No lookup ever sees a
 half-written line.
 
+In the ECO revision a fill with a free entry and no fill ahead of it wins in
+cycle f + 6 and writes its tag in f + 8 and its halves in f + 10 and f + 11.
+A lookup granted in cycle f + 6 or earlier sees the set as it was. It hits
+the victim, whose data it reads by cycle f + 9, and a lookup to the line
+being filled merges into the entry and is answered after the lookup that
+allocated it, which is answered from f + 14 on. No lookup of the bank is granted
+in f + 7 and f + 8, and a lookup granted from f + 9 on sees the new line. A
+fill that wins in another cycle w writes its tag in w + 2, and the same holds
+with w in place of f + 6.
+
 Two fills to one set install in the order of their tag writes, and each takes
 its own way, because the first sets its valid bit and updates the pseudo-LRU
 bits before the second chooses. The victim is the lowest-numbered invalid way,
@@ -434,13 +453,24 @@ install survives it. Entries still waiting for L2 at the clear answer their
 lookups and install nothing. After the commit, no lookup hits a line from
 before the clear.
 
+The banks clear their valid bits in cycle c, the last cycle in which
+seq_req_ready is 0. A fill can have reached the port arbiter of its bank at
+the clear, two cycles after it was on l2_fill, without having won the port.
+In the ECO revision this is the case for a fill on l2_fill in cycle f, with
+a free entry and no fill ahead of it, when the clear comes in one of cycles
+f + 2 to f + 5. Such a fill takes no input slots and installs nothing. Its
+entry answers its lookups from the line that it holds, the first on desc_ret
+in cycle c + 3 when its return lane is free, and a later lookup to the line
+fetches it again.
+
 6.7 A register-requested clear against lanes in flight
 ------------------------------------------------------
 
-A CTRL clear behaves as the wrap above without the commit. The acknowledge
-follows the clear, and every request accepted after seq_req_ready rises again
-misses on every line that was valid before. A lookup to the line of a marked
-entry allocates a new entry, so L2 can see two requests for one line.
+A CTRL clear behaves as the wrap above without the commit, a fill that waits
+for the port at the clear included. The acknowledge follows the clear, and
+every request accepted after seq_req_ready rises again misses on every line
+that was valid before. A lookup to the line of a marked entry allocates a new
+entry, so L2 can see two requests for one line.
 
 6.8 A register access to a layout SRAM against walker reads
 -----------------------------------------------------------

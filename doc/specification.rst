@@ -339,8 +339,11 @@ two cycles with lookup_ready at 0, which leaves S6 free in the two cycles
 after. In the base revision a fill wins the port in the cycle after it
 reaches the bank. Fills win in arrival order and at most every other cycle,
 so fills that reach one bank back to back hold its input for four cycles in a
-row. The steps of a fill that wins in cycle a + 1 are given in the following
-table.
+row. The arrival order is kept in the fill order, a queue of fill-buffer entry
+numbers FB_ENTRIES deep, so the fills of all four entries can wait in it. A
+fill that wins in the first cycle in which the arbiter sees it, with no fill
+ahead of it, does not enter the queue. The steps of a fill that wins in cycle a + 1
+are given in the following table.
 
 ===== ======================= ==============================================
 Cycle Lookup input            Fill
@@ -504,7 +507,7 @@ Reset     Domain  Clears
 rst_n     clk     set pointers, valid bits, fill buffers, replay queues, answer
                   registers, pipeline valids, staging registers, L2 credits (to
                   8), outstanding MMU and L2 transactions, core side of the
-                  register port
+                  register port, fill ages of the ECO revision (section 12)
 rst_reg_n clk_reg bus side of the register port, reg_ack, reg_rdata (to 0), the
                   synchronizer of the core acknowledge
 ========= ======= =============================================================
@@ -920,10 +923,11 @@ bank selection, and the cache state of each bank with its pseudo-LRU, fill
 buffer and replay queue. For a given sequence of accepted requests, bank
 input stalls and register accesses it gives the exact grant and return cycle
 of every lane by the rules of section 3.2, and the latest cycle that the
-interface specification, section 2.4, states. Its self-check runs with make
-refmodel. It generates the walk vectors (tests/cases/walk_vectors.hex) that
-one testbench run drives through the ports, and make vectors checks that they
-are unchanged.
+interface specification, section 2.4, states. Its fill holds are those of
+the base revision, and it does not predict the grant cycles of the ECO
+revision (section 12.4). Its self-check runs with make refmodel. It generates
+the walk vectors (tests/cases/walk_vectors.hex) that one testbench run drives
+through the ports, and make vectors checks that they are unchanged.
 
 11.2 Model checking
 -------------------
@@ -990,7 +994,8 @@ Run              Contents
 ================ ================================================================
 
 The two figures of the workload run are held against the targets of section
-1.2.
+1.2. On the ECO revision every run of the table is made, together with
++test=eco_arb, which the ECO's testbench patch adds (section 12.4).
 
 11.4 Further checks
 -------------------
@@ -1035,36 +1040,115 @@ in the following table.
 =========== ======================================= ==========================================================
 Item        Base                                    ECO
 =========== ======================================= ==========================================================
-Port winner a waiting fill takes the next two slots a lookup wins unless the fill has waited four cycles or no
-                                                    fill-buffer entry is free
+Port winner a waiting fill takes the next two slots a lookup wins unless the fill at the head of the fill
+                                                    order has waited four cycles or no fill-buffer entry will
+                                                    be free after the cycle
 Added logic none                                    3-bit age counter per bank, about 40 gates and 3 flops
 Hit latency 11 cycles                               11 cycles
 =========== ======================================= ==========================================================
 
-The age counts the cycles since the fill arrived at the bank. While a fill
-waits, its entry stays matchable, so lookups to its line merge, and the slot
-schedule of section 4.2 is unchanged once the fill wins.
+12.1 Port winner
+----------------
 
-In the ECO revision a waiting fill wins the port only when its age has
-reached four or when no fill-buffer entry will be free after the current
-cycle. An entry counts as free after the cycle when it is free now and S8
-does not allocate it, or when its last answer moves into an answer register
-that was empty at the start of the cycle. Otherwise the port is left to
-lookups, whether or not a lookup arrives. The age is cleared when a fill
-wins or no fill is waiting, holds in the busy cycle after a win, and
-otherwise counts up, so a second queued fill counts from the end of the
-first fill's slots. With a free entry, a fill that arrives on l2_fill in
-cycle f holds the lookup input in f+7 and f+8 (base revision f+3 and f+4),
-and its first answer comes in f+14 (base f+10). With no free entry the
-timing is that of the base revision. The free-entry term depends on the S8
-allocation, so the ECO adds logic to the loop of section 9.4.
+Only the fill at the head of the fill order of a bank (section 4.2) requests
+the port. The age counts the cycles that this fill has waited. It is 0 in the
+first cycle in which the fill is at the head and requests the port, which is
+the first cycle in which the arbiter sees it (two cycles after it is on
+l2_fill) or, for a fill queued behind another, the cycle after the busy cycle
+that follows the win of the fill ahead. The age is cleared when a fill wins
+and in every cycle in which no fill requests the port, holds in the busy
+cycle, and otherwise counts up. The head fill wins in the first cycle, other
+than a busy cycle, in which its age is 4 or no fill-buffer entry will be free
+after the cycle. Otherwise the port is left to lookups, whether or not a
+lookup arrives. While the fill waits its entry stays matchable, so lookups to
+its line merge, and the slot schedule of section 4.2 is unchanged once the
+fill wins.
+
+With an entry free, fill n of a bank therefore wins in cycle
+
+    win(n) = max(r(n) + 4, win(n - 1) + 6)
+
+where r(n) is the first cycle in which the arbiter sees fill n and win(n - 1)
+is the win of the fill ahead of it, or r(n) + 4 for a fill with none ahead. A
+fill queued behind another counts its four cycles only from the end of the
+slots of the fill ahead, so it can wait far longer than four cycles at the
+arbiter. Of three fills on l2_fill in consecutive cycles with the fourth entry
+free, the third wins 14 cycles after the arbiter first sees it, 12 cycles
+later than in the base revision. The interface specification, section 2.4,
+gives the held cycles.
+
+An entry will be free after the cycle when it is free now and S8 does not
+allocate it, or when its last answer moves into an answer register that was
+empty at the start of the cycle. An answer can also enter the answer register
+in the cycle in which the answer ahead of it is granted. The free-entry term
+leaves ret_grant out, because the grant arrives late, so it does not count an
+entry freed that way, and in that cycle a fill can win although an entry
+becomes free. This costs performance only.
+
+12.2 Flash clears
+-----------------
+
+A fill whose entry was marked by a clear before the fill reached the arbiter
+never requests the port. A fill that waits at a clear, in the fill order or
+reaching the arbiter in the clear cycle, leaves the arbitration at the end of
+that cycle, because the clear empties the fill order and its entry starts to
+answer from the line flops. It requests the port only in the clear cycle
+itself. If it wins there, it holds the next two input slots and writes
+nothing (section 4.6). No fill then requests the port, so the age is cleared
+in the cycle after the clear. A marked entry counts as in use for the
+free-entry term until its last answer is taken.
+
+12.3 Implementation
+-------------------
 
 The base bank computes the port winner as one select in one small module
-(dcw_bank_port_arb), so the ECO replaces a single cone. The ECO is one script
-that runs on the routed bank database. Any RTL or testbench change goes into
-eco/ as a patch, which make applies to a copy, so the base revision still
-builds as it is. Outline, pins, macros, clock tree and grid are frozen, and at
-most 200 cells are added or moved. The three new flops join an existing leaf
-of the bank clock and the nearest scan chain, using the free sites kept around
-the port arbiter. The ECO has its own sign-off configuration at the bank and
-at the top, with the same limits and a table of what is frozen.
+(dcw_bank_port_arb), so the ECO replaces a single cone. The ECO adds the age
+register with its compare and the free-entry term, which the fill buffer forms
+from the S8 allocation, the entry states and the answer taken into the answer
+register. The term drives fill_wins, which loads lookup_ready, the age, the
+fill order, the entry states and the first write-step register, so the S8
+loop of section 4.1 gains a reduction over the four entries and the win
+select. The timing of that path is judged in the sign-off of the ECO layout.
+The stalls that the hit latency limit excludes are those of section 3.3 in
+both revisions, a fill hold among them.
+
+The ECO is one script that runs on the routed bank database. Any RTL or
+testbench change goes into eco/ as a patch, which make applies to a copy, so
+the base revision still builds as it is. Outline, pins, macros, clock tree
+and grid are frozen, and at most 200 cells are added or moved. The three age
+flops join the nearest scan chain and use the free sites kept around the port
+arbiter. They must hang on a leaf of the bank clock whose only gate is the
+bank's root gate, never on a leaf behind a clock gate that synthesis
+inserted. The enable of such a gate can be 0 while a fill waits, and a lone
+fill would then never win. The root gate stays open while a fill waits
+(section 5.4). The ECO has its own sign-off configuration at the bank and at
+the top, with the same limits and a table of what is frozen.
+
+12.4 Verification
+-----------------
+
+The ECO's testbench patch adds the run +test=eco_arb. ``make eco-bench``
+runs every run of section 11.3 and +test=eco_arb on the ECO revision, and
+``make eco-bench-base-check`` requires eco_arb to fail on the base RTL. The
+sign-off command takes at most twelve runs, so the ECO's sign-off
+configuration adds the checks of eco_arb to the end of the fills run
+(+test=fills +eco_arb) and runs them on the RTL and on the ECO netlists of
+the bank. The reference model gives the fill holds of
+the base revision only, and the scoreboard predicts fill holds in neither
+revision. The exact cycles of the ECO revision are held by the checks of
+eco_arb, which are listed in the following table.
+
+========================================================== ==============================
+Check                                                      Cycles from
+========================================================== ==============================
+one fill per bank behind a hit in every cycle              interface, sections 2.4, 4.2
+lone fill with no other traffic                            interface, section 4.2
+lookups to the line merging while its fill waits           interface, section 6.2
+fill when S8 allocates the last free entry                 section 12.1
+fill with every entry in use                               interface, section 2.4
+two and three fills back to back with an entry free        interface, section 2.4
+entry freed in the cycle in which a fill reaches the port  section 12.1
+lookups of the filled line granted around its win          interface, section 6.3
+lone fill in each bank after 1,500 idle cycles             interface, section 4.2
+CTRL clear 0 to 3 cycles after a fill reached the arbiter  interface, section 6.6
+========================================================== ==============================
