@@ -60,8 +60,10 @@ place_inputs = $(BUILD)/$(1)/floorplan.stamp \
                  layout_image.tcl)
 
 cts_inputs   = $(BUILD)/$(1)/place.stamp \
-               $(addprefix $(FLOW_SCRIPTS)/, cts_prepare.tcl cts_repair.tcl stage_report.tcl)
-grt_inputs   = $(BUILD)/$(1)/cts.stamp $(FLOW_SCRIPTS)/grt_report.tcl
+               $(addprefix $(FLOW_SCRIPTS)/, cts_prepare.tcl cts_repair.tcl stage_report.tcl \
+                 $(if $(filter dcw_walker,$(1)),cts_prepare_walker.tcl))
+grt_inputs   = $(BUILD)/$(1)/cts.stamp $(FLOW_SCRIPTS)/grt_report.tcl \
+               $(if $(filter dcw_walker,$(1)),$(FLOW_SCRIPTS)/grt_prepare_walker.tcl)
 route_inputs = $(BUILD)/$(1)/grt.stamp $(FLOW_SCRIPTS)/route_check.tcl $(ROOT)/tools/hooks/route_repair.tcl
 final_inputs = $(BUILD)/$(1)/route.stamp $(FLOW_SCRIPTS)/final_summary.tcl
 

@@ -45,19 +45,22 @@ export POST_RESIZE_TCL       = $(DESIGN_DIR)/../scripts/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/../scripts/place_report.tcl
 
 # ---------------------------------------------------------------- clock tree
-export PRE_CTS_TCL           = $(DESIGN_DIR)/../scripts/cts_prepare.tcl
+export PRE_CTS_TCL           = $(DESIGN_DIR)/../scripts/cts_prepare_walker.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL          = $(DESIGN_DIR)/../scripts/cts_repair.tcl
 # The tree is built of SLVT buffers. Every enable of the root gate counts
 # from the flops' mean clock arrival, so the tree's insertion delay below the
-# gate comes straight off its budget (about 260 ps of RVT against 180).
-export CTS_BUF_LIST          = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+# gate comes straight off its budget (about 260 ps of RVT against 180). Strong
+# buffers and a slew aim of 50 ps at the registers give fewer levels.
+export CTS_ARGS              = -sink_clustering_enable -repair_clock_nets -max_slew 50 \
+                               -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 export GATE_SLACK_MARGIN     = 20
 # Hold keeps 10 ps in hand, since sign-off times each corner alone on its
 # own extraction.
 export HOLD_SLACK_MARGIN     = 10
 
 # ---------------------------------------------------------------- routing
+export PRE_GLOBAL_ROUTE_TCL  = $(DESIGN_DIR)/../scripts/grt_prepare_walker.tcl
 export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/../scripts/grt_report.tcl
 # Detailed routing starts only within 20 ps of setup at global route.
 export ROUTE_SETUP_FLOOR     = -20
