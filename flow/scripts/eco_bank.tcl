@@ -1,0 +1,325 @@
+# ============================================================================
+# eco_bank.tcl : port arbiter ECO on the routed bank
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(DESIGN_DIR)/../scripts/eco_bank_util.tcl
+
+read_db $::env(ECO_BASE_DB)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set prefix u_port_arb.
+
+set ::clock_tree_built 1
+source $::env(LAYOUT_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# ============================================================================
+# Nets of the base
+# ============================================================================
+# ---------------------------------------------------------------- arbiter
+# The base arbiter is one inverter on port_busy and one AND gate with
+# fill_request. Both become dead and are removed.
+set arbiter {}
+foreach inst [$block getInsts] {
+  if {[string match "${prefix}*" [$inst getName]]} {
+    lappend arbiter $inst
+  }
+}
+set inside_nets {}
+foreach inst $arbiter {
+  lappend inside_nets [[output_iterm $inst] getNet]
+}
+set port_busy NULL
+set fill_request NULL
+set fill_wins NULL
+foreach inst $arbiter {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$iterm isInputSignal] && $net ni $inside_nets} {
+      if {[string match INV* [[$inst getMaster] getName]]} {
+        set port_busy $net
+      } else {
+        set fill_request $net
+      }
+    } elseif {[$iterm isOutputSignal] && [llength [net_loads_outside $net $arbiter]]} {
+      set fill_wins $net
+    }
+  }
+}
+if {[llength $arbiter] != 2 || "NULL" in [list $port_busy $fill_request $fill_wins]} {
+  error "eco_bank: the base arbiter is not the inverter and AND gate that the ECO replaces"
+}
+
+# ---------------------------------------------------------------- registers
+set reset [[find_inst {bank_rst_n$_DFF_P_}] findITerm QN]
+set reset [$reset getNet]
+set entry_state_n {}
+for {set entry 0} {$entry < 4} {incr entry} {
+  for {set bit 0} {$bit < 3} {incr bit} {
+    set flop [find_inst "u_fill_buffer.entry_state\[$entry\]\[$bit\]\$_DFF_P_"]
+    lappend entry_state_n [[$flop findITerm QN] getNet]
+  }
+}
+
+# ---------------------------------------------------------------- fill buffer terms
+# freed_refused is kept by name. The allocation of S8 is not: each entry's
+# alloc term is the input of the first state bit's D gate that is neither
+# the reset, nor the settled state, nor the clear and free select. The one
+# net that the two-input alloc gates share is the allocation of S8.
+set freed_refused {}
+set alloc_drivers {}
+for {set entry 0} {$entry < 4} {incr entry} {
+  lappend freed_refused [find_net "u_fill_buffer.gen_entry\[$entry\].freed_refused"]
+  set settled [find_net "u_fill_buffer.gen_entry\[$entry\].state_settled\[0\]"]
+  set clear [find_net "u_fill_buffer.gen_entry\[$entry\].clear_here"]
+  set flop [find_inst "u_fill_buffer.entry_state\[$entry\]\[0\]\$_DFF_P_"]
+  set gate [net_driver [[$flop findITerm D] getNet]]
+  set candidates {}
+  foreach net [input_nets $gate] {
+    if {$net eq $settled || [drives_from_reset $net $reset] || $clear in [input_nets [net_driver $net]]} {
+      continue
+    }
+    lappend candidates $net
+  }
+  if {[llength $candidates] != 1} {
+    error "eco_bank: entry $entry has [llength $candidates] candidates for its alloc term"
+  }
+  set driver [net_driver [lindex $candidates 0]]
+  if {[llength [input_nets $driver]] > 1} {
+    lappend alloc_drivers $driver
+  }
+}
+set allocate [shared_input $alloc_drivers]
+if {$allocate eq "NULL" || [llength $alloc_drivers] < 2} {
+  error "eco_bank: no allocation net shared by the alloc gates"
+}
+utl::info FLW 930 "ECO: allocation of S8 is net [$allocate getName]."
+
+# ============================================================================
+# Patch cells
+# ============================================================================
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+set port_nets [dict create \
+  reset $reset \
+  fill_request $fill_request \
+  port_busy $port_busy \
+  allocate $allocate \
+  fill_wins $fill_wins]
+for {set index 0} {$index < 12} {incr index} {
+  dict set port_nets "entry_state_n\[$index\]" [lindex $entry_state_n $index]
+}
+for {set index 0} {$index < 4} {incr index} {
+  dict set port_nets "freed_refused\[$index\]" [lindex $freed_refused $index]
+}
+
+# ---------------------------------------------------------------- dead cells
+# The base flow kept the arbiter's cells from repair with dont_touch.
+set touched [list $fill_request $port_busy $fill_wins]
+foreach inst $arbiter {
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      $iterm disconnect
+      if {$net in $inside_nets && ![llength [$net getITerms]]} {
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+  set anchor [$inst getLocation]
+  odb::dbInst_destroy $inst
+}
+
+# ---------------------------------------------------------------- new cells
+# Flops come as DFFHQN and are built as the SDFH of the same size, as the
+# base's scan swap does.
+set new_insts {}
+set new_flops {}
+set patch_nets {}
+foreach cell [read_patch_netlist $::env(ECO_PATCH_NETLIST)] {
+  lassign $cell master_name name pins
+  if {[regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $master_name -> size vt]} {
+    set master_name SDFHx${size}_ASAP7_75t_$vt
+  }
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "eco_bank: no master $master_name for $name"
+  }
+  set inst_name [escape_brackets $prefix[expr {[string match "_*" $name] ? "eco$name" : $name}]]
+  set inst [odb::dbInst_create $block $master $inst_name]
+  $inst setLocation {*}$anchor
+  $inst setPlacementStatus PLACED
+  lappend new_insts $inst
+  if {[string match SDFH* $master_name]} {
+    lappend new_flops $inst
+  }
+  dict for {pin net_name} $pins {
+    if {$pin eq "CLK"} {
+      continue
+    }
+    if {[dict exists $port_nets $net_name]} {
+      set net [dict get $port_nets $net_name]
+    } elseif {[dict exists $patch_nets $net_name]} {
+      set net [dict get $patch_nets $net_name]
+    } else {
+      set net [odb::dbNet_create $block [escape_brackets ${prefix}eco$net_name]]
+      dict set patch_nets $net_name $net
+    }
+    [$inst findITerm $pin] connect $net
+  }
+}
+lappend touched {*}[dict values $port_nets] {*}[dict values $patch_nets]
+utl::info FLW 931 "ECO: [llength $new_insts] cells added, [llength $new_flops] of them flops, [llength $arbiter] removed."
+
+# ============================================================================
+# Placement
+# ============================================================================
+# Fillers within 7 um round the arbiter give way to the new cells. Every
+# cell of the base is locked, so only the new cells are placed.
+set window [window_around $anchor 7.0]
+set fillers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER" && [boxes_overlap [$inst getBBox] $window]} {
+    odb::dbInst_destroy $inst
+    incr fillers
+  }
+}
+utl::info FLW 932 "ECO: $fillers fillers removed round the arbiter."
+
+set statuses {}
+foreach inst [$block getInsts] {
+  if {$inst ni $new_insts} {
+    dict set statuses $inst [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+dict for {inst status} $statuses {
+  $inst setPlacementStatus $status
+}
+check_placement
+
+# ============================================================================
+# Clock and scan
+# ============================================================================
+# ---------------------------------------------------------------- clock
+# The flops hang on the nearest leaf of the bank clock's tree that has room
+# for them within the tree's own largest leaf.
+set leaf [nearest_clock_leaf $new_flops [find_inst u_root_gate.u_icg]]
+foreach inst $new_flops {
+  [$inst findITerm CLK] connect $leaf
+}
+lappend touched $leaf
+utl::info FLW 933 "ECO: flops clocked from [$leaf getName]."
+
+# ---------------------------------------------------------------- scan
+# The flops join their chain behind the nearest chained flop on the same
+# leaf, which keeps the shift links between them free of skew. Any hold
+# buffers of the base stay behind them, in front of the next flop.
+set chains [read_chain_file $::env(ECO_BASE_CHAINS)]
+lassign [nearest_chain_flop $chains $new_flops $leaf] chain position
+set before [find_inst [lindex [dict get $chains $chain] $position]]
+set next_names [lrange [dict get $chains $chain] [expr {$position + 1}] end]
+if {[llength $next_names]} {
+  set next_pin [[find_inst [lindex $next_names 0]] findITerm SI]
+} else {
+  set next_pin [[net_driver [[$block findBTerm "scan_out\[$chain\]"] getNet]] findITerm A]
+}
+set link [[$before findITerm QN] getNet]
+set link_load [first_load_towards $next_pin $link]
+if {$link_load eq "NULL"} {
+  error "eco_bank: [$before getName] does not feed the next link of chain $chain"
+}
+$link_load disconnect
+set scan_enable [[$before findITerm SE] getNet]
+set previous $link
+set flop_order [lsort -command compare_names $new_flops]
+foreach inst $flop_order {
+  [$inst findITerm SI] connect $previous
+  [$inst findITerm SE] connect $scan_enable
+  set previous [[$inst findITerm QN] getNet]
+}
+$link_load connect $previous
+lappend touched $link $scan_enable
+
+set order [linsert [dict get $chains $chain] [expr {$position + 1}] {*}[lmap inst $flop_order {$inst getName}]]
+dict set chains $chain $order
+write_chain_file $::env(RESULTS_DIR)/scan_chains.txt $chains
+utl::info FLW 934 "ECO: flops joined chain $chain behind [$before getName]."
+
+global_connect
+
+# ============================================================================
+# Routing
+# ============================================================================
+# Every net whose pins changed loses its wires and is routed again.
+set rerouted 0
+foreach net [lsort -unique $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+utl::info FLW 935 "ECO: [llength [lsort -unique $touched]] nets changed, $rerouted wires removed."
+global_route -end_incremental
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
+if {[env_var_exists_and_non_empty OR_SEED]} {
+  lappend route_args -or_seed $::env(OR_SEED)
+}
+detailed_route {*}$route_args
+check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
+
+# ---------------------------------------------------------------- repair
+# The base flow's margins: setup at 0 and hold at ROUTE_HOLD_MARGIN. Setup
+# repair only sizes and swaps cells, and hold repair runs only where an end
+# misses the margin, so the rest of the base stays as it is.
+time_extracted $::env(RESULTS_DIR)/6_eco_route.spef
+report_eco_slack "after routing"
+
+set hold_margin $::env(ROUTE_HOLD_MARGIN)
+set setup_missed [expr {[worst_slack -max -corner slow] < 0}]
+set hold_missed [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast]) < $hold_margin}]
+if {$setup_missed || $hold_missed} {
+  global_route -start_incremental
+  if {$setup_missed} {
+    repair_timing -setup -setup_margin 0 -skip_buffering -skip_buffer_removal -skip_gate_cloning
+  }
+  if {$hold_missed} {
+    repair_timing -hold -hold_margin $hold_margin
+  }
+  global_route -end_incremental
+  check_placement
+  detailed_route {*}$route_args
+  check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
+  time_extracted $::env(RESULTS_DIR)/6_eco_repair.spef
+  report_eco_slack "after repair"
+}
+
+# ============================================================================
+# Fill and results
+# ============================================================================
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+write_db $::env(RESULTS_DIR)/6_final.odb
+source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
+deleteRoutingObstructions
+write_def $::env(RESULTS_DIR)/6_final.def
+write_verilog $::env(RESULTS_DIR)/6_final.v -remove_cells [find_physical_only_masters]
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_final.sdc
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_final.spef
+
+source $::env(DESIGN_DIR)/../scripts/final_summary.tcl
