@@ -11,6 +11,82 @@ source $::env(DESIGN_DIR)/../scripts/report_top.tcl
 set ::clock_tree_built 1
 source $::env(LAYOUT_SDC)
 
+# ---------------------------------------------------------------- partition clock pins
+# The tree balances the top's registers against the latest register of each
+# partition, its view's max_clock_tree_path, so they came out some 35 ps
+# after the partitions' mean at SS, and flat timing missed hold on the fill
+# inputs. Each partition's clock pin gets buffers, about 30 ps each, until
+# its arrival plus the midpoint of its view's insertion delay is within half
+# a buffer of the top's register mean at SS.
+proc view_insertion {master slew} {
+  set path {}
+  foreach lib $::env(SLOW_LIB_FILES) {
+    if {[regexp "/${master}_(SS|slow)\\.lib\$" $lib]} {
+      set path $lib
+    }
+  }
+  if {$path eq ""} {
+    error "partition clock: no slow view of $master"
+  }
+  set file [open $path]
+  set text [read $file]
+  close $file
+  set total 0.0
+  foreach kind {min max} {
+    set at [string first "timing_type : ${kind}_clock_tree_path" $text]
+    if {$at < 0 || ![regexp {cell_rise\((\w+)\) \{\s*values\("([^"]+)"\)} [string range $text $at end] -> template values]} {
+      error "partition clock: no ${kind}_clock_tree_path in $path"
+    }
+    set from [string first "lu_table_template($template)" $text]
+    regexp {index_1\("([^"]+)"\)} [string range $text $from end] -> index
+    set column 0
+    foreach value [split $index ,] {
+      if {$value <= $slew} {
+        set column [lsearch -exact [split $index ,] $value]
+      }
+    }
+    set total [expr {$total + [lindex [split $values ,] $column]}]
+  }
+  return [expr {$total / 2}]
+}
+
+proc pin_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "partition clock: no rising arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+estimate_parasitics -placement
+set sinks [dict get [::clock_arrival::sinks clk] slow]
+set top_mean [expr {[tcl::mathop::+ {*}[dict values $sinks]] / [dict size $sinks]}]
+foreach inst [get_cells *] {
+  if {![get_property $inst is_macro]} {
+    continue
+  }
+  set master [get_property $inst ref_name]
+  set pin [get_pins [get_full_name $inst]/clk]
+  set slew [get_property $pin slew_max]
+  set insertion [view_insertion $master $slew]
+  set start [pin_arrival $pin slow]
+  set added 0
+  while {1} {
+    set arrival [pin_arrival $pin slow]
+    set gap [expr {$top_mean - $arrival - $insertion}]
+    if {$gap < 16.0 || $added == 4} {
+      break
+    }
+    set name [regsub -all {[^A-Za-z0-9_]} [get_full_name $inst] _]
+    insert_buffer -load_pins $pin -buffer_cell BUFx4_ASAP7_75t_R -buffer_name ${name}_clock_delay -net_name ${name}_clock_delayed
+    incr added
+    estimate_parasitics -placement
+  }
+  utl::info FLW 941 [format "Partition clock %s: %d buffers, pin %.1f to %.1f ps, insertion %.1f ps, top registers %.1f ps, gap %.1f ps at SS." \
+    [get_full_name $inst] $added $start $arrival $insertion $top_mean $gap]
+}
+detailed_placement
+
 # ---------------------------------------------------------------- port buffers
 # Every input that switches needs a buffer of its own before the logic. The
 # repairs take out a buffer that gains no time, which left rst_reg_n bare
