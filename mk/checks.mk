@@ -48,9 +48,11 @@ checks-floorplan: ## hold each placed level to the floorplan and scan targets
 # Four-state reset and idle simulation of the RTL
 # ============================================================================
 XCHECK_DIR   := $(CHECKS_DIR)/xcheck
+XCHECK_KEY   ?= xcheck
+XCHECK_RTL   ?= rtl
 XCHECK_RESET ?= rtl/dcw_reset_sync.sv
-XCHECK_FILES  = rtl/dcw_pkg.sv \
-                $(filter-out rtl/dcw_pkg.sv rtl/dcw_reset_sync.sv,$(sort $(wildcard rtl/*.sv))) \
+XCHECK_FILES  = $(XCHECK_RTL)/dcw_pkg.sv \
+                $(filter-out %/dcw_pkg.sv %/dcw_reset_sync.sv,$(sort $(wildcard $(XCHECK_RTL)/*.sv))) \
                 $(XCHECK_RESET) \
                 $(sort $(wildcard tb/sram/*.sv)) \
                 $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
@@ -64,11 +66,11 @@ xcheck: ## four-state simulation of the control outputs after reset and in idle
 	  result=$$(grep -E '^XCHECK (PASS|FAIL)' $(XCHECK_DIR)/xcheck.log | tail -1); \
 	  if [ $$status -eq 0 ] && [ "$${result#XCHECK PASS}" != "$$result" ]; then \
 	    echo "pass  xcheck: $${result#XCHECK PASS: }"; \
-	    $(call checks_row,xcheck); \
+	    $(call checks_row,$(XCHECK_KEY)); \
 	  else \
 	    reason="$${result:-no result, see $(XCHECK_DIR:$(ROOT)/%=%)/xcheck.log}, $$(grep -o 'xcheck: .*' $(XCHECK_DIR)/xcheck.log | sed 's/^xcheck: //' | head -3 | paste -s -d ';' | sed 's/;/; /g')"; \
 	    echo "FAIL  xcheck: $$reason"; \
-	    $(call checks_row,xcheck,"$$reason"); \
+	    $(call checks_row,$(XCHECK_KEY),"$$reason"); \
 	    exit 1; \
 	  fi
 
@@ -158,6 +160,7 @@ checks-vt: ## SLVT at most 35% of the cells of each level
 # corner only, so their figures are estimates at either corner.
 FLAT_DIR      := $(CHECKS_DIR)/flat
 FLAT_LEVEL    ?= dcw_top
+FLAT_KEY      ?= flat-$(FLAT_LEVEL)
 FLAT_STAGE    ?= final
 FLAT_MODES    ?= func shift
 FLAT_CORNERS  ?= SS FF
@@ -174,7 +177,9 @@ flat_libs = $(foreach vt,RVT LVT SLVT, \
               $(FLAT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
             $(foreach sram,$(SRAMS_dcw_bank) $(SRAMS_dcw_walker),$(FLAT_LIB_DIR)/$(sram).lib)
 
-flat_file = $(BUILD)/$(1)/$(FLAT_STAGE)/$(1).$(2)
+# FINAL_DIR_LEVEL names another routed folder for a level, as the ECO
+# revision's checks do for the bank.
+flat_file = $(or $(FINAL_DIR_$(1)),$(BUILD)/$(1)/$(FLAT_STAGE))/$(1).$(2)
 
 FLAT_NETLISTS_dcw_top    = $(call flat_file,dcw_top,v) $(call flat_file,dcw_bank,v) $(call flat_file,dcw_walker,v)
 FLAT_NETLISTS_dcw_bank   = $(call flat_file,dcw_bank,v)
@@ -203,7 +208,7 @@ endef
 checks-flat: ## flat setup and hold of the top with every partition in place
 	@rm -rf $(FLAT_WORK) && mkdir -p $(FLAT_WORK)
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_session,$(mode),$(corner))))
-	@$(CHECKS_PYTHON) -B scripts/check_flat.py $(FLAT_LOGS) --key flat-$(FLAT_LEVEL) --pending $(CHECKS_PENDING)
+	@$(CHECKS_PYTHON) -B scripts/check_flat.py $(FLAT_LOGS) --key $(FLAT_KEY) --pending $(CHECKS_PENDING)
 
 # ============================================================================
 # Static drop of the hierarchy
@@ -211,12 +216,15 @@ checks-flat: ## flat setup and hold of the top with every partition in place
 # The drops of a partition and of the top add, so each rail's top drop and
 # its worst partition's are summed from the sign-off reports of each level.
 IR_REPORTS ?= $(BUILD)/signoff
+IR_TOP     ?= dcw_top
+IR_BANK    ?= dcw_bank
+IR_KEY     ?= ir-sum
 
 checks-ir: ## static drop of the top and its worst partition at most 3% a rail
 	@echo "dcw_top: static drop with the partitions"
-	@$(CHECKS_PYTHON) -B scripts/check_ir_sum.py --top $(IR_REPORTS)/dcw_top/report.json \
-	  --partitions $(IR_REPORTS)/dcw_bank/report.json $(IR_REPORTS)/dcw_walker/report.json \
-	  --key ir-sum --pending $(CHECKS_PENDING)
+	@$(CHECKS_PYTHON) -B scripts/check_ir_sum.py --top $(IR_REPORTS)/$(IR_TOP)/report.json \
+	  --partitions $(IR_REPORTS)/$(IR_BANK)/report.json $(IR_REPORTS)/dcw_walker/report.json \
+	  --key $(IR_KEY) --pending $(CHECKS_PENDING)
 
 # ============================================================================
 # Self-test on planted faults

@@ -15,7 +15,7 @@ CLOCK_SKIP := clk clk_reg scan_*
 # ============================================================================
 # Routed netlists and parasitics of each level
 # ============================================================================
-clock_file = $(BUILD)/$(1)/$(CLOCK_STAGE)/$(1).$(2)
+clock_file = $(or $(FINAL_DIR_$(1)),$(BUILD)/$(1)/$(CLOCK_STAGE))/$(1).$(2)
 
 CLOCK_NETLISTS_dcw_top    = $(call clock_file,dcw_top,v) $(call clock_file,dcw_bank,v) $(call clock_file,dcw_walker,v)
 CLOCK_NETLISTS_dcw_bank   = $(call clock_file,dcw_bank,v)
@@ -63,7 +63,7 @@ endef
 # $(call clock_judge,LEVEL,LOGS,PENDING): figures and limits of one level
 clock_judge = $(CHECKS_PYTHON) -B $(ROOT)/scripts/check_clock_ports.py $(1) $(2) \
                 $(if $(CLOCK_PARTITIONS_$(1)),--scopes $(CLOCK_PARTITIONS_$(1))) \
-                --clocks $(CLOCK_CLOCKS_$(1)) --key clock-ports-$(1) --pending $(3)
+                --clocks $(CLOCK_CLOCKS_$(1)) --key $(or $(CLOCK_KEY_$(1)),clock-ports-$(1)) --pending $(3)
 
 .PHONY: checks-clock checks-clock-selftest $(addprefix check-clock-,$(CLOCK_LEVELS))
 

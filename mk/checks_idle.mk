@@ -5,6 +5,7 @@ include tools/checks_idle.mk
 
 IDLE_DIR     := $(BUILD)/idle
 IDLE_WORK    ?= $(IDLE_DIR)/run
+IDLE_KEY     ?= idle-power
 IDLE_THREADS ?= 3
 IDLE_CORNER  ?= TT
 IDLE_SDC     ?= constraints/dcw_top.func.sdc
@@ -55,7 +56,7 @@ endef
 # ============================================================================
 checks-idle: $(IDLE_MODELS) ## standard-cell idle power at most 15% of the workload's
 	@rm -rf $(IDLE_WORK) && mkdir -p $(IDLE_WORK)
-	@fail() { echo "FAIL  idle power: $$1"; $(call checks_row,idle-power,"$$1"); exit 1; }; \
+	@fail() { echo "FAIL  idle power: $$1"; $(call checks_row,$(IDLE_KEY),"$$1"); exit 1; }; \
 	  for path in $(IDLE_LAYOUT); do \
 	    [ -f $$path ] || fail "cannot run, no file $${path#$(ROOT)/}"; \
 	  done; \
@@ -70,7 +71,7 @@ checks-idle: $(IDLE_MODELS) ## standard-cell idle power at most 15% of the workl
 	    +test=workload +period_ns=1 +dump_from_ns=$$from +dump_to_ns=$$to +dump=$(IDLE_WORK)/workload.vcd) || \
 	    fail "cannot run, the netlist workload run failed (see $(IDLE_WORK:$(ROOT)/%=%)/gate.log)"; \
 	  echo "dcw_top: netlist run took $$((SECONDS - start)) s, dump of $$(du -m $(IDLE_WORK)/workload.vcd | cut -f1) MB"; \
-	  $(call idle_power,$(IDLE_WORK),$(CHECKS_PENDING),idle-power)
+	  $(call idle_power,$(IDLE_WORK),$(CHECKS_PENDING),$(IDLE_KEY))
 
 # ============================================================================
 # Self-test on bad inputs

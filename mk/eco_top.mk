@@ -1,0 +1,27 @@
+# ============================================================================
+# eco_top.mk : ECO top with the ECO bank merged
+# ============================================================================
+# The ECO top is the base top's layout. Only its GDS is its own, streamed
+# from the base top's final DEF with the ECO bank's GDS in the four bank
+# places, in a work folder of its own so that the base's stays as built.
+ECO_TOP         := $(BUILD)/dcw_top_eco
+ECO_TOP_FLOW    := $(ECO_TOP)/flow
+ECO_TOP_RESULTS := $(ECO_TOP_FLOW)/results/asap7/dcw_top/base
+ECO_TOP_GDS     := $(ECO_LAYOUT)/final/dcw_bank.gds $(BUILD)/dcw_walker/final/dcw_walker.gds
+
+.PHONY: gds-dcw_top_eco
+gds-dcw_top_eco: $(ECO_TOP)/gds.done  ## GDS of the ECO top, the base top with the ECO bank merged
+
+$(ECO_TOP)/gds.stamp: FORCE | $(BUILD)/dcw_top/gds.done $(ECO_LAYOUT)/layout.done
+	$(call write_stamp,$(BUILD)/dcw_top/final/dcw_top.def $(ECO_TOP_GDS),)
+
+$(ECO_TOP)/gds.done: $(ECO_TOP)/gds.stamp
+	rm -rf $(ECO_TOP_FLOW) $(ECO_TOP)/final
+	mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP_FLOW)/logs/asap7/dcw_top/base $(ECO_TOP)/final
+	cp $(call orfs_results,dcw_top)/6_final.def $(call orfs_results,dcw_top)/6_final.odb $(ECO_TOP_RESULTS)/
+	$(MAKE) --no-print-directory -C $(ECO_TOP_FLOW) -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(ROOT)/flow/dcw_top/config.mk WORK_HOME=$(ECO_TOP_FLOW) \
+	  OPENROAD_EXE=$(PNR_EXE) SYNTH_NETLIST_FILES=$(call synth_netlist,dcw_top) NUM_CORES=$(FLOW_THREADS) \
+	  ADDITIONAL_GDS="$(ECO_TOP_GDS)" do-gds > $(ECO_TOP)/6_gds.log 2>&1
+	cp $(ECO_TOP_RESULTS)/6_final.gds $(ECO_TOP)/final/dcw_top.gds
+	touch $@
