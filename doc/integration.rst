@@ -65,7 +65,7 @@ Specification, section 1. A budget is a port delay counted from the mean
 clock arrival at the port registers. An input budget is the time used outside
 the block before the pin, and an output budget the time needed outside after
 the pin. The constraints set the minimum delay of every port to 0 and take the
-reference pin with the helper that the sign-off command provides, which picks
+reference pin with the procedure that the sign-off command provides, which picks
 the register of the port's clock whose arrival lies nearest the mean. The
 budgets of the top in func mode are given in the following table.
 
@@ -396,8 +396,8 @@ Note the following when the files are used:
 * The partition views are written from the func constraints without their
   driving cells, on the routed clock tree, so the clock pins carry the
   insertion delay of section 3.1.
-* The SDC files source the sign-off command's constraint helper for the
-  reference pin of the port budgets. A tool without that helper needs the
+* The SDC files source the sign-off command's constraint procedures for the
+  reference pin of the port budgets. A tool without those procedures needs the
   reference pin of each clock set by other means.
 * The top's netlist instantiates dcw_bank and dcw_walker, whose netlists are
   in the same folder.

@@ -47,7 +47,7 @@ foreach {instance path} $::env(CLOCK_SPEFS) {
 }
 
 # ---------------------------------------------------------------- constraints
-# The SDC's port budgets refer to the routed tree, which the helper that it
+# The SDC's port budgets refer to the routed tree, which the procedure that it
 # sources measures only once the tree is marked built.
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)

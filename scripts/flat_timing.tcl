@@ -43,7 +43,7 @@ foreach {instance path} $::env(FLAT_SPEFS) {
 
 # ---------------------------------------------------------------- constraints
 # The port budgets of the SDC are taken against the routed tree's mean
-# arrival, which the helper measures only once the tree is marked built.
+# arrival, which the sourced procedure measures only once the tree is marked built.
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]

@@ -51,7 +51,7 @@ report_parasitic_annotation
 
 # ---------------------------------------------------------------- constraints
 # The port budgets of the SDC are taken against the routed tree's mean
-# arrival, which the helper measures only once the tree is marked built.
+# arrival, which the sourced procedure measures only once the tree is marked built.
 set ::clock_tree_built 1
 read_sdc $::env(POWER_SDC)
 set_propagated_clock [all_clocks]
