@@ -157,3 +157,53 @@ them built and judged before the next, and its record gives each step.
      - \-
      - 0
      - 2613.0
+   * - place-5
+     - 625712f
+     - dcw_walker
+     - detailed placement, request register region
+     - +24.0
+     - 0
+     - \-
+     - \-
+     - \-
+     - 1837.6
+   * - cts-2 (step)
+     - 7c37668
+     - dcw_walker
+     - clock tree, six trees tried
+     - +22.3
+     - 0
+     - \-
+     - \-
+     - \-
+     - \-
+   * - final-3
+     - 7c37668
+     - dcw_walker
+     - GDS and views
+     - +14.1
+     - 0
+     - +14.5
+     - \-
+     - 0
+     - 1953.4
+   * - final-8
+     - bb86b0d
+     - dcw_top
+     - GDS, partition clock buffers
+     - +20.9
+     - 0
+     - +13.3
+     - \-
+     - 0
+     - 2638.1
+   * - eco-1
+     - 13af94c
+     - dcw_bank_eco
+     - ECO stage to GDS and views
+     - +0.8
+     - 0
+     - +11.6
+     - \-
+     - 0
+     - 2760.8
