@@ -282,8 +282,9 @@ whole block (S3), 38.0 mW for one bank (S1) and 11.9 mW for the walker (S2).
 ----------------
 
 In the base revision a waiting fill always takes the lookup input of its bank.
-In the ECO revision a lookup wins unless the fill has waited four cycles or no
-fill-buffer entry is free. The change waits for the L2 owner's approval of a
+In the ECO revision a lookup wins unless the fill at the head of the bank's
+fill order has waited four cycles or no fill-buffer entry will be free after
+the cycle. The change waits for the L2 owner's approval of a
 four-cycle hold on fills, so both revisions ship. The two are compared in the
 following table.
 
@@ -304,8 +305,8 @@ Walker and top       as built                   the base's, with the ECO bank
                                                 merged into the top's GDS
 ==================== ========================== =================================
 
-The exact arbitration of the ECO revision is given in the Tekoa-DCW
-Specification, section 12. Its three new flops join an existing leaf of the
+The exact arbitration of the ECO revision, with the cycles of fills queued
+behind one another, is given in the Tekoa-DCW Specification, section 12. Its three new flops join an existing leaf of the
 bank clock and the nearest scan chain of the bank, so one chain of each bank
 grows by three flops.
 
@@ -325,6 +326,11 @@ make views-dcw_walker  LEF and Liberty at SS, TT and FF of the routed walker
 make gds-dcw_top       routed top with the partitions' GDS merged
 make eco-src           the ECO revision's RTL and testbench, patched onto a copy
 make eco-bench         the twelve testbench runs and eco_arb on that copy
+make eco-layout        the ECO stage on the routed base bank, to GDS
+make eco-views         LEF and Liberty at SS, TT and FF of the ECO bank
+make gds-dcw_top_eco   the base top's layout with the ECO bank's GDS merged
+make checks-eco        the project's checks on the ECO revision
+make signoff           both revisions rebuilt, signed off and checked
 make handoff-base      the hand-off folder of the base revision (section 8)
 make handoff-eco       the hand-off folder of the ECO revision
 make handoff           both folders

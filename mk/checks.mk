@@ -259,6 +259,12 @@ checks-selftest: $(CHECKS_DIR)/models/cells.v ## every check seen to fail on a p
 	$(call expect_fail,floorplan,$(CHECKS_PYTHON) -B scripts/check_floorplan.py dcw_bank --root $(ROOT) \
 	  --def $(SELFTEST_DIR)/bank_unmirrored.def --pending $(SELFTEST_DIR)/pending,MISS  data SRAMs)
 
+# ECO top whose DEF differs from the base top's by one line
+	@sed 's/^DESIGN dcw_top ;/DESIGN dcw_top ;\n# changed/' $(BUILD)/dcw_top/final/dcw_top.def > $(SELFTEST_DIR)/dcw_top_changed.def
+	$(call expect_fail,frozen-top-eco,$(MAKE) --no-print-directory check-eco-top-frozen \
+	  ECO_TOP_FROZEN=$(BUILD)/dcw_top/final/dcw_top.def=$(SELFTEST_DIR)/dcw_top_changed.def \
+	  CHECKS_PENDING=$(SELFTEST_DIR)/pending,FAIL  frozen dcw_top_eco: .* differs)
+
 # reset synchronizer that never asserts
 	$(call expect_fail,xcheck,$(MAKE) --no-print-directory xcheck XCHECK_DIR=$(SELFTEST_DIR)/xcheck \
 	  XCHECK_RESET=tests/cases/xcheck_reset_stuck.sv CHECKS_PENDING=$(SELFTEST_DIR)/pending,XCHECK FAIL)

@@ -8,7 +8,7 @@ ECO_FINAL = FINAL_DIR_dcw_bank=$(ECO_LAYOUT)/final
 
 .PHONY: checks-eco
 
-checks-eco: ## flat timing, drop, clocks, idle power, scan and reset checks of the ECO revision
+checks-eco: ## flat timing, drop, clocks, idle power, scan, reset and frozen top of the ECO revision
 	@failed=0; \
 	  $(MAKE) --no-print-directory checks-flat $(ECO_FINAL) \
 	    FLAT_WORK=$(FLAT_DIR)/dcw_top_eco FLAT_KEY=flat-dcw_top_eco || failed=1; \
@@ -20,6 +20,7 @@ checks-eco: ## flat timing, drop, clocks, idle power, scan and reset checks of t
 	  $(MAKE) --no-print-directory checks-idle $(ECO_FINAL) IDLE_WORK=$(IDLE_DIR)/run-eco \
 	    IDLE_KEY=idle-power-eco || failed=1; \
 	  $(MAKE) --no-print-directory checks-scan-eco || failed=1; \
+	  $(MAKE) --no-print-directory check-eco-top-frozen || failed=1; \
 	  $(MAKE) --no-print-directory xcheck XCHECK_RTL=$(ECO_SRC)/rtl XCHECK_RESET=$(ECO_SRC)/rtl/dcw_reset_sync.sv \
 	    XCHECK_DIR=$(CHECKS_DIR)/xcheck-eco XCHECK_KEY=xcheck-eco || failed=1; \
 	  exit $$failed

@@ -7,7 +7,7 @@ patience = 4
 
 [files]
 synth = "build/dcw_top/synth/dcw_top.v"
-def   = "build/dcw_top/final/dcw_top.def"
+def   = "build/dcw_top_eco/final/dcw_top.def"
 gds   = "build/dcw_top_eco/final/dcw_top.gds"
 
 # ------------------------------------------------------------ frozen
