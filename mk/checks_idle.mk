@@ -22,9 +22,10 @@ IDLE_CHECK    = $(CHECKS_PYTHON) -B $(ROOT)/scripts/check_idle_power.py
 # behind them. The RTL run only places the dump, and the windows are taken
 # from the netlist run's own figures.
 IDLE_MODELS     := $(IDLE_DIR)/models/cells.v
-IDLE_RTL_FILES   = $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB)
+IDLE_TB         ?= $(BENCH_TB)
+IDLE_RTL_FILES  ?= $(BENCH_RTL) $(BENCH_MODELS) $(IDLE_TB)
 IDLE_GATE_FILES  = $(IDLE_MODELS) $(CHECK_SRAM_MODELS) $(FLAT_NETLISTS_dcw_top) \
-                   rtl/dcw_pkg.sv $(BENCH_TB) tests/idle_power_tb.sv
+                   rtl/dcw_pkg.sv $(IDLE_TB) tests/idle_power_tb.sv
 IDLE_LAYOUT      = $(FLAT_NETLISTS_dcw_top) $(filter-out - u_%,$(FLAT_SPEFS_dcw_top)) $(IDLE_SDC)
 
 $(IDLE_MODELS): scripts/cell_models.py
