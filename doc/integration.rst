@@ -158,10 +158,18 @@ following table.
 ========== ============ ============ =========== =========== ====
 Level      Mean, SS     Mean, FF     Spread, SS  Spread, FF  Run
 ========== ============ ============ =========== =========== ====
-dcw_top    386.9 ps     214.2 ps     28.4 ps     28.0 ps     L3
+dcw_top    414.1 ps     230.5 ps     18.9 ps     14.5 ps     L3
 dcw_bank   170.4 ps     106.3 ps     45.3 ps     30.8 ps     L1
-dcw_walker 170.6 ps     102.7 ps     44.7 ps     24.4 ps     L2
+dcw_walker 155.2 ps     94.9 ps      31.0 ps     28.0 ps     L2
 ========== ============ ============ =========== =========== ====
+
+The top's tree delays each partition's clock pin by one buffer where the
+pin's arrival plus the midpoint of the partition view's insertion delay lies
+more than half a buffer before the mean of the top's own registers at SS.
+Each bank got one buffer and the walker none, so across the whole hierarchy
+the registers of every level lie within 26 ps of one another at SS, and flat
+timing and the top's own timing count their port budgets from nearly the
+same mean arrival.
 
 The arrival of clk_reg at its registers is not recorded. The only paths
 between the clocks belong to the register port. Its request and acknowledge
@@ -226,6 +234,10 @@ Chains  Level                Clock   Flops Inverted
 12      top clk_reg logic    clk_reg 79    yes
 ======= ==================== ======= ===== =========
 
+In the ECO revision chain 1 of each bank (chains 1, 3, 5 and 7) holds the
+three age flops of the port arbiter as well, 1,975 flops in all, and
+shifts its pattern inverted.
+
 Every scan flop shifts the inverse of its scan input, so a chain of odd
 length delivers the complement of what was shifted in. The scan shift check
 (make checks-scan) passed every chain at each level on these layouts (C). The
@@ -264,16 +276,16 @@ workload, with the SRAM powers that the specification assumes.
 =================== ========= =========== =========== =====
 Level               Limit     VDD         VSS         Run
 =================== ========= =========== =========== =====
-dcw_top             1.5%      1.01%       1.14%       S3
-dcw_bank            1.5%      met         met         S1
-dcw_walker          1.5%      met         met         S2
+dcw_top             1.5%      1.01%       1.15%       S3
+dcw_bank            1.5%      1.41%       1.36%       S1
+dcw_walker          1.5%      0.52%       0.55%       S2
+ECO bank            1.5%      1.41%       1.36%       S4
 top and bank        3%        2.43%       2.51%       C
 =================== ========= =========== =========== =====
 
-The drops of the bank and the walker are not recorded as figures, only as
-passing checks. The sum adds the bank, which is the worse partition. The
-power of the workload at TT recorded by the sign-off runs is 171.7 mW for the
-whole block (S3), 38.0 mW for one bank (S1) and 11.9 mW for the walker (S2).
+The sum adds the bank, which is the worse partition. The
+power of the workload at TT recorded by the sign-off runs is 172.0 mW for the
+whole block (S3), 38.0 mW for one bank (S1) and 12.0 mW for the walker (S2).
 
 7 Revisions
 ===========
@@ -343,19 +355,32 @@ not been built.
 7.3 State of the ECO revision
 -----------------------------
 
-The ECO revision has its RTL and testbench patch, and make eco-bench passes
-on it. Its layout script on the routed bank, its sign-off configurations and
-the top with the ECO bank are not yet in the repository, so make handoff-eco
-and make handoff stop. The following figures of the ECO revision are not yet
-recorded:
+The ECO stage adds 27 cells to the routed base bank, removes the arbiter's
+two old gates, resizes four cells and moves none, against the limit of 200
+added or moved. The figures of the ECO revision are given in the following
+table, from run S4 and S5 and the checks of run C.
 
-* cells added and moved against the base bank, against the limit of 200,
-* setup and hold slack of the ECO bank at SS and FF, and of the bank loop,
-* router markers and DRC of the ECO bank and of the top that holds it,
-* the sign-off verdicts of the ECO bank and of the ECO top,
-* static IR drop of the ECO bank and the IR sum,
-* the scan chain lengths of the ECO bank,
-* flat timing, clock arrival and idle power of the ECO revision.
+================================ ============================================
+Figure                           ECO revision
+================================ ============================================
+sign-off, ECO bank               SIGNOFF PASS, setup +12.3 ps SS, hold
+                                 +10.7 ps FF (S4)
+sign-off, ECO top                SIGNOFF OPEN on its frozen check only,
+                                 setup +26.4 ps SS, hold +11.4 ps FF (S5)
+S8 loop slack at SS              +28.7 ps (the ECO stage's own report)
+router markers and DRC           0 and 0 in the ECO bank and the ECO top
+static drop, ECO bank            1.41% VDD, 1.36% VSS
+static drop, top plus bank       2.43% VDD, 2.51% VSS
+flat timing                      setup +0.8 ps SS, hold +15.0 ps SS and
+                                 +13.9 ps FF
+idle power                       1.66% of the workload's at TT
+hit throughput and latency       4 descriptors per cycle, 11 cycles
+================================ ============================================
+
+The ECO top's frozen check cannot run, because the sign-off command stops
+when the start equals the final layout, which the ECO top's does byte for
+byte. make check-eco-top-frozen compares the ECO top's DEF and the bank LEF
+with the base's in its place.
 
 The ECO revision keeps every port and budget of sections 2 to 6, because its
 outline, pins and clock tree are frozen.
@@ -426,34 +451,40 @@ the MMU budgets of the walker is an estimate at 0.65 ps per um.
 9.2 Open items
 --------------
 
-The block is not signed off. Every level passes its own sign-off run, but
-flat timing, the clock check at the port registers and the walker's floorplan
-check still miss. The first two touch integration:
+The block is not signed off. Every level of the base revision and the ECO
+bank reach SIGNOFF PASS, and the ECO top is open only on the frozen check
+that the sign-off command cannot run on it. One project check still misses:
 
-* Flat timing across the hierarchy misses hold at SS by 6.4 ps in both modes
-  (C), from the l2_fill_data inputs into the top's fill register, whose clock
-  comes 94 ps after the mean arrival of the whole hierarchy. The top's own
-  hold at SS passes with 26.5 ps (S3).
-* The walker's clock tree takes 138.0 ps at SS from its root gate to its port
-  registers against a budget of about 100 ps (C). The root gate's enable
-  meets its gating check in sign-off.
+* The walker's clock tree takes 120.1 ps at SS from its root gate to its
+  slowest port register (mean 101.0 ps), against a budget of about 100 ps
+  (C). At FF it takes 85.6 ps. The root gate's enable meets its gating check
+  in sign-off, and the walker's port budgets are met, so the miss costs
+  margin on the walker's enable logic only.
+* The ECO revision's flat setup at SS passes with 0.8 ps, so an
+  integration that adds delay on the top's interfaces to the ECO bank has no
+  room left there.
 
 10 Runs
 =======
 
-The figures of this guide come from the runs given in the following table.
+The figures of this guide come from one make signoff from a clean checkout
+of commit 0870ee7 with an empty build folder, whose parts are named in the
+following table.
 
 ==== ======================================================================
 Run  Command and layout
 ==== ======================================================================
-L1   make views-dcw_bank at commit 591ea5b, routed bank and its report
-L2   make views-dcw_walker at commit 591ea5b, routed walker and its report
-L3   make gds-dcw_top at commit 5342952, routed top and its report
-S1   signoff run signoff/dcw_bank.toml --record, checkout 557ad07, on L1
-S2   signoff run signoff/dcw_walker.toml --record, checkout 43decee, on L2
-S3   signoff run signoff/dcw_top.toml --record, checkout 5342952, on L3
-C    make checks at commit 5342952 on L1 to L3
-H    make handoff-base at commit 6ad573a with the hand-off files added, on
-     L1 to L3, its SPEF files compared net by net with the extraction of
-     each level's final stage
+L1   make final-dcw_bank and views-dcw_bank, routed bank and its report
+L2   make final-dcw_walker and views-dcw_walker, routed walker
+L3   make gds-dcw_top, routed top with the partitions merged
+S1   signoff run signoff/dcw_bank.toml --record on L1
+S2   signoff run signoff/dcw_walker.toml --record on L2
+S3   signoff run signoff/dcw_top.toml --record on L3
+S4   signoff run signoff/dcw_bank_eco.toml --record on the ECO bank
+S5   signoff run signoff/dcw_top_eco.toml --record on the ECO top
+C    make checks and make checks-eco on the same layouts; the ECO idle power
+     from make checks-eco again at 175961d
+H    make handoff-base at 6ad573a, its SPEF files compared net by net with
+     the extraction of each level's final stage; make handoff-base and
+     handoff-eco again at 0870ee7 on the layouts of L1 to L3 and the ECO
 ==== ======================================================================
