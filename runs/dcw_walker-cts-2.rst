@@ -52,7 +52,9 @@ into the tree as RVT cells and move to SLVT before global routing, because
 the clock tree stage's repair picks out RVT gates only, and that script is
 shared with the bank, whose layout the ECO starts from.
 
-The routed walker of 7c37668 (make final-dcw_walker, make checks-clock):
+The routed walker of 7c37668 (make final-dcw_walker, make checks-clock, and
+the walker's complete sign-off runs, at 43decee and in the clean make
+signoff at 0870ee7):
 
 =========================================  =========  =========
 Figure at SS                               43decee    7c37668
@@ -60,8 +62,8 @@ Figure at SS                               43decee    7c37668
 root gate to port registers, max           138.0      120.1
 root gate to port registers, mean          133.2      101.0
 clock to port registers, spread            15.1       19.1
-worst setup slack (final report)           +27.6      +14.1
-worst hold slack at FF (final report)      +13.9      +14.5
+worst setup slack at SS (sign-off)         +27.6      +20.3
+worst hold slack at FF (sign-off)          +13.9      +14.3
 =========================================  =========  =========
 
 The figure still misses the budget by 20 ps at its slowest register and
