@@ -16,8 +16,10 @@ The verdicts it had given when this record was written:
    SIGNOFF PASS dcw_walker: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS dcw_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
    SIGNOFF PASS dcw_bank_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN dcw_top_eco (not signed off): 28 passed; open: frozen; not applicable: lock, antenna, rebuilt, faults, record
 
-These equal those of clean-1 at 0870ee7. The sign-off run of dcw_top_eco and
-the project's checks of both revisions were still running, so their
-verdicts are not part of this record, and the release's figures for them
-rest on clean-1 and on make checks-eco at 175961d (signoff-clean-1.rst).
+These equal those of clean-1 at 0870ee7, with dcw_top_eco open only on the
+frozen check of its tool row. The project's checks of both revisions were
+still running when this record was written, so their results are not part
+of it, and the release's figures for them rest on clean-1 and on make
+checks-eco at 175961d (signoff-clean-1.rst).
