@@ -122,3 +122,11 @@ checks-scan-eco: $(CHECKS_DIR)/models/cells.v  ## shift a pattern through every 
 	  fi; \
 	  echo "pass  scan dcw_bank_eco: $${result#SCAN PASS: }"; \
 	  $(call checks_row,scan-dcw_bank_eco)
+
+# ---------------------------------------------------------------- picture
+.PHONY: eco-images
+eco-images: $(ROOT)/doc/images/dcw_bank_eco_routed.png  ## routed ECO bank for the documents
+
+$(ROOT)/doc/images/dcw_bank_eco_routed.png: $(ECO_LAYOUT)/layout.done
+	mkdir -p $(dir $@)
+	convert $(ECO_LAYOUT)/final/routed.png -resize '800x800>' -colors 64 $@

@@ -77,3 +77,5 @@ the base's, and its Liberty differs in the last digit of a few indexes.
 
 The whole make eco-layout eco-views eco-count took 28 s on 4 threads from an
 empty folder. The complete sign-off runs of both revisions are in runs.rst.
+
+The routed ECO bank is pictured in doc/images/dcw_bank_eco_routed.png (make eco-images), and the head of its final report and its cell count stand in runs/excerpts/dcw_bank_eco-final.txt.

@@ -13,6 +13,8 @@ router's violation count, and area the standard-cell area in um2. A dash
 means the stage did not produce the figure. A commit marked (step) names the
 commit that holds the last of a series of settings tried in turn, each of
 them built and judged before the next, and its record gives each step.
+The clean-1 rows give the sign-off command's own slack of each level in
+the clean make signoff (signoff-clean-1.rst), and its DRC count.
 
 .. list-table::
    :header-rows: 1
@@ -207,3 +209,53 @@ them built and judged before the next, and its record gives each step.
      - \-
      - 0
      - 2760.8
+   * - clean-1
+     - 0870ee7
+     - dcw_bank
+     - GDS and sign-off from a clean checkout
+     - +27.4
+     - 0
+     - +10.6
+     - \-
+     - 0
+     - 2757.7
+   * - clean-1
+     - 0870ee7
+     - dcw_walker
+     - GDS and sign-off from a clean checkout
+     - +20.3
+     - 0
+     - +14.3
+     - \-
+     - 0
+     - 1953.4
+   * - clean-1
+     - 0870ee7
+     - dcw_top
+     - GDS and sign-off from a clean checkout
+     - +26.4
+     - 0
+     - +11.4
+     - \-
+     - 0
+     - 2638.1
+   * - clean-1
+     - 0870ee7
+     - dcw_bank_eco
+     - GDS and sign-off from a clean checkout
+     - +12.3
+     - 0
+     - +10.7
+     - \-
+     - 0
+     - 2760.8
+   * - clean-1
+     - 0870ee7
+     - dcw_top_eco
+     - GDS and sign-off from a clean checkout
+     - +26.4
+     - 0
+     - +11.4
+     - \-
+     - 0
+     - 2638.1
