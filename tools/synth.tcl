@@ -71,7 +71,17 @@ read_rtl {*}$rtl_options {*}$rtl_files
 # The gates that synthesis infers have SE tied low, and the scan swap after
 # the floorplan moves each SE to scan_en. ICGx2 is the wrapper's own cell.
 unset_dont_use {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R}
-set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4
+if {$top eq "dcw_walker"} {
+  # The walker's port registers keep their enable multiplexers, so that they
+  # hang on the root gate's tree with no gate between, and every other
+  # enable takes one gate for up to 16 flops, which it drives alone.
+  set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8 -max_bits 16 -except {
+    u_lanes.lane_* u_request.request_* u_request.skid_* u_mmu.mmu_req_* u_mmu.paddr*
+    u_mmu.fault* u_control.cfg_rdata* u_control.command_*
+  }
+} else {
+  set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4
+}
 
 # ---------------------------------------------------------------- constraints
 read_sdc -read_dir /opt/signoff $sdc
