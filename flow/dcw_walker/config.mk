@@ -53,7 +53,8 @@ export POST_CTS_TCL          = $(DESIGN_DIR)/../scripts/cts_repair.tcl
 # gate comes straight off its budget (about 260 ps of RVT against 180). Strong
 # buffers and a slew aim of 50 ps at the registers give fewer levels.
 export CTS_ARGS              = -sink_clustering_enable -repair_clock_nets -max_slew 50 \
-                               -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+                               -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
+                               -sink_clustering_buffer BUFx16f_ASAP7_75t_SL
 export GATE_SLACK_MARGIN     = 20
 # Hold keeps 10 ps in hand, since sign-off times each corner alone on its
 # own extraction.

@@ -5,18 +5,19 @@
 source $::env(DESIGN_DIR)/../scripts/cts_prepare.tcl
 
 # ---------------------------------------------------------------- clock gates
-# Synthesis gives each enable its own gate, 504 of them for about five flops
-# each. An ICGx1 needs a leaf buffer behind it, one more level under the
-# root gate, so every gate takes the x2 cell, which drives its flops alone.
-# grt_prepare_walker.tcl moves them to SLVT once the tree is built.
+# Synthesis gives each enable of the core one gate for up to 16 flops. The x4
+# cell drives them with no buffer behind it, so a gated flop is as deep in
+# the tree as a port register behind its leaf buffer, and the port registers
+# are not delayed to match the gated branches. grt_prepare_walker.tcl moves
+# the gates to SLVT once the tree is built.
 set resized 0
 foreach inst [$block getInsts] {
   if {[string match ICGx1_* [[$inst getMaster] getName]]} {
-    $inst swapMaster [[ord::get_db] findMaster ICGx2_ASAP7_75t_R]
+    $inst swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
     incr resized
   }
 }
-utl::info FLW 914 "$resized clock gates resized to ICGx2_ASAP7_75t_R."
+utl::info FLW 914 "$resized clock gates resized to ICGx4_ASAP7_75t_R."
 
 # ---------------------------------------------------------------- root gate
 # The insertion delay below the root gate comes off the budget of its

@@ -8,9 +8,10 @@
 set block [ord::get_db_block]
 set fast 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "ICGx2_ASAP7_75t_R"} {
-    $inst swapMaster [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
+  set master [[$inst getMaster] getName]
+  if {[string match ICG*_ASAP7_75t_R $master]} {
+    $inst swapMaster [[ord::get_db] findMaster [string range $master 0 end-1]SL]
     incr fast
   }
 }
-utl::info FLW 917 "$fast clock gates moved to ICGx2_ASAP7_75t_SL."
+utl::info FLW 917 "$fast clock gates moved to SLVT."

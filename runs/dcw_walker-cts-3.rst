@@ -1,0 +1,138 @@
+.. ===========================================================================
+.. dcw_walker-cts-3.rst : walker gating threshold and root gate
+.. ===========================================================================
+
+==================================================
+dcw_walker cts-3: gating threshold of the walker
+==================================================
+
+The record dcw_walker-cts-2 left the walker's root gate 120.1 ps at SS from
+its slowest port register, against the budget of about 100 ps in section 9.4
+of the specification, and named the cause: synthesis gave every enable of at
+least four bits its own ICGx1 gates, 504 of them for 2,857 flops, so every
+port register sat two buffer levels and a gate below the root gate. This
+attempt changes the walker's gating in synthesis alone. The bank keeps the
+gating of its netlist, and its layout, views and ECO start are as before.
+
+1 Register groups and plan
+==========================
+
+The walker's 2,915 flops were grouped by enable from the synthesized netlist
+of the frozen RTL (its register record and the ENA net of each gate), and
+its 563 port registers were found as the clock port check finds them (the
+registers behind the inputs and in front of the outputs). There are 47
+enables. None mixes port registers with core registers, which made the split
+below possible without any RTL change. The table gives the groups.
+
+=======================================  =======  =====  ==========  =====  ========  ========
+Registers                                Enables  Flops  Port flops  Plan   Gates 64  Gates 16
+=======================================  =======  =====  ==========  =====  ========  ========
+set pointers, pbase and gen of one entry 16       800    0           gate   16        64
+set pointers, vbase of one entry         16       704    0           gate   16        48
+resolve check, select and sum stages     3        542    0           gate   10        35
+lane skid registers                      1        210    0           gate   4         14
+staged layout and staged vbase words     2        59     0           gate   2         4
+lane registers, address and fields       2        206    206         mux    0         0
+request and request skid registers       2        164    164         mux    0         0
+MMU request and response registers       2        95     95          mux    0         0
+cfg_rdata, command data and address      3        77     77          mux    0         0
+root gate only or ungated                \-       58     21          \-     \-        \-
+=======================================  =======  =====  ==========  =====  ========  ========
+
+The port registers keep their enable multiplexers (set_clock_gating -except
+on them), so that they hang on the root gate's tree with no inferred gate
+between. The multiplexer adds some 20 ps at SS, and every input keeps at
+least 320 ps of the cycle after its input delay (the register inputs, at
+650 ps). Every other enable keeps a gate, with at least 8 bits behind one.
+The gates columns give the count at -max_bits 64 and at 16.
+
+Before the runs, two thresholds were worked out from the table:
+
+==============================  ======  ======================  =================
+Setting                         Gates   Flops behind a gate     Expected tree
+==============================  ======  ======================  =================
+-min_bits 4 (43decee)           504     5 to 6                  gate needs a leaf
+-min_bits 8 -max_bits 64        48      27 to 62, mean 48.2     tree behind gate
+-min_bits 8 -max_bits 16        165     up to 16, mean 14.0     gate drives alone
+==============================  ======  ======================  =================
+
+Synthesis gave 48 gates with 598 flops on the root gate alone at -max_bits
+64, and 165 gates at -max_bits 16, as planned.
+
+2 Runs
+======
+
+Each trial was built from synthesis to the clock tree stage in a build folder
+of its own at 8 threads, judged there, and the two that looked best were
+routed. The figures below are the clock port check (make check-clock on the
+routed walker: root gate to the port registers, mean and max), the root
+gate's enable slack and the flow's own worst setup and hold slack, all at SS
+but hold at FF.
+
+=====  ====================================================  =============
+Trial  Change                                                Judged at
+=====  ====================================================  =============
+1      port registers ungated, -min_bits 8 -max_bits 64,     routed
+       inferred gates as ICGx2
+2      as 1, inferred gates as ICGx8DC, to drive 50 flops    clock tree
+3      as 1, root gate ICGx8DC, leaf clusters on BUFx16f     clock tree
+4      port registers ungated, -min_bits 8 -max_bits 16,     routed
+       inferred gates as ICGx4, leaf clusters on BUFx16f
+=====  ====================================================  =============
+
+At the clock tree stage (wires estimated from placement):
+
+==========================  ===========  ===========  =========  =========
+Clock tree stage at SS      setup        hold FF      mean arr.  spread
+==========================  ===========  ===========  =========  =========
+43decee (record cts-2)      +20.4        \-           \-         \-
+trial 1                     +25.0        +10.0        182.3      20.3
+trial 2                     +18.6        +9.3         188.9      33.2
+trial 3                     +20.5        +8.7         193.0      19.5
+trial 4                     +30.9        +9.8         185.7      37.1
+==========================  ===========  ===========  =========  =========
+
+The tree builder balances the branches behind the gates against the rest of
+the tree. In trial 1 every gate had a tree of its own behind it (root gate,
+two buffers, gate, leaf), and the port registers were delayed to match, with
+a fourth buffer in their branches. Trial 2 showed that a stronger gate does
+not remove its leaf buffers, since the builder still split each gate's 50
+flops into two clusters. Trial 3 gave the root gate more drive, but the
+builder added a buffer in front of it and kept the same levels below. Trial
+4 keeps the groups small enough for an x4 gate to drive most of them alone,
+so the gated branches and the port registers' branches both end after two
+tree levels and a leaf or gate.
+
+The routed walker, against the layout of release 1.0 (the same figures in
+its build at 81e6146):
+
+========================================  ==========  =========  =========
+Routed walker at SS                       release 1.0 trial 1    trial 4
+========================================  ==========  =========  =========
+clock gates (inferred)                    504         48         165
+root gate to port registers, max          120.1       111.8      113.0
+root gate to port registers, mean         101.0       107.6      105.2
+root gate enable slack                    +59.3       +48.9      +89.4
+worst setup slack (flow report)           +14.1       +11.9      +22.8
+worst hold slack at FF (flow report)      +14.5       +11.7      +12.3
+standard cells                            11,078      11,142     11,126
+SLVT share                                8.3%        4.5%       5.2%
+========================================  ==========  =========  =========
+
+At FF trial 4 reads 78.3 ps at its slowest port register.
+
+3 Result
+========
+
+Neither trial meets the budget at the slowest port register. Trial 4 takes
+7.1 ps off the maximum and gives the root gate's enable, which the budget
+exists to protect, 30 ps more slack than release 1.0, with more setup slack.
+It is kept. What limits it now is the tree's own depth below the root gate:
+one BUFx16f with 18 loads (35 ps at SS), a BUFx12f level (some 40 ps behind
+that edge of 60 ps) and the leaf (35 ps). A port register cannot sit higher
+in the tree than the gated flops without a skew that the paths from the
+gated core into the lane registers do not have room for (their setup slack
+at the clock tree stage was +18 to +31 ps).
+
+The power of trial 4 against release 1.0 is in section 4, and its complete
+sign-off is in the clean run of release 1.1 (signoff-clean-3).
