@@ -289,21 +289,45 @@ report_eco_slack "after routing"
 set hold_margin $::env(ROUTE_HOLD_MARGIN)
 set setup_missed [expr {[worst_slack -max -corner slow] < 0}]
 set hold_missed [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast]) < $hold_margin}]
-if {$setup_missed || $hold_missed} {
-  global_route -start_incremental
-  if {$setup_missed} {
-    repair_timing -setup -setup_margin 0 -skip_buffering -skip_buffer_removal -skip_gate_cloning
-  }
-  if {$hold_missed} {
-    repair_timing -hold -hold_margin $hold_margin
-  }
-  global_route -end_incremental
-  check_placement
-  detailed_route {*}$route_args
-  check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
-  time_extracted $::env(RESULTS_DIR)/6_eco_repair.spef
-  report_eco_slack "after repair"
+global_route -start_incremental
+if {$setup_missed} {
+  repair_timing -setup -setup_margin 0 -skip_buffering -skip_buffer_removal -skip_gate_cloning
 }
+if {$hold_missed} {
+  repair_timing -hold -hold_margin $hold_margin
+}
+
+# ---------------------------------------------------------------- fill_wins inverter
+# fill_wins now settles after the allocation of S8, through an AOI21 that
+# has no larger size, and setup repair stops at 0 ps. The base's one load on
+# fill_wins, an inverter driving five gates, is then sized up to INVx2 in
+# place. Its left edge stays and it takes a site of the removed AND gate, so
+# no cell of the base moves.
+set fill_wins_loads [net_loads_outside $fill_wins $new_insts]
+set fill_wins_inverter [[lindex $fill_wins_loads 0] getInst]
+if {[llength $fill_wins_loads] != 1 || ![string match INV* [[$fill_wins_inverter getMaster] getName]]} {
+  error "eco_bank: fill_wins does not end at one inverter of the base"
+}
+set box [$fill_wins_inverter getBBox]
+set left [$box xMin]
+set bottom [$box yMin]
+$fill_wins_inverter swapMaster [$db findMaster INVx2_ASAP7_75t_SL]
+set box [$fill_wins_inverter getBBox]
+lassign [$fill_wins_inverter getLocation] x y
+$fill_wins_inverter setLocation [expr {$x + $left - [$box xMin]}] [expr {$y + $bottom - [$box yMin]}]
+foreach net [list $fill_wins [[output_iterm $fill_wins_inverter] getNet]] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 937 "ECO: [$fill_wins_inverter getName] on fill_wins sized up to INVx2_ASAP7_75t_SL."
+
+global_route -end_incremental
+check_placement
+detailed_route {*}$route_args
+check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
+time_extracted $::env(RESULTS_DIR)/6_eco_repair.spef
+report_eco_slack "after repair"
 
 # ============================================================================
 # Fill and results
