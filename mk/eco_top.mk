@@ -31,10 +31,9 @@ $(ECO_TOP)/gds.done: $(ECO_TOP)/gds.stamp
 	touch $@
 
 # ---------------------------------------------------------------- frozen top
-# The sign-off command's frozen check refuses a start that equals the final
-# layout, which the ECO top's does, so this check stands in for it. The top's
-# final DEF and the bank LEF that it was placed and routed with must equal
-# the base's byte for byte.
+# The ECO changes the bank partition alone, and the ECO top takes no change
+# of its own. This check shows that its final DEF and the bank LEF that it
+# was placed and routed with equal the base's byte for byte.
 ECO_TOP_FROZEN = $(BUILD)/dcw_top/final/dcw_top.def=$(ECO_TOP)/final/dcw_top.def \
                  $(BUILD)/dcw_bank/views/dcw_bank.lef=$(ECO_LAYOUT)/views/dcw_bank.lef
 

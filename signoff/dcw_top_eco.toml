@@ -10,13 +10,10 @@ synth = "build/dcw_top/synth/dcw_top.v"
 def   = "build/dcw_top_eco/final/dcw_top.def"
 gds   = "build/dcw_top_eco/final/dcw_top.gds"
 
-# ------------------------------------------------------------ frozen
-# The ECO top is the base top's layout with the ECO bank's views and GDS in
-# all four bank places. Nothing of the top's own layout may differ.
-[frozen]
-start  = "build/dcw_top/final/dcw_top.def"
-keep   = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
-reason = "the ECO changes only the bank partition, whose views and GDS the top reads"
+# ------------------------------------------------------------ layout
+# The ECO top has no [frozen] table, because it takes no change of its own.
+# Its layout files are the base top's, copied by make, and make
+# check-eco-top-frozen shows them equal.
 
 # ------------------------------------------------------------ ECO targets
 # The ECO keeps the sustained hit rate of four descriptors a cycle and the
