@@ -26,17 +26,20 @@ handoff_gds    = $(or $(HANDOFF_GDS_$(1)_$(2)),$(call handoff_routed,$(1),$(2)))
 handoff_copies = $(foreach level,$(HANDOFF_LEVELS), \
                    $(call handoff_gds,$(1),$(level))=gds/$(level).gds \
                    $(call handoff_routed,$(1),$(level))/$(level).v=verilog/$(level).v \
-                   $(foreach mode,$(HANDOFF_MODES),$(ROOT)/constraints/$(level).$(mode).sdc=sdc/$(level).$(mode).sdc)) \
+                   $(call handoff_routed,$(1),$(level))/$(level).odb=odb/$(level).odb \
+                   $(call handoff_routed,$(1),$(level))/$(level).def=def/$(level).def) \
                  $(foreach part,$(PARTITIONS), \
                    $(call handoff_views,$(1),$(part))/$(part).lef=lef/$(part).lef \
                    $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_views,$(1),$(part))/$(part)_$(corner).lib=lib/$(part)_$(corner).lib))
 
-handoff_databases = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_routed,$(1),$(level))/$(level).odb)
-handoff_inputs    = $(foreach pair,$(call handoff_copies,$(1)),$(firstword $(subst =, ,$(pair)))) \
-                    $(call handoff_databases,$(1))
-handoff_spefs     = $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),spef/$(level)_$(corner).spef))
-handoff_expected  = $(foreach pair,$(call handoff_copies,$(1)),$(lastword $(subst =, ,$(pair)))) \
-                    $(handoff_spefs)
+handoff_constraints = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(ROOT)/constraints/$(level).$(mode).sdc))
+handoff_inputs      = $(foreach pair,$(call handoff_copies,$(1)),$(firstword $(subst =, ,$(pair)))) \
+                      $(handoff_constraints)
+handoff_spefs       = $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),spef/$(level)_$(corner).spef))
+handoff_sdcs        = $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS), \
+                        $(foreach mode,$(HANDOFF_MODES),sdc/$(level)_$(corner).$(mode).sdc)))
+handoff_expected    = $(foreach pair,$(call handoff_copies,$(1)),$(lastword $(subst =, ,$(pair)))) \
+                      $(handoff_spefs) $(handoff_sdcs)
 
 # ---------------------------------------------------------------- extraction
 # Each corner is extracted in a session of its own from the final database,
@@ -75,6 +78,48 @@ handoff_extract = echo "handoff $(1): $(2) at $(3)"; \
                   $(call handoff_spef,$(HANDOFF_DIR)/logs/$(1)/$(2)_$(3).log) || \
                   { echo "FAIL  handoff $(1): extraction of $(2) at $(3), see $(HANDOFF_DIR:$(ROOT)/%=%)/logs/$(1)/$(2)_$(3).log"; exit 1; };
 
+# ---------------------------------------------------------------- constraints
+# The constraints take each port budget's reference register from the routed
+# tree through the sign-off procedures, which a chip's timer does not have.
+# Each level, mode and corner is therefore written out as plain SDC by the
+# timer that read the project's constraints, in a session with that corner's
+# libraries and extraction. The register nearest the mean arrival is a
+# different one at each corner, so one file cannot serve all three.
+handoff_stem = $(HANDOFF_DIR)/logs/$(1)/$(2)_$(3).$(4)
+handoff_log  = $(HANDOFF_DIR:$(ROOT)/%=%)/logs/$(1)/$(2)_$(3).$(4)
+
+# $(call handoff_sdc_write,REVISION,LEVEL,CORNER,MODE): one shell command
+handoff_sdc_write = echo "handoff $(1): $(2) $(4) constraints at $(3)"; \
+                    SDC_DB=$(call handoff_routed,$(1),$(2))/$(2).odb \
+                    SDC_LIBS="$(strip $(call handoff_libs,$(1),$(2),$(3)))" \
+                    SDC_SPEF=$(HANDOFF_DIR)/$(1)/spef/$(2)_$(3).spef \
+                    SDC_CONSTRAINTS=$(ROOT)/constraints/$(2).$(4).sdc \
+                    SDC_OUT=$(HANDOFF_DIR)/$(1)/sdc/$(2)_$(3).$(4).sdc \
+                    $(call handoff_sdc,$(call handoff_stem,$(1),$(2),$(3),$(4)).write.log) || \
+                    { echo "FAIL  handoff $(1): constraints of $(2) $(4) at $(3), see $(call handoff_log,$(1),$(2),$(3),$(4)).write.log"; exit 1; };
+
+# $(call handoff_timing_env,REVISION,LEVEL,CORNER,MODE): the folder's
+# netlist and extraction with that corner's libraries
+handoff_timing_env = CHECK_LIBS="$(strip $(call handoff_libs,$(1),$(2),$(3)))" \
+                     CHECK_NETLIST=$(HANDOFF_DIR)/$(1)/verilog/$(2).v CHECK_DESIGN=$(2) \
+                     CHECK_SPEF=$(HANDOFF_DIR)/$(1)/spef/$(2)_$(3).spef \
+                     CHECK_STEM=$(call handoff_stem,$(1),$(2),$(3),$(4))
+
+# $(call handoff_sdc_check,REVISION,LEVEL,CORNER,MODE): the project's
+# constraints and then the plain file, each in a fresh session; sets failed
+handoff_sdc_check = if $(call handoff_timing_env,$(1),$(2),$(3),$(4)) CHECK_ROLE=project \
+                         CHECK_SDC=$(ROOT)/constraints/$(2).$(4).sdc \
+                         $(call handoff_timing,$(call handoff_stem,$(1),$(2),$(3),$(4)).project.log) && \
+                       $(call handoff_timing_env,$(1),$(2),$(3),$(4)) CHECK_ROLE=plain \
+                         CHECK_SDC=$(HANDOFF_DIR)/$(1)/sdc/$(2)_$(3).$(4).sdc \
+                         $(call handoff_timing,$(call handoff_stem,$(1),$(2),$(3),$(4)).plain.log); then \
+                      sed -n 's/^pass  handoff_sdc_check: /handoff $(1): /p' $(call handoff_stem,$(1),$(2),$(3),$(4)).plain.log; \
+                    else \
+                      cat $(call handoff_stem,$(1),$(2),$(3),$(4)).*.log | grep '^FAIL'; \
+                      echo "FAIL  handoff $(1): readback of sdc/$(2)_$(3).$(4).sdc, see $(call handoff_log,$(1),$(2),$(3),$(4)).*.log"; \
+                      failed=1; \
+                    fi;
+
 # ---------------------------------------------------------------- folders
 # The folders are made from what the flow has built and never start it, so
 # a layout that is missing stops the target instead of being rebuilt.
@@ -87,7 +132,7 @@ handoff: ## hand-off folders of both revisions
 	  done; \
 	  exit $$failed
 
-handoff-base: ## GDS, LEF, Liberty, netlists, SPEF and SDC of the base revision
+handoff-base: ## GDS, LEF, Liberty, netlists, databases, SPEF and SDC of the base revision
 handoff-eco:  ## the same for the ECO revision, from the ECO bank and top
 
 handoff-base handoff-eco: handoff-%:
@@ -104,5 +149,11 @@ handoff-base handoff-eco: handoff-%:
 	    install -D -m 644 $${pair%%=*} $(HANDOFF_DIR)/$*/$${pair#*=} || exit 1; \
 	  done
 	@$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_extract,$*,$(level),$(corner))))
+	@$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES), \
+	   $(call handoff_sdc_write,$*,$(level),$(corner),$(mode)))))
+	@failed=0; \
+	  $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES), \
+	    $(call handoff_sdc_check,$*,$(level),$(corner),$(mode))))) \
+	  exit $$failed
 	@python3 -B $(ROOT)/scripts/handoff_list.py $(HANDOFF_DIR)/$* --root $(ROOT) \
 	  --expect $(call handoff_expected,$*)

@@ -13,6 +13,11 @@ import sys
 MANIFEST = "MANIFEST.csv"
 SPEF_DESIGN = re.compile(r'^\*DESIGN\s+"([^"]+)"')
 SPEF_NAME = re.compile(r"^(.+)_(SS|TT|FF)\.spef$")
+SDC_DESIGN = re.compile(r"^current_design\s+(\S+)")
+SDC_NAME = re.compile(r"^(.+)_(SS|TT|FF)\.(func|shift)\.sdc$")
+SDC_SOURCE = re.compile(r"^\s*source\s")
+DEF_DESIGN = re.compile(r"^DESIGN\s+(\S+)\s*;")
+DEF_NAME = re.compile(r"^(.+)\.def$")
 
 
 class HandoffError(Exception):
@@ -48,6 +53,31 @@ def spef_design(path):
     return None
 
 
+def sdc_faults(path, level):
+    """A plain SDC names its level and sources no procedures."""
+    design = None
+    faults = []
+    with open(path, errors="replace") as stream:
+        for number, line in enumerate(stream, 1):
+            match = SDC_DESIGN.match(line)
+            if match and design is None:
+                design = match.group(1)
+            if SDC_SOURCE.match(line):
+                faults.append(f"sources a file in line {number}")
+    if design != level:
+        faults.insert(0, f"describes {design or 'no design'}, not {level}")
+    return faults
+
+
+def def_design(path):
+    with open(path, errors="replace") as stream:
+        for _ in range(40):
+            match = DEF_DESIGN.match(stream.readline())
+            if match:
+                return match.group(1)
+    return None
+
+
 def check_files(folder, expected):
     """Relative paths of the folder's files, which must be exactly those expected."""
     found = set()
@@ -66,9 +96,20 @@ def check_files(folder, expected):
             continue
 
         # A SPEF must describe the level that its name gives.
-        match = SPEF_NAME.match(os.path.basename(path))
+        name = os.path.basename(path)
+        match = SPEF_NAME.match(name)
         if match:
             design = spef_design(full)
+            if design != match.group(1):
+                faults.append(f"{path} describes {design or 'no design'}, not {match.group(1)}")
+
+        # A plain SDC and a DEF must do so too.
+        match = SDC_NAME.match(name)
+        if match:
+            faults += [f"{path} {fault}" for fault in sdc_faults(full, match.group(1))]
+        match = DEF_NAME.match(name)
+        if match:
+            design = def_design(full)
             if design != match.group(1):
                 faults.append(f"{path} describes {design or 'no design'}, not {match.group(1)}")
     if faults:
