@@ -1,13 +1,21 @@
 # ============================================================================
 # signoff.mk : whole rebuild to GDS and sign-off of every level
 # ============================================================================
-# Each level is signed off on its own, one at a time, since a top run reads
-# the layouts of all five partitions. The project's checks follow. A miss
-# leaves make failing, and every level and check still runs.
-SIGNOFF_LEVELS  := dcw_bank dcw_walker dcw_top dcw_bank_eco dcw_top_eco
-SIGNOFF_THREADS ?= 8
+# The sign-off runs go in two steps. The three partition runs go first, side
+# by side, since a top's run reads each partition's own verdict and power
+# (its levels check). Both tops then go one after the other in one stream,
+# since a top's run needs some 25 GB, and the project's checks run beside
+# them. Each run has a fixed thread count, so that its figures repeat. A
+# miss leaves make failing, and every level and check still runs.
+SIGNOFF_LEVELS          := dcw_bank dcw_walker dcw_top dcw_bank_eco dcw_top_eco
+SIGNOFF_PARTITIONS      := dcw_bank dcw_walker dcw_bank_eco
+SIGNOFF_TOPS            := dcw_top dcw_top_eco
+SIGNOFF_PARTITION_THREADS ?= 5
+SIGNOFF_TOP_THREADS       ?= 8
 
-.PHONY: signoff signoff-layouts $(addprefix signoff-,$(SIGNOFF_LEVELS))
+signoff_threads = $(if $(filter $(SIGNOFF_TOPS),$(1)),$(SIGNOFF_TOP_THREADS),$(SIGNOFF_PARTITION_THREADS))
+
+.PHONY: signoff signoff-layouts signoff-partitions signoff-tops signoff-checks $(addprefix signoff-,$(SIGNOFF_LEVELS))
 
 # The ECO revision starts from the base's routed bank and top, so its
 # layouts come after them.
@@ -16,15 +24,30 @@ signoff-layouts:
 	$(MAKE) --no-print-directory eco-layout eco-views gds-dcw_top_eco
 
 $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
-	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$* --record \
-	  > $(BUILD)/signoff/$*.log 2>&1; status=$$?; tail -3 $(BUILD)/signoff/$*.log; exit $$status
+	@mkdir -p $(BUILD)/signoff
+	@echo "signoff $*: started $$(date -u +%T) with $(call signoff_threads,$*) threads"
+	@signoff run signoff/$*.toml -j $(call signoff_threads,$*) --out $(BUILD)/signoff/$* --record \
+	  > $(BUILD)/signoff/$*.log 2>&1; status=$$?; \
+	  echo "signoff $*: ended $$(date -u +%T)"; tail -3 $(BUILD)/signoff/$*.log; exit $$status
+
+# $(call signoff_stream,TARGETS): every target in turn, failing at the end
+signoff_stream = failed=0; \
+                 for target in $(1); do $(MAKE) --no-print-directory $$target || failed=1; done; \
+                 exit $$failed
+
+signoff-partitions: ## sign-off of the bank, the walker and the ECO bank, side by side
+	@$(MAKE) --no-print-directory -j 3 --output-sync=line $(addprefix signoff-,$(SIGNOFF_PARTITIONS))
+
+signoff-tops: ## sign-off of the base and the ECO top, one after the other
+	@$(call signoff_stream,$(addprefix signoff-,$(SIGNOFF_TOPS)))
+
+signoff-checks:
+	@$(call signoff_stream,checks checks-eco)
 
 signoff: signoff-layouts ## rebuild every level to GDS, then sign-off and the project's checks
-	@mkdir -p $(BUILD)/signoff
+	@echo "signoff: partitions started $$(date -u +%T)"
 	@failed=0; \
-	  for level in $(SIGNOFF_LEVELS); do \
-	    $(MAKE) --no-print-directory signoff-$$level || failed=1; \
-	  done; \
-	  $(MAKE) --no-print-directory checks || failed=1; \
-	  $(MAKE) --no-print-directory checks-eco || failed=1; \
-	  exit $$failed
+	  $(MAKE) --no-print-directory signoff-partitions || failed=1; \
+	  echo "signoff: tops and checks started $$(date -u +%T)"; \
+	  $(MAKE) --no-print-directory -j 2 --output-sync=line signoff-tops signoff-checks || failed=1; \
+	  echo "signoff: ended $$(date -u +%T)"; exit $$failed
