@@ -19,26 +19,41 @@ cycle. The block is built in ASAP7 for a 1.0 GHz core clock.
 
 The block is built as three levels, listed in the following table. The name of
 a level is also its module name and the name of its sign-off configuration.
-The cell counts are the estimates of the plan.
+The own cells of each level are given as estimated by the plan, as
+synthesized and as routed in the make signoff of commit 0870ee7 from a clean
+checkout (run record signoff clean-1), and as planned, which is the routed
+count rounded to hundreds. Routed counts include buffers and clock cells and
+leave out taps, decaps and fill.
 
-========== ================== ========= =============================================================
-Level      Instances          Own cells SRAMs per instance
-========== ================== ========= =============================================================
-dcw_top    1                  12,000    none
-dcw_walker u_walker           19,000    2 x fakeram7_128x64 (binding layout, one per bind point)
-dcw_bank   u_bank0 to u_bank3 20,000    4 x fakeram_32x46 (tags, one per way) and 2 x fakeram_256x128
-                                        (data)
-========== ================== ========= =============================================================
+========== ================== ======== =========== ====== ======= =====================================
+Level      Instances          Estimate Synthesized Routed Planned SRAMs per instance
+========== ================== ======== =========== ====== ======= =====================================
+dcw_top    1                  12,000   7,161       20,678 20,700  none
+dcw_walker u_walker           19,000   8,834       11,078 11,100  2 x fakeram7_128x64 (binding layout,
+                                                                  one per bind point)
+dcw_bank   u_bank0 to u_bank3 20,000   11,082      16,363 16,400  4 x fakeram_32x46 (tags, one per way)
+                                                                  and 2 x fakeram_256x128 (data)
+========== ================== ======== =========== ====== ======= =====================================
 
-This gives about 51,000 unique cells and about 111,000 placed cells with 26
-SRAMs, both estimates.
+The planned size of the block is about 48,200 unique cells and about 97,400
+placed cells with four banks and 26 SRAMs, against the plan's estimates of
+51,000 and 111,000. The routed block has 48,119 unique and 97,208 placed
+cells, and synthesis gives 27,077 and 60,323.
 
 The only sizing parameter is FB_ENTRIES of dcw_bank, the number of fill-buffer
 entries per bank, which may be 2 to 4. It sets the number of misses that a
 bank can have outstanding and leaves hit throughput unchanged. It was planned
 at 3, but the first synthesis of the bank at 3 gave 9,366 cells against the
-estimate of 20,000, so FB_ENTRIES is 4, the largest value allowed. The bank
-then has 11,082 cells after synthesis at SS.
+estimate of 20,000, so FB_ENTRIES is 4, the largest value allowed. Each entry
+adds about 1,700 cells after synthesis, so no allowed value brings the bank to
+its estimate.
+
+The estimates assume an average cell of 0.125 um² with a flop in about one
+cell of six (section 6), but about a third of the synthesized cells of the
+bank and the walker are flops (3,946 of 11,082 and 2,915 of 8,834), so the
+routed bank has 2,757.7 um² of cells, about 10% above the planned 2,500 um²,
+in 16,363 cells rather than 20,000. The own cells of the top pass the
+estimate only in layout, where 13,518 of the 20,678 are buffers.
 
 1.2 Targets
 -----------
