@@ -402,15 +402,20 @@ lib       dcw_bank_SS.lib to dcw_walker_FF.lib      timing model of each routed 
                                                     SS, TT and FF
 verilog   dcw_top.v, dcw_bank.v, dcw_walker.v       netlist of each routed level, fill and
                                                     tap cells left out
+odb       dcw_top.odb, dcw_bank.odb, dcw_walker.odb routed database of each level, from the
+                                                    final folder of its netlist
+def       dcw_top.def, dcw_bank.def, dcw_walker.def the same layouts in DEF
 spef      dcw_top_SS.spef to dcw_walker_FF.spef     extraction of each level at SS, TT and FF
-sdc       dcw_top.func.sdc to dcw_walker.shift.sdc  constraints of each level in each mode
+sdc       dcw_top_SS.func.sdc to                    plain constraints of each level in each
+          dcw_walker_FF.shift.sdc                   mode at SS, TT and FF
 (top)     MANIFEST.csv                              path, size, SHA-256 and source commit of
                                                     every file
 ========= ========================================= ==========================================
 
-In the ECO folder the bank's GDS, LEF, Liberty, netlist and extraction come
-from the ECO bank, and the top's GDS holds the ECO bank. The walker's files
-and the top's netlist and extraction are those of the base revision. The
+In the ECO folder the bank's GDS, LEF, Liberty, netlist, database and
+extraction come from the ECO bank, and the top's GDS holds the ECO bank. The
+walker's files and the top's netlist, database and extraction are those of
+the base revision. The
 commit in the manifest is that of the checkout that wrote the folder, marked
 dirty when the checkout held uncommitted changes.
 
@@ -427,9 +432,22 @@ Note the following when the files are used:
 * The partition views are written from the func constraints without their
   driving cells, on the routed clock tree, so the clock pins carry the
   insertion delay of section 3.1.
-* The SDC files source the sign-off command's constraint procedures for the
-  reference pin of the port budgets. A tool without those procedures needs the
-  reference pin of each clock set by other means.
+* The SDC files are plain SDC and source no procedure. The project's
+  constraints take the reference pin of each port budget from the routed
+  clock tree, as the register whose clock arrival lies nearest the mean.
+  Each file was written by the router's timer from the level's final
+  database and the hand-off extraction of its corner, after those
+  constraints were read, so it holds the clocks, propagated, and every port
+  delay with its -reference_pin as a named register clock pin. The register
+  differs at each corner, so each corner has a file of its own, to be used
+  with the libraries and SPEF of that corner.
+* Each SDC file was read back in a fresh timing session on the folder's
+  netlist and SPEF, with no sign-off procedure loaded. The read gave no
+  warning or error, and the worst setup and hold slack equal those of the
+  project's constraints in the same session (runs/handoff-1.rst). Another
+  timer may pick another reference register where it reads the project's
+  own constraints, so its figures can differ by a fraction of a picosecond
+  at the ports. The plain files remove that difference.
 * The top's netlist instantiates dcw_bank and dcw_walker, whose netlists are
   in the same folder.
 

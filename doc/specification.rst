@@ -915,6 +915,17 @@ seq_req_valid is the tightest case. Of the 1000 ps period, the top budget of
 delay and about 50 ps of gate setup leave about 370 ps for the enable logic in
 the walker.
 
+The bank's root gate has no insertion budget of its own. Its enable is the
+bank's own pending state, from registers behind the gate, with wake and
+flush from the top, whose input delays of 650 and 600 ps (section 9.2) count
+from the mean clock arrival of the bank's registers, as every port budget
+does. The clock gating check at the root gate therefore times the whole
+insertion delay below the gate. On the routed bank it passes with +35.0 ps
+at SS, on the path from wake through one OR3 (the gate takes 150.4 ps at SS
+to its slowest port register). The walker's enable takes seq_req_valid,
+which has the earliest input delay of any enable, and so it alone needs the
+budget above.
+
 10 Idle power
 =============
 

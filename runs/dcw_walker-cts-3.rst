@@ -134,5 +134,27 @@ in the tree than the gated flops without a skew that the paths from the
 gated core into the lane registers do not have room for (their setup slack
 at the clock tree stage was +18 to +31 ps).
 
-The power of trial 4 against release 1.0 is in section 4, and its complete
-sign-off is in the clean run of release 1.1 (signoff-clean-3).
+Its complete sign-off is in the clean run of release 1.1 (signoff-clean-3).
+
+4 Power
+=======
+
+make checks-idle was run on the routed top of release 1.0 (the build of
+81e6146) and on a top rebuilt around the trial 4 walker, with everything
+else unchanged. The figures are standard-cell power at TT over the
+testbench's busy and idle windows, from its report by level.
+
+===================================  ===========  =========
+Standard cells at TT                 release 1.0  trial 4
+===================================  ===========  =========
+walker, sustained workload           3.918 mW     3.535 mW
+walker, idle                         0.081 mW     0.069 mW
+whole block, sustained workload      36.883 mW    36.493 mW
+whole block, idle                    0.612 mW     0.601 mW
+idle against workload (limit 15%)    1.66%        1.65%
+===================================  ===========  =========
+
+The coarser gating did not raise the busy figure. The 542 port flops that
+lost their gates are the lane, request and MMU registers, which load in most
+busy cycles anyway, and the 339 fewer gates save their own clock pins and
+leakage. The walker's SRAMs are unchanged at 5.64 mW busy.
