@@ -259,3 +259,53 @@ the clean make signoff (signoff-clean-1.rst), and its DRC count.
      - \-
      - 0
      - 2638.1
+   * - cts-3 trial 1
+     - 135a337 (step)
+     - dcw_walker
+     - routed, final report
+     - +11.9
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 1906.6
+   * - cts-3 trial 2
+     - 135a337 (step)
+     - dcw_walker
+     - clock tree
+     - +18.6
+     - 0
+     - +9.3
+     - \-
+     - \-
+     - \-
+   * - cts-3 trial 3
+     - 135a337 (step)
+     - dcw_walker
+     - clock tree
+     - +20.5
+     - 0
+     - +8.7
+     - \-
+     - \-
+     - \-
+   * - cts-3 trial 4
+     - 135a337
+     - dcw_walker
+     - routed, final report
+     - +22.8
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 1932.4
+   * - eco-2
+     - 7c58277
+     - dcw_bank_eco
+     - ECO stage, routed
+     - +10.7
+     - 0
+     - +11.6
+     - \-
+     - 0
+     - 2760.8
