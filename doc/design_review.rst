@@ -7,7 +7,8 @@ severity, the fix now in the specification or the interface specification
 and what covers it. Rows R1 to R9 come from the review made before design
 work and rows R10 to R13 from a second review of the plan. Rows R14 to R20
 come from a review of the ECO revision's port arbitration, which worked from
-the requirements, the specification and the interface specification. All
+the requirements, the specification and the interface specification. Row R21
+comes from a reading of the ECO revision's sign-off configurations. All
 three reviews worked cases by reading. The last column names the testbench
 runs (+test=name), the Murphi models of the fill protocol, the four-state
 reset simulation (make xcheck) or the layout run that exercises each case. It
@@ -191,4 +192,11 @@ the runs and model of the ECO revision (sections 11 and 12).
 |      | hold the first two S5 cycles of the    |          | entry was marked before it reached | the clear).                  |
 |      | requests accepted after the drain, so  |          | the arbiter never requests the     |                              |
 |      | their first lane would take 13 cycles. |          | port.                              |                              |
++------+----------------------------------------+----------+------------------------------------+------------------------------+
+| R21  | The ECO top's [frozen] table compared  | low      | The ECO changes the bank alone and | make check-eco-top-frozen;   |
+|      | its final DEF with the base top's,     |          | is frozen in the ECO bank's        | the ECO top's sign-off       |
+|      | which make copies byte for byte. The   |          | configuration. The ECO top's has   | (frozen not applicable).     |
+|      | comparison could find nothing whatever |          | no [frozen] table, and its DEF and |                              |
+|      | the ECO did, and the sign-off command  |          | bank LEF are held equal to the     |                              |
+|      | refused it.                            |          | base's.                            |                              |
 +------+----------------------------------------+----------+------------------------------------+------------------------------+
