@@ -6,9 +6,9 @@ CI_SIGNOFF  ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-signoff ci-early ci-floorplan
 
-ci: ## every landing: model, bench and mutants, bank placement, equivalence, early sign-off, floorplan
+ci: ## every landing: model, bench and mutants, bank and walker placement, equivalence, early sign-off, floorplan
 	@failed=""; \
-	  for target in refmodel ci-signoff ci-place equiv-dcw_bank ci-early ci-floorplan; do \
+	  for target in refmodel ci-signoff ci-place equiv-dcw_bank place-dcw_walker equiv-dcw_walker ci-early ci-floorplan; do \
 	    echo "=== $$target"; \
 	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	  done; \
