@@ -22,9 +22,10 @@ export FAST_LIB_FILES        = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export TYP_LIB_FILES         = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # ---------------------------------------------------------------- floorplan
-export CORE_UTILIZATION      = 54
-export CORE_ASPECT_RATIO     = 1.0
-export CORE_MARGIN           = 1.08
+# The outline is the one fixed at RTL freeze, 54% of the first netlist's
+# cells, so that the gating of synthesis can change without moving it.
+export DIE_AREA              = 0 0 67.005 67.005
+export CORE_AREA             = 1.08 1.08 65.88 65.88
 export FOOTPRINT_TCL         = $(DESIGN_DIR)/../scripts/pins_dcw_walker.tcl
 export MACRO_PLACEMENT_TCL   = $(DESIGN_DIR)/../scripts/floorplan_dcw_walker.tcl
 # Rows stop 2.16 um short of the SRAM edges, which leaves room for the wires
