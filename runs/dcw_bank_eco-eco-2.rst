@@ -56,4 +56,4 @@ cells added or moved            27           27
 The S8 loop figure of eco-2 and the flat setup of +10.7 ps on that netlist
 come from a timing session on the trial database before the rebuild. The
 complete sign-off of the rebuilt ECO bank is in the clean run of release 1.1
-(signoff-clean-3).
+(signoff-clean-4).

@@ -121,27 +121,55 @@ SLVT share                                8.3%        4.5%       5.2%
 
 At FF trial 4 reads 78.3 ps at its slowest port register.
 
-3 Result
+3 Outline
+=========
+
+The walker's outline came from a core utilization of 54% of the netlist's
+cells, and the new netlist has 2.6% less cell area, so the trials were built
+on a die of 66.45 um square instead of the 67.005 um of RTL freeze. The
+sign-off run of the first clean make signoff of release 1.1 failed the
+outline goal on it (die_area_um2 4415.6, at least 4440), with every other
+check passing, the equivalence check among them. The walker's settings now
+give the outline itself (DIE_AREA and CORE_AREA, the core from 1.08 to
+65.88 um as before), and trial 4 was built again on it. On that die its
+tree came inside the budget, as the following table shows. The cause of the
+15.6 ps between the two dies was not traced path by path.
+
+========================================  ==========  =========
+Routed walker                             trial 4     b45eb05
+========================================  ==========  =========
+die                                       66.45 um    67.005 um
+root gate to port registers, max, SS      113.0       97.4
+root gate to port registers, mean, SS     105.2       94.5
+root gate to port registers, max, FF      78.3        65.5
+root gate enable slack, SS                +89.4       +88.3
+worst setup slack (flow report)           +22.8       +24.0
+worst hold slack at FF (flow report)      +12.3       +12.2
+standard cells                            11,126      11,086
+SLVT share                                5.2%        5.0%
+========================================  ==========  =========
+
+4 Result
 ========
 
-Neither trial meets the budget at the slowest port register. Trial 4 takes
-7.1 ps off the maximum and gives the root gate's enable, which the budget
-exists to protect, 30 ps more slack than release 1.0, with more setup slack.
-It is kept. What limits it now is the tree's own depth below the root gate:
-one BUFx16f with 18 loads (35 ps at SS), a BUFx12f level (some 40 ps behind
-that edge of 60 ps) and the leaf (35 ps). A port register cannot sit higher
-in the tree than the gated flops without a skew that the paths from the
-gated core into the lane registers do not have room for (their setup slack
-at the clock tree stage was +18 to +31 ps).
+The walker at b45eb05 meets the budget of section 9.4 at SS, with 2.6 ps in
+hand at its slowest port register, and gives the root gate's enable 29 ps
+more slack than release 1.0, with more setup slack. It is kept. What sets
+the figure now is the tree's own depth below the root gate: one BUFx16f
+with 18 loads (35 ps at SS), a BUFx12f level and the leaf. A port register
+cannot sit higher in the tree than the gated flops without a skew that the
+paths from the gated core into the lane registers have no room for (their
+setup slack at the clock tree stage was +18 to +31 ps).
 
-Its complete sign-off is in the clean run of release 1.1 (signoff-clean-3).
+Its complete sign-off is in the clean run of release 1.1 (signoff-clean-4).
 
-4 Power
+5 Power
 =======
 
 make checks-idle was run on the routed top of release 1.0 (the build of
-81e6146) and on a top rebuilt around the trial 4 walker, with everything
-else unchanged. The figures are standard-cell power at TT over the
+81e6146) and on a top rebuilt around the trial 4 walker on its smaller die,
+with everything else unchanged. The walker of b45eb05 has the same netlist,
+and its power is in the clean run. The figures are standard-cell power at TT over the
 testbench's busy and idle windows, from its report by level.
 
 ===================================  ===========  =========
