@@ -16,9 +16,13 @@ checks_row = $(CHECKS_PYTHON) -B $(ROOT)/scripts/pending.py $(CHECKS_PENDING) $(
 
 .PHONY: checks checks-floorplan checks-scan checks-vt checks-flat checks-ir xcheck checks-selftest
 
+# The drop sums read the top's sign-off report, so make signoff runs them
+# after the tops with CHECKS_IR=0 for the checks beside them.
+CHECKS_IR ?= 1
+
 checks: ## run every project check, floorplan, reset, scan, SLVT, flat timing, drop, clocks and idle power
 	@failed=0; \
-	  for target in checks-floorplan xcheck checks-scan checks-vt checks-flat checks-ir checks-clock checks-idle; do \
+	  for target in checks-floorplan xcheck checks-scan checks-vt checks-flat $(if $(filter 1,$(CHECKS_IR)),checks-ir) checks-clock checks-idle; do \
 	    $(MAKE) --no-print-directory $$target || failed=1; \
 	  done; \
 	  exit $$failed

@@ -8,13 +8,16 @@
 # RTL and testbench, since a held fill moves the workload's windows.
 ECO_FINAL = FINAL_DIR_dcw_bank=$(ECO_LAYOUT)/final
 
-.PHONY: checks-eco check-idle-eco
+.PHONY: checks-eco check-idle-eco checks-ir-eco
+
+checks-ir-eco: ## static drop of the ECO top and the ECO bank
+	$(MAKE) --no-print-directory checks-ir IR_TOP=dcw_top_eco IR_BANK=dcw_bank_eco IR_KEY=ir-sum-eco
 
 checks-eco: ## flat timing, drop, clocks, idle power, scan, reset and frozen top of the ECO revision
 	@failed=0; \
 	  $(MAKE) --no-print-directory checks-flat $(ECO_FINAL) \
 	    FLAT_WORK=$(FLAT_DIR)/dcw_top_eco FLAT_KEY=flat-dcw_top_eco || failed=1; \
-	  $(MAKE) --no-print-directory checks-ir IR_TOP=dcw_top_eco IR_BANK=dcw_bank_eco IR_KEY=ir-sum-eco || failed=1; \
+	  $(if $(filter 1,$(CHECKS_IR)),$(MAKE) --no-print-directory checks-ir-eco || failed=1;) \
 	  for level in dcw_bank dcw_top; do \
 	    $(MAKE) --no-print-directory check-clock-$$level $(ECO_FINAL) CLOCK_DIR=$(BUILD)/clockcheck-eco \
 	      CLOCK_KEY_$$level=clock-ports-$${level}_eco || failed=1; \

@@ -15,7 +15,7 @@ SIGNOFF_TOP_THREADS       ?= 8
 
 signoff_threads = $(if $(filter $(SIGNOFF_TOPS),$(1)),$(SIGNOFF_TOP_THREADS),$(SIGNOFF_PARTITION_THREADS))
 
-.PHONY: signoff signoff-layouts signoff-partitions signoff-tops signoff-checks $(addprefix signoff-,$(SIGNOFF_LEVELS))
+.PHONY: signoff signoff-layouts signoff-partitions signoff-tops signoff-checks signoff-ir $(addprefix signoff-,$(SIGNOFF_LEVELS))
 
 # The ECO revision starts from the base's routed bank and top, so its
 # layouts come after them.
@@ -42,7 +42,11 @@ signoff-tops: ## sign-off of the base and the ECO top, one after the other
 	@$(call signoff_stream,$(addprefix signoff-,$(SIGNOFF_TOPS)))
 
 signoff-checks:
-	@$(call signoff_stream,checks checks-eco)
+	@export CHECKS_IR=0; $(call signoff_stream,checks checks-eco)
+
+# The drop sums read the tops' sign-off reports.
+signoff-ir:
+	@$(call signoff_stream,checks-ir checks-ir-eco)
 
 signoff: signoff-layouts ## rebuild every level to GDS, then sign-off and the project's checks
 	@echo "signoff: partitions started $$(date -u +%T)"
@@ -50,4 +54,5 @@ signoff: signoff-layouts ## rebuild every level to GDS, then sign-off and the pr
 	  $(MAKE) --no-print-directory signoff-partitions || failed=1; \
 	  echo "signoff: tops and checks started $$(date -u +%T)"; \
 	  $(MAKE) --no-print-directory -j 2 --output-sync=line signoff-tops signoff-checks || failed=1; \
+	  $(MAKE) --no-print-directory signoff-ir || failed=1; \
 	  echo "signoff: ended $$(date -u +%T)"; exit $$failed
