@@ -377,10 +377,11 @@ idle power                       1.66% of the workload's at TT
 hit throughput and latency       4 descriptors per cycle, 11 cycles
 ================================ ============================================
 
-The ECO top's frozen check cannot run, because the sign-off command stops
-when the start equals the final layout, which the ECO top's does byte for
-byte. make check-eco-top-frozen compares the ECO top's DEF and the bank LEF
-with the base's in its place.
+The ECO changes the bank partition alone, and its frozen items are those
+of the ECO bank's sign-off configuration. The ECO top takes no change of its
+own, so its configuration has no [frozen] table. Its layout files are the
+base top's, copied by make, and make check-eco-top-frozen shows that its
+DEF and the bank LEF equal the base's byte for byte.
 
 The ECO revision keeps every port and budget of sections 2 to 6, because its
 outline, pins and clock tree are frozen.

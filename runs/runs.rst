@@ -309,3 +309,33 @@ the clean make signoff (signoff-clean-1.rst), and its DRC count.
      - \-
      - 0
      - 2760.8
+   * - clean-4
+     - b45eb05
+     - dcw_bank
+     - GDS and sign-off from a clean checkout
+     - +27.4
+     - 0
+     - +10.6
+     - \-
+     - 0
+     - 2757.7
+   * - clean-4
+     - b45eb05
+     - dcw_walker
+     - GDS and sign-off from a clean checkout
+     - +25.8
+     - 0
+     - +12.1
+     - \-
+     - 0
+     - 1925.3
+   * - clean-4
+     - b45eb05
+     - dcw_bank_eco
+     - GDS and sign-off from a clean checkout
+     - +22.0
+     - 0
+     - +10.7
+     - \-
+     - 0
+     - 2760.8

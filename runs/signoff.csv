@@ -25,7 +25,7 @@ dcw_bank_eco,bench_hit_descriptors_per_cycle,4
 dcw_bank_eco,bench_hit_latency_cycles,11
 dcw_bank_eco,bench_idle_end_ns,7459.9
 dcw_bank_eco,bench_idle_start_ns,5259.9
-dcw_bank_eco,cell_area_um2,2760.83
+dcw_bank_eco,cell_area_um2,2760.84
 dcw_bank_eco,core_area_um2,9818.83
 dcw_bank_eco,die_area_um2,10260.7
 dcw_bank_eco,eco_cells_added_or_moved,27
@@ -34,7 +34,7 @@ dcw_bank_eco,exceptions,2
 dcw_bank_eco,hold_slack_ns,0.010708
 dcw_bank_eco,period_ns,1
 dcw_bank_eco,power_mw,38.0013
-dcw_bank_eco,setup_slack_ns,0.012297
+dcw_bank_eco,setup_slack_ns,0.022047
 dcw_bank_eco,synth_cells,11252
 dcw_bank_eco,timed_endpoints,18648
 dcw_bank_eco,wire_length_um,133614
@@ -85,15 +85,15 @@ dcw_walker,bench_hit_descriptors_per_cycle,4
 dcw_walker,bench_hit_latency_cycles,11
 dcw_walker,bench_idle_end_ns,7447.9
 dcw_walker,bench_idle_start_ns,5247.9
-dcw_walker,cell_area_um2,1953.37
+dcw_walker,cell_area_um2,1925.35
 dcw_walker,core_area_um2,4199.04
 dcw_walker,die_area_um2,4489.67
 dcw_walker,excepted_endpoints,0
 dcw_walker,exceptions,2
-dcw_walker,hold_slack_ns,0.014253
+dcw_walker,hold_slack_ns,0.012088
 dcw_walker,period_ns,1
-dcw_walker,power_mw,12.0073
-dcw_walker,setup_slack_ns,0.020253
-dcw_walker,synth_cells,8834
-dcw_walker,timed_endpoints,13554
-dcw_walker,wire_length_um,76714.2
+dcw_walker,power_mw,11.7744
+dcw_walker,setup_slack_ns,0.025825
+dcw_walker,synth_cells,8875
+dcw_walker,timed_endpoints,12876
+dcw_walker,wire_length_um,75626.4
