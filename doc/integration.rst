@@ -160,7 +160,7 @@ Level      Mean, SS     Mean, FF     Spread, SS  Spread, FF  Run
 ========== ============ ============ =========== =========== ====
 dcw_top    414.1 ps     230.5 ps     18.9 ps     14.5 ps     L3
 dcw_bank   170.4 ps     106.3 ps     45.3 ps     30.8 ps     L1
-dcw_walker 155.2 ps     94.9 ps      31.0 ps     28.0 ps     L2
+dcw_walker 160.9 ps     96.6 ps      30.4 ps     23.4 ps     L2
 ========== ============ ============ =========== =========== ====
 
 The top's tree delays each partition's clock pin by one buffer where the
@@ -280,12 +280,13 @@ dcw_top             1.5%      1.01%       1.15%       S3
 dcw_bank            1.5%      1.41%       1.36%       S1
 dcw_walker          1.5%      0.52%       0.55%       S2
 ECO bank            1.5%      1.41%       1.36%       S4
-top and bank        3%        2.43%       2.51%       C
+top and bank        3%        2.43%       2.51%       C at 0870ee7
 =================== ========= =========== =========== =====
 
 The sum adds the bank, which is the worse partition. The
 power of the workload at TT recorded by the sign-off runs is 172.0 mW for the
-whole block (S3), 38.0 mW for one bank (S1) and 12.0 mW for the walker (S2).
+whole block (S3, with the walker of 0870ee7), 38.0 mW for one bank (S1)
+and 11.8 mW for the walker (S2).
 
 7 Revisions
 ===========
@@ -356,24 +357,24 @@ not been built.
 -----------------------------
 
 The ECO stage adds 27 cells to the routed base bank, removes the arbiter's
-two old gates, resizes four cells and moves none, against the limit of 200
-added or moved. The figures of the ECO revision are given in the following
-table, from run S4 and S5 and the checks of run C.
+two old gates, resizes four cells (the inverter on fill_wins among them, in
+place) and moves none, against the limit of 200 added or moved. The figures
+of the ECO revision are given in the following table, from runs S4 and C of
+release 1.1 and S5 of release 1.0.
 
 ================================ ============================================
 Figure                           ECO revision
 ================================ ============================================
-sign-off, ECO bank               SIGNOFF PASS, setup +12.3 ps SS, hold
+sign-off, ECO bank               SIGNOFF PASS, setup +22.0 ps SS, hold
                                  +10.7 ps FF (S4)
-sign-off, ECO top                SIGNOFF OPEN on its frozen check only,
+sign-off, ECO top                not judged at release 1.1; at release 1.0
                                  setup +26.4 ps SS, hold +11.4 ps FF (S5)
-S8 loop slack at SS              +28.7 ps (the ECO stage's own report)
-router markers and DRC           0 and 0 in the ECO bank and the ECO top
-static drop, ECO bank            1.41% VDD, 1.36% VSS
-static drop, top plus bank       2.43% VDD, 2.51% VSS
-flat timing                      setup +0.8 ps SS, hold +15.0 ps SS and
-                                 +13.9 ps FF
-idle power                       1.66% of the workload's at TT
+S8 loop slack at SS              +38.6 ps (the ECO stage's own report)
+router markers and DRC           0 and 0 in the ECO bank
+static drop, ECO bank            1.41% VDD, 1.36% VSS (S4)
+flat timing                      setup +10.7 ps SS, hold +26.4 ps SS and
+                                 +12.2 ps FF (C)
+idle power                       1.74% of the workload's at TT (C)
 hit throughput and latency       4 descriptors per cycle, 11 cycles
 ================================ ============================================
 
@@ -470,40 +471,41 @@ the MMU budgets of the walker is an estimate at 0.65 ps per um.
 9.2 Open items
 --------------
 
-The block is not signed off. Every level of the base revision and the ECO
-bank reach SIGNOFF PASS, and the ECO top is open only on the frozen check
-that the sign-off command cannot run on it. One project check still misses:
+The block is not signed off at release 1.1. The bank, the walker and the
+ECO bank reach SIGNOFF PASS, and every project check that needs no top
+sign-off report passes, the walker's root gate within its budget (97.4 ps
+at SS). Two items are open:
 
-* The walker's clock tree takes 120.1 ps at SS from its root gate to its
-  slowest port register (mean 101.0 ps), against a budget of about 100 ps
-  (C). At FF it takes 85.6 ps. The root gate's enable meets its gating check
-  in sign-off, and the walker's port budgets are met, so the miss costs
-  margin on the walker's enable logic only.
-* The ECO revision's flat setup at SS passes with 0.8 ps, so an
-  integration that adds delay on the top's interfaces to the ECO bank has no
-  room left there.
+* The sign-off runs of both tops of release 1.1 had not ended when this
+  guide was written. Their own layouts are those of release 1.0, whose runs
+  reached SIGNOFF PASS at the top and were open at the ECO top only on a
+  frozen row that the ECO top's configuration no longer has.
+* The static drop sums of the top with its worst partition read the tops'
+  sign-off reports and are not judged at release 1.1. At release 1.0 they
+  were 2.43% VDD and 2.51% VSS against 3%.
 
 10 Runs
 =======
 
-The figures of this guide come from one make signoff from a clean checkout
-of commit 0870ee7 with an empty build folder, whose parts are named in the
-following table.
+The figures of this guide come from the clean make signoff of release 1.1
+at commit b45eb05 with an empty build folder, and, for the tops, from that
+of release 1.0 at commit 0870ee7. The runs are named in the following
+table.
 
 ==== ======================================================================
 Run  Command and layout
 ==== ======================================================================
 L1   make final-dcw_bank and views-dcw_bank, routed bank and its report
-L2   make final-dcw_walker and views-dcw_walker, routed walker
-L3   make gds-dcw_top, routed top with the partitions merged
-S1   signoff run signoff/dcw_bank.toml --record on L1
-S2   signoff run signoff/dcw_walker.toml --record on L2
-S3   signoff run signoff/dcw_top.toml --record on L3
+L2   make final-dcw_walker and views-dcw_walker, routed walker (b45eb05)
+L3   make gds-dcw_top, routed top with the partitions merged (0870ee7)
+S1   signoff run signoff/dcw_bank.toml --record on L1 (b45eb05)
+S2   signoff run signoff/dcw_walker.toml --record on L2 (b45eb05)
+S3   signoff run signoff/dcw_top.toml --record on L3 (0870ee7)
 S4   signoff run signoff/dcw_bank_eco.toml --record on the ECO bank
-S5   signoff run signoff/dcw_top_eco.toml --record on the ECO top
-C    make checks and make checks-eco on the same layouts; the ECO idle power
-     from make checks-eco again at 175961d
-H    make handoff-base at 6ad573a, its SPEF files compared net by net with
-     the extraction of each level's final stage; make handoff-base and
-     handoff-eco again at 0870ee7 on the layouts of L1 to L3 and the ECO
+     (b45eb05)
+S5   signoff run signoff/dcw_top_eco.toml --record on the ECO top (0870ee7)
+C    make checks and make checks-eco on the layouts of b45eb05, without
+     the drop sums
+H    make handoff-base and handoff-eco in the clone of b45eb05 on its
+     layouts, with the plain SDC read back (runs/handoff-1.rst)
 ==== ======================================================================

@@ -185,4 +185,6 @@ idle against workload (limit 15%)    1.66%        1.65%
 The coarser gating did not raise the busy figure. The 542 port flops that
 lost their gates are the lane, request and MMU registers, which load in most
 busy cycles anyway, and the 339 fewer gates save their own clock pins and
-leakage. The walker's SRAMs are unchanged at 5.64 mW busy.
+leakage. The walker's SRAMs are unchanged at 5.64 mW busy. In the clean run
+of b45eb05 (signoff-clean-4) the walker's cells took 3.501 mW busy, and the
+whole block's idle power was 1.74% of 35.923 mW.
