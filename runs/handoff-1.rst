@@ -51,7 +51,8 @@ dcw_walker  123.115 / 124.297         (equal)
 Both targets ran at commit 81e6146 with an uncommitted tree (these changes
 and others in the checkout at the time), on the layouts then in the build
 folder: the routed bank, walker and top, the ECO bank, and the ECO top's
-GDS. The walker will be rebuilt, so none of these figures is the release's.
+GDS, all of release 1.0's settings. Section 6 gives the run on the layouts
+of release 1.1.
 
 .. code-block:: text
 
@@ -164,3 +165,27 @@ instead. The files therefore reproduce the layout tool's reading of the
 constraints, which can differ from the sign-off timer's by a fraction of a
 picosecond at the ports. Neither the sign-off command nor any flow target
 was run, and the .odb files are checked for size only.
+
+6 Release 1.1
+=============
+
+make handoff ran again in the clean clone of commit b45eb05 on the layouts
+of its make signoff (signoff-clean-4), from 16:42 to 16:48 UTC, and passed
+for both folders with 47 files each. Every one of the 18 plain files of
+each folder was read back with no error and no unmatched object, and its
+worst setup and hold slack equal those of the project's constraints in the
+same session. The base folder's func figures, in ps:
+
+==========  ==================  ==================  ==================
+Level       SS setup / hold     TT setup / hold     FF setup / hold
+==========  ==================  ==================  ==================
+dcw_top     21.2979 / 32.3852   139.5730 / 30.0236  193.4423 / 18.0726
+dcw_bank    25.0580 / 39.1395   76.8456 / 19.7228   102.6248 / 11.3636
+dcw_walker  21.8354 / 37.0675   98.9728 / 21.3268   130.9771 / 12.1717
+==========  ==================  ==================  ==================
+
+These sessions time each level on its hand-off netlist and extraction
+alone, with the project's constraints, so they differ from the sign-off
+reports, which time the level with its own extraction flow. The manifests
+mark the commit dirty, because the sign-off runs in that clone write
+runs/signoff.csv and the checks write signoff/pending there.

@@ -70,9 +70,8 @@ The static drop sums of both revisions could not run, because they read the
 tops' sign-off reports, which did not exist yet. make signoff now runs them
 after the tops (commit eee6e70). Both rows stand in signoff/pending.
 
-make handoff ran in the same clone on these layouts once they were built,
-before the partition runs ended, and passed for both revisions (47 files
-each). Its manifests mark the commit dirty, because the sign-off runs write
+make handoff ran in the same clone on these layouts, from 16:42 to 16:48
+UTC beside the checks, and passed for both revisions (47 files each). Its manifests mark the commit dirty, because the sign-off runs write
 runs/signoff.csv and the checks write signoff/pending in the clone.
 
 CI (.ci/run with an empty HOME) passed in 1,708 s in a clean clone of
