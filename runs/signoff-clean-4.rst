@@ -75,4 +75,7 @@ UTC beside the checks, and passed for both revisions (47 files each). Its manife
 runs/signoff.csv and the checks write signoff/pending in the clone.
 
 CI (.ci/run with an empty HOME) passed in 1,708 s in a clean clone of
-ebb44f4, run at low priority beside this run.
+ebb44f4 and in 1,119 s in one of 451a81d, which holds the walker's fixed
+outline and the later order of the drop sums, both at low priority beside
+this run. It now places the walker and proves its placed netlist equal to
+the RTL.
