@@ -27,8 +27,8 @@ below possible without any RTL change. The table gives the groups.
 =======================================  =======  =====  ==========  =====  ========  ========
 Registers                                Enables  Flops  Port flops  Plan   Gates 64  Gates 16
 =======================================  =======  =====  ==========  =====  ========  ========
-set pointers, pbase and gen of one entry 16       800    0           gate   16        64
-set pointers, vbase of one entry         16       704    0           gate   16        48
+pointer entry, pbase and gen             16       800    0           gate   16        64
+pointer entry, vbase                     16       704    0           gate   16        48
 resolve check, select and sum stages     3        542    0           gate   10        35
 lane skid registers                      1        210    0           gate   4         14
 staged layout and staged vbase words     2        59     0           gate   2         4
@@ -39,25 +39,26 @@ cfg_rdata, command data and address      3        77     77          mux    0   
 root gate only or ungated                \-       58     21          \-     \-        \-
 =======================================  =======  =====  ==========  =====  ========  ========
 
-The port registers keep their enable multiplexers (set_clock_gating -except
-on them), so that they hang on the root gate's tree with no inferred gate
-between. The multiplexer adds some 20 ps at SS, and every input keeps at
+The port registers keep their enable multiplexers (the synthesis script
+leaves them out of its gating), so that they hang on the root gate's
+tree with no inferred gate between. The multiplexer adds some 20 ps at SS, and every input keeps at
 least 320 ps of the cycle after its input delay (the register inputs, at
 650 ps). Every other enable keeps a gate, with at least 8 bits behind one.
-The gates columns give the count at -max_bits 64 and at 16.
+The gates columns give the count with at most 64 and at most 16 flops
+behind one gate.
 
 Before the runs, two thresholds were worked out from the table:
 
 ==============================  ======  ======================  =================
 Setting                         Gates   Flops behind a gate     Expected tree
 ==============================  ======  ======================  =================
--min_bits 4 (43decee)           504     5 to 6                  gate needs a leaf
--min_bits 8 -max_bits 64        48      27 to 62, mean 48.2     tree behind gate
--min_bits 8 -max_bits 16        165     up to 16, mean 14.0     gate drives alone
+4 bits or more (43decee)        504     5 to 6                  gate needs a leaf
+8 bits or more, 64 a gate       48      27 to 62, mean 48.2     tree behind gate
+8 bits or more, 16 a gate       165     up to 16, mean 14.0     gate drives alone
 ==============================  ======  ======================  =================
 
-Synthesis gave 48 gates with 598 flops on the root gate alone at -max_bits
-64, and 165 gates at -max_bits 16, as planned.
+Synthesis gave 48 gates with 598 flops on the root gate alone at 64 flops
+a gate, and 165 gates at 16, as planned.
 
 2 Runs
 ======
@@ -72,11 +73,11 @@ but hold at FF.
 =====  ====================================================  =============
 Trial  Change                                                Judged at
 =====  ====================================================  =============
-1      port registers ungated, -min_bits 8 -max_bits 64,     routed
+1      port registers ungated, 8 bits or more, 64 a gate,    routed
        inferred gates as ICGx2
 2      as 1, inferred gates as ICGx8DC, to drive 50 flops    clock tree
 3      as 1, root gate ICGx8DC, leaf clusters on BUFx16f     clock tree
-4      port registers ungated, -min_bits 8 -max_bits 16,     routed
+4      port registers ungated, 8 bits or more, 16 a gate,    routed
        inferred gates as ICGx4, leaf clusters on BUFx16f
 =====  ====================================================  =============
 
@@ -106,18 +107,18 @@ tree levels and a leaf or gate.
 The routed walker, against the layout of release 1.0 (the same figures in
 its build at 81e6146):
 
-========================================  ==========  =========  =========
-Routed walker at SS                       release 1.0 trial 1    trial 4
-========================================  ==========  =========  =========
-clock gates (inferred)                    504         48         165
-root gate to port registers, max          120.1       111.8      113.0
-root gate to port registers, mean         101.0       107.6      105.2
-root gate enable slack                    +59.3       +48.9      +89.4
-worst setup slack (flow report)           +14.1       +11.9      +22.8
-worst hold slack at FF (flow report)      +14.5       +11.7      +12.3
-standard cells                            11,078      11,142     11,126
-SLVT share                                8.3%        4.5%       5.2%
-========================================  ==========  =========  =========
+========================================  ===========  =========  =========
+Routed walker at SS                       release 1.0  trial 1    trial 4
+========================================  ===========  =========  =========
+clock gates (inferred)                    504          48         165
+root gate to port registers, max          120.1        111.8      113.0
+root gate to port registers, mean         101.0        107.6      105.2
+root gate enable slack                    +59.3        +48.9      +89.4
+worst setup slack (flow report)           +14.1        +11.9      +22.8
+worst hold slack at FF (flow report)      +14.5        +11.7      +12.3
+standard cells                            11,078       11,142     11,126
+SLVT share                                8.3%         4.5%       5.2%
+========================================  ===========  =========  =========
 
 At FF trial 4 reads 78.3 ps at its slowest port register.
 
