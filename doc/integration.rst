@@ -158,7 +158,7 @@ following table.
 ========== ============ ============ =========== =========== ====
 Level      Mean, SS     Mean, FF     Spread, SS  Spread, FF  Run
 ========== ============ ============ =========== =========== ====
-dcw_top    414.1 ps     230.5 ps     18.9 ps     14.5 ps     L3
+dcw_top    382.6 ps     215.5 ps     19.9 ps     19.9 ps     L3
 dcw_bank   170.4 ps     106.3 ps     45.3 ps     30.8 ps     L1
 dcw_walker 160.9 ps     96.6 ps      30.4 ps     23.4 ps     L2
 ========== ============ ============ =========== =========== ====
@@ -166,10 +166,10 @@ dcw_walker 160.9 ps     96.6 ps      30.4 ps     23.4 ps     L2
 The top's tree delays each partition's clock pin by one buffer where the
 pin's arrival plus the midpoint of the partition view's insertion delay lies
 more than half a buffer before the mean of the top's own registers at SS.
-Each bank got one buffer and the walker none, so across the whole hierarchy
-the registers of every level lie within 26 ps of one another at SS, and flat
-timing and the top's own timing count their port budgets from nearly the
-same mean arrival.
+In the top of release 1.1, banks 1 to 3 and the walker got one buffer each
+and bank 0 none, which left each partition's midpoint within 20 ps of the
+mean of the top's own registers at SS, so flat timing and the top's own
+timing count their port budgets from nearly the same mean arrival.
 
 The arrival of clk_reg at its registers is not recorded. The only paths
 between the clocks belong to the register port. Its request and acknowledge
@@ -477,9 +477,11 @@ sign-off report passes, the walker's root gate within its budget (97.4 ps
 at SS). Two items are open:
 
 * The sign-off runs of both tops of release 1.1 had not ended when this
-  guide was written. Their own layouts are those of release 1.0, whose runs
-  reached SIGNOFF PASS at the top and were open at the ECO top only on a
-  frozen row that the ECO top's configuration no longer has.
+  guide was written. The top was laid out again over the new walker's
+  views (setup +21.2 ps at SS and hold +18.1 ps at FF in its own report).
+  Release 1.0's runs reached SIGNOFF PASS at the top and were open at the
+  ECO top only on a frozen row that the ECO top's configuration no longer
+  has.
 * The static drop sums of the top with its worst partition read the tops'
   sign-off reports and are not judged at release 1.1. At release 1.0 they
   were 2.43% VDD and 2.51% VSS against 3%.
@@ -497,10 +499,10 @@ Run  Command and layout
 ==== ======================================================================
 L1   make final-dcw_bank and views-dcw_bank, routed bank and its report
 L2   make final-dcw_walker and views-dcw_walker, routed walker (b45eb05)
-L3   make gds-dcw_top, routed top with the partitions merged (0870ee7)
+L3   make gds-dcw_top, routed top with the partitions merged (b45eb05)
 S1   signoff run signoff/dcw_bank.toml --record on L1 (b45eb05)
 S2   signoff run signoff/dcw_walker.toml --record on L2 (b45eb05)
-S3   signoff run signoff/dcw_top.toml --record on L3 (0870ee7)
+S3   signoff run signoff/dcw_top.toml --record on the top of 0870ee7
 S4   signoff run signoff/dcw_bank_eco.toml --record on the ECO bank
      (b45eb05)
 S5   signoff run signoff/dcw_top_eco.toml --record on the ECO top (0870ee7)

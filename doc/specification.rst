@@ -28,7 +28,7 @@ leave out taps, decaps and fill.
 ========== ================== ======== =========== ====== ======= =====================================
 Level      Instances          Estimate Synthesized Routed Planned SRAMs per instance
 ========== ================== ======== =========== ====== ======= =====================================
-dcw_top    1                  12,000   7,161       20,678 20,700  none
+dcw_top    1                  12,000   7,161       20,664 20,700  none
 dcw_walker u_walker           19,000   8,875       11,086 11,100  2 x fakeram7_128x64 (binding layout,
                                                                   one per bind point)
 dcw_bank   u_bank0 to u_bank3 20,000   11,082      16,363 16,400  4 x fakeram_32x46 (tags, one per way)
@@ -37,10 +37,10 @@ dcw_bank   u_bank0 to u_bank3 20,000   11,082      16,363 16,400  4 x fakeram_32
 
 The planned size of the block is about 48,200 unique cells and about 97,400
 placed cells with four banks and 26 SRAMs, against the plan's estimates of
-51,000 and 111,000. The routed block has 48,127 unique and 97,216 placed
-cells, and synthesis gives 27,118 and 60,364. The walker's figures are
-those of its gating of release 1.1 (clean run of commit b45eb05), the
-others those of commit 0870ee7, which release 1.1 leaves unchanged.
+51,000 and 111,000. The routed block has 48,113 unique and 97,202 placed
+cells, and synthesis gives 27,118 and 60,364. The walker's figures and the
+top's routed count are those of release 1.1 (clean run of commit b45eb05),
+the others those of commit 0870ee7, which release 1.1 leaves unchanged.
 
 The only sizing parameter is FB_ENTRIES of dcw_bank, the number of fill-buffer
 entries per bank, which may be 2 to 4. It sets the number of misses that a
@@ -55,7 +55,8 @@ cell of six (section 6), but about a third of the synthesized cells of the
 bank and the walker are flops (3,946 of 11,082 and 2,915 of 8,875), so the
 routed bank has 2,757.7 um² of cells, about 10% above the planned 2,500 um²,
 in 16,363 cells rather than 20,000. The own cells of the top pass the
-estimate only in layout, where 13,518 of the 20,678 are buffers.
+estimate only in layout, where 13,518 of the 20,678 of commit 0870ee7 are
+buffers.
 
 1.2 Targets
 -----------

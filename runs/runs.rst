@@ -339,3 +339,23 @@ the clean make signoff (signoff-clean-1.rst), and its DRC count.
      - \-
      - 0
      - 2760.8
+   * - clean-3
+     - 68f5dcc
+     - dcw_walker
+     - sign-off FAIL on the outline goal
+     - +24.2
+     - 0
+     - +12.2
+     - \-
+     - 0
+     - 1932.4
+   * - clean-4
+     - b45eb05
+     - dcw_top
+     - GDS, final report (sign-off running)
+     - +21.2
+     - 0
+     - +18.1
+     - \-
+     - 0
+     - 2550.1
