@@ -42,7 +42,11 @@ dcw_bank_eco   +22.0     +37.6     +10.7     1.41/1.36%    38.0 mW   99.4%      
 Slack is in ps, mutants are all and control. The walker's synthesized
 netlist has 8,875 cells and its routed layout 1,925.3 um2 of cells on the
 outline of RTL freeze (4,489.7 um2). The ECO bank added or moved 27 cells.
-The bank equals release 1.0's figure for figure.
+The bank equals release 1.0's figure for figure. The top was laid out again
+over the new walker's views, and its own final report reads setup +21.2 ps
+at SS, hold +18.1 ps at FF, 20,664 cells and 0 router markers
+(runs/excerpts/dcw_top-final.txt), against +20.9 ps, +13.3 ps and 20,678
+in release 1.0.
 
 The project's checks ran beside the top. Every check that needs no top
 sign-off report passed:
