@@ -433,7 +433,13 @@ Note the following when the files are used:
   is identical to the final stage's own extraction (H).
 * The partition views are written from the func constraints without their
   driving cells, on the routed clock tree, so the clock pins carry the
-  insertion delay of section 3.1.
+  insertion delay of section 3.1. Each corner's Liberty view is written in
+  a timer session of its own that loads that corner's libraries alone, so
+  that the FF view holds the fast corner's clock-to-output and hides no
+  hold miss at the top. In the clean run of release 1.1 (44462f6, the run
+  record signoff clean-5), the first table entry of the clock-to-output arc
+  reads 239.4, 173.9 and 138.1 ps at SS, TT and FF for the walker's
+  cfg_ack, and 280.3, 205.2 and 164.6 ps for the bank's lookup_busy.
 * The SDC files are plain SDC and source no procedure. The project's
   constraints take the reference pin of each port budget from the routed
   clock tree, as the register whose clock arrival lies nearest the mean.

@@ -134,7 +134,7 @@ check passing, the equivalence check among them. The walker's settings now
 give the outline itself (DIE_AREA and CORE_AREA, the core from 1.08 to
 65.88 um as before), and trial 4 was built again on it. On that die its
 tree came inside the budget, as the following table shows. The cause of the
-15.6 ps between the two dies was not traced path by path.
+15.6 ps between the two dies is traced below.
 
 ========================================  ==========  =========
 Routed walker                             trial 4     b45eb05
@@ -150,19 +150,69 @@ standard cells                            11,126      11,086
 SLVT share                                5.2%        5.0%
 ========================================  ==========  =========
 
+The difference between the dies was traced in a timer session on each routed
+database (the b45eb05 layout from the clean run signoff-clean-5, the 66.45 um
+layout rebuilt at ebb44f4 with 3 threads, whose clock port check gave 113.0
+and 105.2 ps again), with the check's SS libraries and routed SPEF. Both
+trees put the port registers three buffers below the root gate, and the root
+gate, the clock pin and the port registers stand within 0.3 um (registers
+within 3 um) of the same places. The difference lies in the first level. On
+the 66.45 um die the tree builder put one BUFx16f beside the gate, which
+drives all 18 second-level buffers over 199 um of wire (62 fF, 55 ps output
+slew). On the 67.005 um die the gate drives three BUFx12f itself, each
+feeding part of the die over 45 to 94 um. The gate is then 7.4 ps slower,
+which the figure does not count, since it starts at the gate's output. The
+slowest path of each die, in ps at SS:
+
+==============================  ==========  ==========
+Gate output to port register    66.45 um    67.005 um
+==============================  ==========  ==========
+wire to first level             0.4         1.5
+first level cell                29.5        23.5
+wire to second level            12.7        5.6
+second level cell               28.9        28.3
+wire to leaf                    7.9         6.6
+leaf cell                       29.1        29.5
+wire to register                4.5         2.3
+total                           113.0       97.4
+==============================  ==========  ==========
+
+The first level gives 12.0 of the 15.6 ps at the slowest register and 9.3
+of the 10.7 ps between the means. The rest comes from the south-edge request
+registers, which on the smaller die hang on a second-level buffer in the
+far south-east corner. The difference is already there at the clock tree
+stage (116.2 against 101.3 ps max, wires estimated from placement), and
+both dies route their clock on M5 and M6.
+
+To see how firm the figure is, the clock tree stage alone was run again from
+each die's placement with the root gate moved by 0.054 to 2.16 um after the
+floorplan hook had placed it. On the signed-off placement the figure at that
+stage ranged from 100.2 to 107.3 ps max (101.3 unmoved). The worst case, the
+gate 0.54 um south, adds a tree level for 221 port registers. The routed
+figures ran 3.2 to 3.9 ps below the clock tree stage, so that case would
+route at some 103 to 104 ps, over the budget. It was not routed, and why
+the builder picks one top level or the other could not be seen from
+outside it. The 97.4 ps holds for the routed walker of release 1.1, but a
+rebuild that moves its placement can land on either side of 100 ps, and the
+clock port check must be read again after any change to the walker's
+netlist, floorplan or placement settings. The trace scripts were run
+outside the project's flow and are not project targets.
+
 4 Result
 ========
 
 The walker at b45eb05 meets the budget of section 9.4 at SS, with 2.6 ps in
 hand at its slowest port register, and gives the root gate's enable 29 ps
 more slack than release 1.0, with more setup slack. It is kept. What sets
-the figure now is the tree's own depth below the root gate: one BUFx16f
-with 18 loads (35 ps at SS), a BUFx12f level and the leaf. A port register
+the figure now is the tree's own depth below the root gate: three BUFx12f
+driven by the gate, a BUFx12f level and the leaf, about 29 ps a level at
+SS (section 3). A port register
 cannot sit higher in the tree than the gated flops without a skew that the
 paths from the gated core into the lane registers have no room for (their
 setup slack at the clock tree stage was +18 to +31 ps).
 
-Its complete sign-off is in the clean run of release 1.1 (signoff-clean-4).
+Its complete sign-off is in the clean runs of release 1.1 (signoff-clean-4
+and signoff-clean-5).
 
 5 Power
 =======
