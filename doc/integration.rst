@@ -277,16 +277,18 @@ workload, with the SRAM powers that the specification assumes.
 Level               Limit     VDD         VSS         Run
 =================== ========= =========== =========== =====
 dcw_top             1.5%      1.01%       1.15%       S3
+ECO top             1.5%      1.01%       1.15%       S5
 dcw_bank            1.5%      1.41%       1.36%       S1
 dcw_walker          1.5%      0.52%       0.55%       S2
 ECO bank            1.5%      1.41%       1.36%       S4
-top and bank        3%        2.43%       2.51%       C at 0870ee7
+top and bank        3%        2.43%       2.51%       C
+ECO top and bank    3%        2.43%       2.51%       C
 =================== ========= =========== =========== =====
 
 The sum adds the bank, which is the worse partition. The
-power of the workload at TT recorded by the sign-off runs is 172.0 mW for the
-whole block (S3, with the walker of 0870ee7), 38.0 mW for one bank (S1)
-and 11.8 mW for the walker (S2).
+power of the workload at TT recorded by the sign-off runs is 171.5 mW for the
+whole block (S3), 38.0 mW for one bank (S1) and 11.8 mW for the walker
+(S2).
 
 7 Revisions
 ===========
@@ -359,16 +361,16 @@ not been built.
 The ECO stage adds 27 cells to the routed base bank, removes the arbiter's
 two old gates, resizes four cells (the inverter on fill_wins among them, in
 place) and moves none, against the limit of 200 added or moved. The figures
-of the ECO revision are given in the following table, from runs S4 and C of
-release 1.1 and S5 of release 1.0.
+of the ECO revision are given in the following table, from runs S4, S5 and C of
+release 1.1.
 
 ================================ ============================================
 Figure                           ECO revision
 ================================ ============================================
 sign-off, ECO bank               SIGNOFF PASS, setup +22.0 ps SS, hold
                                  +10.7 ps FF (S4)
-sign-off, ECO top                not judged at release 1.1; at release 1.0
-                                 setup +26.4 ps SS, hold +11.4 ps FF (S5)
+sign-off, ECO top                SIGNOFF PASS, setup +20.6 ps SS, hold
+                                 +17.4 ps FF (S5)
 S8 loop slack at SS              +38.6 ps (the ECO stage's own report)
 router markers and DRC           0 and 0 in the ECO bank
 static drop, ECO bank            1.41% VDD, 1.36% VSS (S4)
@@ -477,43 +479,35 @@ the MMU budgets of the walker is an estimate at 0.65 ps per um.
 9.2 Open items
 --------------
 
-The block is not signed off at release 1.1. The bank, the walker and the
-ECO bank reach SIGNOFF PASS, and every project check that needs no top
-sign-off report passes, the walker's root gate within its budget (97.4 ps
-at SS). Two items are open:
-
-* The sign-off runs of both tops of release 1.1 had not ended when this
-  guide was written. The top was laid out again over the new walker's
-  views (setup +21.2 ps at SS and hold +18.1 ps at FF in its own report).
-  Release 1.0's runs reached SIGNOFF PASS at the top and were open at the
-  ECO top only on a frozen row that the ECO top's configuration no longer
-  has.
-* The static drop sums of the top with its worst partition read the tops'
-  sign-off reports and are not judged at release 1.1. At release 1.0 they
-  were 2.43% VDD and 2.51% VSS against 3%.
+The block is signed off at release 1.1. All five levels reach SIGNOFF PASS
+and every project check passes in both revisions, the walker's root gate
+within its budget (97.4 ps at SS) and the static drop sums among them. No
+item is open. The walker's root gate figure rests on one choice of the
+tree builder at its first level, and a rebuild of the walker that moves its
+placement can take it over 100 ps, so the clock port check must be read
+again after any change to the walker.
 
 10 Runs
 =======
 
 The figures of this guide come from the clean make signoff of release 1.1
-at commit b45eb05 with an empty build folder, and, for the tops, from that
-of release 1.0 at commit 0870ee7. The runs are named in the following
-table.
+at commit 44462f6 with an empty build folder (run record signoff clean-5),
+whose layouts are built from the settings of b45eb05. The runs are named
+in the following table.
 
 ==== ======================================================================
 Run  Command and layout
 ==== ======================================================================
 L1   make final-dcw_bank and views-dcw_bank, routed bank and its report
-L2   make final-dcw_walker and views-dcw_walker, routed walker (b45eb05)
-L3   make gds-dcw_top, routed top with the partitions merged (b45eb05)
-S1   signoff run signoff/dcw_bank.toml --record on L1 (b45eb05)
-S2   signoff run signoff/dcw_walker.toml --record on L2 (b45eb05)
-S3   signoff run signoff/dcw_top.toml --record on the top of 0870ee7
+L2   make final-dcw_walker and views-dcw_walker, routed walker
+L3   make gds-dcw_top, routed top with the partitions merged
+S1   signoff run signoff/dcw_bank.toml --record on L1
+S2   signoff run signoff/dcw_walker.toml --record on L2
+S3   signoff run signoff/dcw_top.toml --record on L3
 S4   signoff run signoff/dcw_bank_eco.toml --record on the ECO bank
-     (b45eb05)
-S5   signoff run signoff/dcw_top_eco.toml --record on the ECO top (0870ee7)
-C    make checks and make checks-eco on the layouts of b45eb05, without
-     the drop sums
-H    make handoff-base and handoff-eco in the clone of b45eb05 on its
+S5   signoff run signoff/dcw_top_eco.toml --record on the ECO top
+C    make checks and make checks-eco on these layouts, then make checks-ir
+     and checks-ir-eco on the tops' reports
+H    make handoff-base and handoff-eco in the same clone on these
      layouts, with the plain SDC read back (runs/handoff-1.rst)
 ==== ======================================================================

@@ -45,19 +45,19 @@ dcw_top,bench_hit_descriptors_per_cycle,4
 dcw_top,bench_hit_latency_cycles,11
 dcw_top,bench_idle_end_ns,7447.9
 dcw_top,bench_idle_start_ns,5247.9
-dcw_top,cell_area_um2,2638.08
+dcw_top,cell_area_um2,2550.1
 dcw_top,core_area_um2,116528
 dcw_top,die_area_um2,118098
 dcw_top,excepted_endpoints,320
 dcw_top,exceptions,13
-dcw_top,hold_slack_ns,0.011441
+dcw_top,hold_slack_ns,0.01745
 dcw_top,max_delays_ns,1
 dcw_top,period_ns,1
-dcw_top,power_mw,171.991
-dcw_top,setup_slack_ns,0.026401
+dcw_top,power_mw,171.464
+dcw_top,setup_slack_ns,0.020619
 dcw_top,synth_cells,7161
 dcw_top,timed_endpoints,15432
-dcw_top,wire_length_um,822604
+dcw_top,wire_length_um,824015
 dcw_top_eco,bench_busy_end_ns,9019.9
 dcw_top_eco,bench_busy_start_ns,7499.9
 dcw_top_eco,bench_cycles,9079
@@ -65,19 +65,19 @@ dcw_top_eco,bench_hit_descriptors_per_cycle,4
 dcw_top_eco,bench_hit_latency_cycles,11
 dcw_top_eco,bench_idle_end_ns,7459.9
 dcw_top_eco,bench_idle_start_ns,5259.9
-dcw_top_eco,cell_area_um2,2638.08
+dcw_top_eco,cell_area_um2,2550.1
 dcw_top_eco,core_area_um2,116528
 dcw_top_eco,die_area_um2,118098
 dcw_top_eco,excepted_endpoints,320
 dcw_top_eco,exceptions,13
-dcw_top_eco,hold_slack_ns,0.011441
+dcw_top_eco,hold_slack_ns,0.01745
 dcw_top_eco,max_delays_ns,1
 dcw_top_eco,period_ns,1
-dcw_top_eco,power_mw,172.025
-dcw_top_eco,setup_slack_ns,0.026401
+dcw_top_eco,power_mw,171.498
+dcw_top_eco,setup_slack_ns,0.020619
 dcw_top_eco,synth_cells,7161
 dcw_top_eco,timed_endpoints,15432
-dcw_top_eco,wire_length_um,822604
+dcw_top_eco,wire_length_um,824015
 dcw_walker,bench_busy_end_ns,9007.9
 dcw_walker,bench_busy_start_ns,7487.9
 dcw_walker,bench_cycles,9067
