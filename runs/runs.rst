@@ -13,8 +13,9 @@ router's violation count, and area the standard-cell area in um2. A dash
 means the stage did not produce the figure. A commit marked (step) names the
 commit that holds the last of a series of settings tried in turn, each of
 them built and judged before the next, and its record gives each step.
-The clean-1 and clean-5 rows give the sign-off command's own slack of each
-level in the clean make signoff (signoff-clean-1.rst, signoff-clean-5.rst),
+The clean-1, clean-5 and clean-6 rows give the sign-off command's own slack of each
+level in the clean make signoff (signoff-clean-1.rst, signoff-clean-5.rst,
+signoff-clean-6.rst),
 and its DRC count.
 
 .. list-table::
@@ -404,6 +405,56 @@ and its DRC count.
      - 44462f6
      - dcw_top_eco
      - GDS and sign-off PASS from a clean checkout
+     - +20.6
+     - 0
+     - +17.4
+     - \-
+     - 0
+     - 2550.1
+   * - clean-6
+     - 51a1824
+     - dcw_bank
+     - GDS and sign-off PASS from a clean checkout, repeat
+     - +27.4
+     - 0
+     - +10.6
+     - \-
+     - 0
+     - 2757.7
+   * - clean-6
+     - 51a1824
+     - dcw_walker
+     - GDS and sign-off PASS from a clean checkout, repeat
+     - +25.8
+     - 0
+     - +12.1
+     - \-
+     - 0
+     - 1925.3
+   * - clean-6
+     - 51a1824
+     - dcw_top
+     - GDS and sign-off PASS from a clean checkout, repeat
+     - +20.6
+     - 0
+     - +17.4
+     - \-
+     - 0
+     - 2550.1
+   * - clean-6
+     - 51a1824
+     - dcw_bank_eco
+     - GDS and sign-off PASS from a clean checkout, repeat
+     - +22.0
+     - 0
+     - +10.7
+     - \-
+     - 0
+     - 2760.8
+   * - clean-6
+     - 51a1824
+     - dcw_top_eco
+     - GDS and sign-off PASS from a clean checkout, repeat
      - +20.6
      - 0
      - +17.4
