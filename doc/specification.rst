@@ -675,7 +675,8 @@ the bank row and the south edge is the logic region of the top. It holds the
 fill distribution and the L2 arbiter under the bank row, the request and
 return crossbars beside the walker, the desc_ret registers along the south
 edge and the register block, its synchronizers and the scan ports at the east.
-The top places no cell over a partition.
+The top places no cell over a partition. Each level holds groups of spare
+cells on a regular grid over its logic region (section 12.5).
 
 The MMU pins on the west edge reach the walker over about 150 um of top
 wiring. The L2 pins lie on the north edge above the two middle banks, and the
@@ -783,7 +784,8 @@ Chains    Level             Clock
 
 Chain i runs from scan_in[i] to scan_out[i]. The chains are stitched by
 location after the first global placement of each level, and their order is
-written out with each layout. The RTL ties the scan outputs low and uses
+written out with each layout. The spare flops of section 12.5 join the chains
+of their own clock, those on clk_reg the top's chain 12. The RTL ties the scan outputs low and uses
 scan_en only as the test enable of the clock gates.
 
 9 Timing
@@ -1061,20 +1063,27 @@ not an RTL change of the base design. It stands as a patch applied to a copy
 12 ECO
 ======
 
-The block ships in two revisions that differ only in which side wins the
-lookup input of a bank when a fill is waiting. The change waits for the L2
-owner's approval of a four-cycle hold on fills. The two revisions are compared
-in the following table.
+The block ships in three revisions that differ only in which side wins the
+lookup input of a bank when a fill is waiting. The ECO revision takes the L2
+owner's first approval, a four-cycle hold on fills, as a cell-adding ECO on
+the routed bank. The metal ECO revision takes the later approval of an
+eight-cycle hold as a metal-only change of the ECO revision, made from spare
+cells that the layout already holds. The three revisions are compared in the
+following table.
 
-=========== ======================================= ==========================================================
-Item        Base                                    ECO
-=========== ======================================= ==========================================================
-Port winner a waiting fill takes the next two slots a lookup wins unless the fill at the head of the fill
-                                                    order has waited four cycles or no fill-buffer entry will
-                                                    be free after the cycle
-Added logic none                                    3-bit age counter per bank, about 40 gates and 3 flops
-Hit latency 11 cycles                               11 cycles
-=========== ======================================= ==========================================================
+=========== ======================= ============================ ============================
+Item        Base                    ECO                          Metal ECO
+=========== ======================= ============================ ============================
+Port winner a waiting fill takes    a lookup wins unless the     as the ECO revision, with a
+            the next two slots      fill at the head of the fill hold of eight cycles
+                                    order has waited four cycles
+                                    or no fill-buffer entry will
+                                    be free after the cycle
+Added logic none                    3-bit age counter per bank,  fourth age bit from a spare
+                                    about 40 gates and 3 flops   flop, a few spare gates
+Layout      placed and routed       new cells on the routed bank new wires and vias only
+Hit latency 11 cycles               11 cycles                    11 cycles
+=========== ======================= ============================ ============================
 
 12.1 Port winner
 ----------------
@@ -1105,6 +1114,18 @@ arbiter. Of three fills on l2_fill in consecutive cycles with the fourth entry
 free, the third wins 14 cycles after the arbiter first sees it, 12 cycles
 later than in the base revision. The interface specification, section 2.4,
 gives the held cycles.
+
+In the metal ECO revision the age has four bits and the head fill wins in
+the first cycle, other than a busy cycle, in which its age is 8 or no
+fill-buffer entry will be free after the cycle. The age rules are unchanged.
+A fill queued behind another starts at age 0 two cycles after the win of the
+fill ahead, so with an entry free fill n then wins in cycle
+
+    win(n) = max(r(n) + 8, win(n - 1) + 10)
+
+Of three fills on l2_fill in consecutive cycles with the fourth entry free,
+the third wins 26 cycles after the arbiter first sees it. The interface
+specification, section 2.4, gives the held cycles of both revisions.
 
 An entry will be free after the cycle when it is free now and S8 does not
 allocate it, or when its last answer moves into an answer register that was
@@ -1181,3 +1202,121 @@ lookups of the filled line granted around its win          interface, section 6.
 lone fill in each bank after 1,500 idle cycles             interface, section 4.2
 CTRL clear 0 to 3 cycles after a fill reached the arbiter  interface, section 6.6
 ========================================================== ==============================
+
+12.5 Spare cells
+----------------
+
+Every level holds spare cells, so that a later change can be made in metal
+alone. A change of about the first ECO's size (about 40 gates and 3 flops)
+must find its cells within reach of the logic that it changes, which is 20
+um in a partition and 30 um at the top, where the wires between the logic
+groups are longer. At 20 um an M2 to M4 wire adds about 4 fF, which costs an
+RVT gate of size 1 some 20 to 40 ps at SS, so a change on a path with less
+margin than that needs spares placed for it (section 12.6). The spares stand
+in groups on a square grid over each level's logic region, at a pitch of 20
+um in the partitions and 30 um at the top. A disc of the reach holds about
+three groups, and about two within the same routed length, so a group needs
+about 15 gates and one flop. A grid point that falls on a keep-out moves by up
+to a quarter of the pitch, so that narrow logic between macros keeps its
+groups. The cells
+of a group are listed in the following table.
+
+=============== ================================= ===== ================================
+Cell            Kind                              Count Use
+=============== ================================= ===== ================================
+INVx2           inverter                          2     polarity, select of a multiplexer
+BUFx2           buffer                            2     load isolation, delay
+NAND2x1         two-input NAND                    2     AND terms
+NOR2x1          two-input NOR                     2     OR terms, clears
+AOI21x1         AND-OR-invert                     2     set and clear terms
+OAI21x1         OR-AND-invert                     2     enables
+XOR2x1          exclusive OR                      1     counters, compares
+XNOR2x1         exclusive NOR                     1     counters, compares
+AO22x1          AND-OR                            1     two-input multiplexer
+SDFHx1          scan flop                         1     state
+TIELOx1         tie-low cell                      1     ties every input of the group
+=============== ================================= ===== ================================
+
+All cells of the grid groups are RVT, to keep their leakage out of the idle
+power. The library has no two-input multiplexer, so an AO22 with one of the
+group's inverters on the select stands in. Each logic input of a group and
+each flop's D input is tied low by the group's tie cell. A spare flop's SE is
+scan_en and its SI and QN are links of its scan chain. Every other output is
+unloaded. The groups are placed by a query over the
+core: a grid point takes a group only if a standard-cell row lies under it and
+no placement blockage, macro or macro halo covers it, so no group stands in
+the channels between the banks, which are kept for repeaters, in the strip
+under the bank row, or in the keep-out around an SRAM or a partition. The
+cells are placed after the first global placement, before the scan chains
+are stitched, and legalized with the rest. Every spare is marked dont-touch,
+so no repair resizes, moves or removes it.
+
+A spare flop must be able to serve every clock that a later change may need.
+A group's flop hangs on the clock behind the level's root gate (section 5.4)
+and on no gate that synthesis inserted, because such a gate can be closed
+while the new logic must count (section 12.3). The three groups nearest each
+root gate hold a second flop on the ungated clock, for a change to the wake
+or the root-gate enables, since a flop behind the gate stops while the gate
+is closed and could never reopen it. At the top, the three groups nearest the
+register port's flops hold their flop on clk_reg instead, for a change on the
+bus side. Each spare flop is scan-stitched with the flops of its own clock
+(section 8), so no chain mixes clocks.
+
+Spare cells are named spare_C_R_KIND (column, row and kind, such as
+spare_03_02_nand1), so that a query for spare_* finds them. Their constant
+outputs are listed in each level's sign-off configuration. The size tables
+count them apart from the function, and every check of a level runs with them
+in, the idle power, the scan shift and the equivalence checks among them.
+
+12.6 Metal ECO revision
+-----------------------
+
+The metal ECO revision changes the ECO revision's routed bank with new wires
+and vias only. Every cell keeps its master and place, fill included. The RTL
+and testbench changes are patches that make applies to a copy of the ECO
+revision. The age gains a fourth bit, and the counter's third bit must now
+wrap, because the ECO revision's synthesis folded the win at age 4 into its
+next state. The change is listed in the following table, for the bank's port
+arbiter with the age flops' outputs as QN.
+
+=================== ==============================================================
+Change              Logic
+=================== ==============================================================
+fourth age bit      a spare flop on the age flops' leaf, D = NOT clear AND (age[3]
+                    OR (NOT busy AND age[2:0] = 7)), from an AOI21, a NOR2 and an
+                    inverter
+third age bit       D = NOT clear AND (age[2] XOR (NOT busy AND age[1:0] = 3)),
+                    from an XNOR2 and a NOR2, in place of the ECO's AOI21
+win term            the win gate's age input moves from age[2] to age[3]
+=================== ==============================================================
+
+Clear is the ECO logic's own net (reset, no fill requesting, or a win), so
+the change adds two loads to that net and none to fill_wins. The stage finds
+the nets by the ECO netlist's shape and stops unless it is as follows: the
+third bit's next state is an AOI21 of its QN, the carry into it and clear,
+and that QN has only that gate and the win gate as loads, so the first two
+bits never read the third. fill_wins is the
+ECO revision's worst path, is driven by a cell with no larger size, and a
+metal change can neither resize nor move a cell. The first ECO stage
+therefore places a small spare group of its own on free sites beside the age
+logic: an SDFHx1 on the age flops' leaf and chain, a BUFx2, an INVx1, two
+NAND2x1, two NOR2x1, two AOI21x1 and an XNOR2x1, all SLVT, and a tie cell.
+They count in the ECO's 200 cells, and the metal change takes its cells from
+this group. The ECO revision must keep its sign-off margins with this group
+in place. If the change then costs more than the clear net's slack, the
+group's buffer splits the clear net's loads, since timing that the change
+costs is recovered only with spares and wires.
+
+The metal ECO is one scripted stage on the ECO revision's routed bank. It
+adds, removes, resizes and moves no cell, which it checks after routing as
+well, so no antenna diode is inserted. Its record names each spare used and
+each net rerouted, with slack before and after. Its sign-off
+configurations at the bank and the top (dcw_bank_meco and dcw_top_meco, the
+top built as the ECO top is) include the same limits. The bank's freezes the
+base layers, ports, pins, pin order, outline and clock tree against the ECO
+revision's routed bank.
+
+The metal ECO's testbench patch makes eco_arb check the eight-cycle holds of
+the interface specification, with CTRL clears 0 to 7 cycles after a fill
+reached the arbiter. It runs on the metal ECO RTL and its netlists, and
+``make meco-bench-eco-check`` requires it to fail on the four-cycle ECO RTL.
