@@ -50,18 +50,18 @@ floorplan_inputs = $(call synth_netlist,$(1)) \
                    $(ROOT)/constraints/$(1).func.sdc \
                    $(addprefix $(FLOW_SCRIPTS)/, flow.sdc routing_layers.tcl \
                      pin_edges.tcl pins_$(1).tcl macro_util.tcl floorplan_$(1).tcl write_def.tcl \
-                     scan_common.tcl scan_swap.tcl eco_keep.tcl layout_image.tcl \
+                     scan_common.tcl scan_swap.tcl eco_keep.tcl eco_bank_util.tcl layout_image.tcl \
                      $(if $(filter dcw_top,$(1)),pdn_top.tcl layer_rc_top.tcl plan_top.tcl sdc_top.tcl,pdn_partition.tcl)) \
                    $(if $(filter dcw_top,$(1)),$(foreach part,$(PARTITIONS),$(call views,$(part))))
 
 place_inputs = $(BUILD)/$(1)/floorplan.stamp \
-               $(addprefix $(FLOW_SCRIPTS)/, scan_common.tcl scan_stitch.tcl eco_room.tcl \
+               $(addprefix $(FLOW_SCRIPTS)/, scan_common.tcl scan_stitch.tcl spare_cells.tcl eco_room.tcl \
                  place_repair.tcl path_util.tcl place_report.tcl place_check.tcl macro_util.tcl \
                  layout_image.tcl)
 
 cts_inputs   = $(BUILD)/$(1)/place.stamp \
                $(addprefix $(FLOW_SCRIPTS)/, cts_prepare.tcl cts_repair.tcl stage_report.tcl \
-                 $(if $(filter dcw_walker,$(1)),cts_prepare_walker.tcl))
+                 $(if $(filter dcw_walker,$(1)),cts_prepare_walker.tcl cts_root_level.tcl cts_repair_walker.tcl))
 grt_inputs   = $(BUILD)/$(1)/cts.stamp $(FLOW_SCRIPTS)/grt_report.tcl \
                $(if $(filter dcw_walker,$(1)),$(FLOW_SCRIPTS)/grt_prepare_walker.tcl)
 route_inputs = $(BUILD)/$(1)/grt.stamp $(FLOW_SCRIPTS)/route_check.tcl $(ROOT)/tools/hooks/route_repair.tcl

@@ -80,6 +80,41 @@ proc shared_input {gates} {
   expr {[llength $shared] == 1 ? [lindex $shared 0] : "NULL"}
 }
 
+# ---------------------------------------------------------------- S8 allocation
+# Each entry's alloc term is the input of the first state bit's D gate that
+# is neither the reset, nor the settled state, nor the clear and free
+# select. The one net that the two-input alloc gates share is the
+# allocation of S8. The search holds only on the synthesized netlist, before
+# repair merges or buffers those gates.
+proc find_allocation {reset} {
+  set alloc_drivers {}
+  for {set entry 0} {$entry < 4} {incr entry} {
+    set settled [find_net "u_fill_buffer.gen_entry\[$entry\].state_settled\[0\]"]
+    set clear [find_net "u_fill_buffer.gen_entry\[$entry\].clear_here"]
+    set flop [find_inst "u_fill_buffer.entry_state\[$entry\]\[0\]\$_DFF_P_"]
+    set gate [net_driver [[$flop findITerm D] getNet]]
+    set candidates {}
+    foreach net [input_nets $gate] {
+      if {$net eq $settled || [drives_from_reset $net $reset] || $clear in [input_nets [net_driver $net]]} {
+        continue
+      }
+      lappend candidates $net
+    }
+    if {[llength $candidates] != 1} {
+      error "eco_bank: entry $entry has [llength $candidates] candidates for its alloc term"
+    }
+    set driver [net_driver [lindex $candidates 0]]
+    if {[llength [input_nets $driver]] > 1} {
+      lappend alloc_drivers $driver
+    }
+  }
+  set allocate [shared_input $alloc_drivers]
+  if {$allocate eq "NULL" || [llength $alloc_drivers] < 2} {
+    error "eco_bank: no allocation net shared by the alloc gates"
+  }
+  return $allocate
+}
+
 # ---------------------------------------------------------------- patch netlist
 # Cells of a flat structural netlist, as {master name {pin net ...}}, with
 # the escapes of Verilog names taken off.

@@ -16,3 +16,13 @@ if {![llength $arbiter]} {
   error "eco_keep: no cell of u_port_arb found"
 }
 utl::info FLW 904 "Port arbiter: [llength $arbiter] cells kept as synthesized."
+
+# The ECO also takes the allocation of S8, which repair would otherwise
+# merge into each entry's alloc gate or buffer apart. The net is named and
+# kept whole, so that the ECO finds it on the routed bank.
+source $::env(DESIGN_DIR)/../scripts/eco_bank_util.tcl
+set reset [[find_inst {bank_rst_n$_DFF_P_}] findITerm QN]
+set allocate [find_allocation [$reset getNet]]
+$allocate rename u_fill_buffer.s8_allocate
+$allocate setDoNotTouch 1
+utl::info FLW 906 "S8 allocation kept as net [$allocate getName]."

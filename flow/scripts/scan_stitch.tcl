@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(DESIGN_DIR)/../scripts/scan_common.tcl
+source $::env(DESIGN_DIR)/../scripts/spare_cells.tcl
 
 set block [ord::get_db_block]
 
@@ -86,7 +87,7 @@ if {[$block getName] eq "dcw_top"} {
   set core {}
   set register {}
   foreach inst $scan_flops {
-    if {[string map {\\ {}} [$inst getName]] in $register_side} {
+    if {[string map {\\ {}} [$inst getName]] in $register_side || $inst in $::spare_register_flops} {
       lappend register $inst
     } else {
       lappend core $inst
@@ -172,3 +173,9 @@ close $report
 
 # The port buffers made here join the supply nets like every other cell.
 global_connect
+
+# Spare gates are kept from repair once they are connected. The spare flops
+# stay open to the clock tree and hold repair, which rewire their pins.
+foreach inst $::spare_gates {
+  $inst setDoNotTouch 1
+}
