@@ -48,7 +48,7 @@ export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/../scripts/place_report.tcl
 # ---------------------------------------------------------------- clock tree
 export PRE_CTS_TCL           = $(DESIGN_DIR)/../scripts/cts_prepare_walker.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL          = $(DESIGN_DIR)/../scripts/cts_repair.tcl
+export POST_CTS_TCL          = $(DESIGN_DIR)/../scripts/cts_repair_walker.tcl
 # The tree is built of SLVT buffers. Every enable of the root gate counts
 # from the flops' mean clock arrival, so the tree's insertion delay below the
 # gate comes straight off its budget (about 260 ps of RVT against 180). Strong
