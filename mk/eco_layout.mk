@@ -99,15 +99,16 @@ eco-count: $(ECO_LAYOUT)/layout.done  ## cells that the ECO added, removed, resi
 # The routed ECO netlist with the ECO's chain file, which has the three age
 # flops in chain order. The chain file goes where the length script looks
 # for the bank's.
-ECO_SCAN_DIR     := $(CHECKS_DIR)/scan/dcw_bank_eco
+ECO_SCAN_DIR     ?= $(CHECKS_DIR)/scan/dcw_bank_eco
 ECO_SCAN_NETLIST ?= $(ECO_LAYOUT)/final/dcw_bank.v
 ECO_SCAN_CHAINS  ?= $(ECO_LAYOUT)/scan_chains.txt
+ECO_SCAN_LABEL   ?= dcw_bank_eco
 
 .PHONY: checks-scan-eco
 checks-scan-eco: $(CHECKS_DIR)/models/cells.v  ## shift a pattern through every scan chain of the ECO revision
 	@work=$(ECO_SCAN_DIR); \
 	  rm -rf $$work && mkdir -p $$work/dcw_bank; \
-	  fail() { echo "FAIL  scan dcw_bank_eco: $$1"; $(call checks_row,scan-dcw_bank_eco,"$$1"); exit 1; }; \
+	  fail() { echo "FAIL  scan $(ECO_SCAN_LABEL): $$1"; $(call checks_row,scan-$(ECO_SCAN_LABEL),"$$1"); exit 1; }; \
 	  [ -f $(ECO_SCAN_NETLIST) ] || fail "cannot run, no ECO netlist at $(ECO_SCAN_NETLIST:$(ROOT)/%=%)"; \
 	  cp $(ECO_SCAN_CHAINS) $$work/dcw_bank/scan_chains.txt 2>/dev/null || \
 	    fail "cannot run, no ECO chain file at $(ECO_SCAN_CHAINS:$(ROOT)/%=%)"; \
@@ -120,8 +121,8 @@ checks-scan-eco: $(CHECKS_DIR)/models/cells.v  ## shift a pattern through every 
 	  if [ $$status -ne 0 ] || [ "$${result#SCAN PASS}" = "$$result" ]; then \
 	    fail "$${result:-no result, see $${work#$(ROOT)/}/shift.log}, $$(grep -o 'scan: chain .*' $$work/shift.log | grep -v passes | sed 's/^scan: //' | head -2 | paste -s -d ';' | sed 's/;/; /g')"; \
 	  fi; \
-	  echo "pass  scan dcw_bank_eco: $${result#SCAN PASS: }"; \
-	  $(call checks_row,scan-dcw_bank_eco)
+	  echo "pass  scan $(ECO_SCAN_LABEL): $${result#SCAN PASS: }"; \
+	  $(call checks_row,scan-$(ECO_SCAN_LABEL))
 
 # ---------------------------------------------------------------- picture
 .PHONY: eco-images

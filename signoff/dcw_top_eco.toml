@@ -233,3 +233,10 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by the layout flow after global placement"
+
+# ------------------------------------------------------------ spare cells
+# The spare groups for metal-only changes have their inputs tied low and
+# their outputs unloaded, apart from each spare flop's QN, which only the
+# next scan link reads. The structure check reports none of them as a
+# constant output, and it refuses an [[allow]] entry that matches nothing,
+# so they need no entry here.

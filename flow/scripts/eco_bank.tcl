@@ -69,37 +69,14 @@ for {set entry 0} {$entry < 4} {incr entry} {
 }
 
 # ---------------------------------------------------------------- fill buffer terms
-# freed_refused is kept by name. The allocation of S8 is not: each entry's
-# alloc term is the input of the first state bit's D gate that is neither
-# the reset, nor the settled state, nor the clear and free select. The one
-# net that the two-input alloc gates share is the allocation of S8.
+# freed_refused is kept by name, and the base flow named the allocation of
+# S8 and kept it from repair.
 set freed_refused {}
-set alloc_drivers {}
 for {set entry 0} {$entry < 4} {incr entry} {
   lappend freed_refused [find_net "u_fill_buffer.gen_entry\[$entry\].freed_refused"]
-  set settled [find_net "u_fill_buffer.gen_entry\[$entry\].state_settled\[0\]"]
-  set clear [find_net "u_fill_buffer.gen_entry\[$entry\].clear_here"]
-  set flop [find_inst "u_fill_buffer.entry_state\[$entry\]\[0\]\$_DFF_P_"]
-  set gate [net_driver [[$flop findITerm D] getNet]]
-  set candidates {}
-  foreach net [input_nets $gate] {
-    if {$net eq $settled || [drives_from_reset $net $reset] || $clear in [input_nets [net_driver $net]]} {
-      continue
-    }
-    lappend candidates $net
-  }
-  if {[llength $candidates] != 1} {
-    error "eco_bank: entry $entry has [llength $candidates] candidates for its alloc term"
-  }
-  set driver [net_driver [lindex $candidates 0]]
-  if {[llength [input_nets $driver]] > 1} {
-    lappend alloc_drivers $driver
-  }
 }
-set allocate [shared_input $alloc_drivers]
-if {$allocate eq "NULL" || [llength $alloc_drivers] < 2} {
-  error "eco_bank: no allocation net shared by the alloc gates"
-}
+set allocate [find_net u_fill_buffer.s8_allocate]
+$allocate setDoNotTouch 0
 utl::info FLW 930 "ECO: allocation of S8 is net [$allocate getName]."
 
 # ============================================================================
@@ -178,6 +155,50 @@ foreach cell [read_patch_netlist $::env(ECO_PATCH_NETLIST)] {
   }
 }
 lappend touched {*}[dict values $port_nets] {*}[dict values $patch_nets]
+
+# ---------------------------------------------------------------- spare group
+# A metal-only change to the age can neither resize nor move a cell, and
+# the regular spares stand too far from fill_wins. A small SLVT group is
+# placed with the new cells, its inputs tied low by its own tie cell.
+set spare_cells {
+  tie0  TIELOx1_ASAP7_75t_SL
+  flop0 SDFHx1_ASAP7_75t_SL
+  buf0  BUFx2_ASAP7_75t_SL
+  inv0  INVx1_ASAP7_75t_SL
+  nand0 NAND2x1_ASAP7_75t_SL
+  nand1 NAND2x1_ASAP7_75t_SL
+  nor0  NOR2x1_ASAP7_75t_SL
+  nor1  NOR2x1_ASAP7_75t_SL
+  aoi0  AOI21x1_ASAP7_75t_SL
+  aoi1  AOI21x1_ASAP7_75t_SL
+  xnor0 XNOR2x1_ASAP7_75t_SL
+}
+set spare_low [odb::dbNet_create $block ${prefix}spare_low]
+set spare_gates {}
+foreach {kind master_name} $spare_cells {
+  set inst [odb::dbInst_create $block [$db findMaster $master_name] ${prefix}spare_$kind]
+  $inst setLocation {*}$anchor
+  $inst setPlacementStatus PLACED
+  lappend new_insts $inst
+  if {$kind eq "tie0"} {
+    [$inst findITerm L] connect $spare_low
+    lappend spare_gates $inst
+    continue
+  }
+  if {$kind eq "flop0"} {
+    [$inst findITerm D] connect $spare_low
+    lappend new_flops $inst
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} {
+      $iterm connect $spare_low
+    }
+  }
+  lappend spare_gates $inst
+}
+lappend touched $spare_low
 utl::info FLW 931 "ECO: [llength $new_insts] cells added, [llength $new_flops] of them flops, [llength $arbiter] removed."
 
 # ============================================================================
@@ -247,6 +268,11 @@ foreach inst $flop_order {
   [$inst findITerm SI] connect $previous
   [$inst findITerm SE] connect $scan_enable
   set previous [[$inst findITerm QN] getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "[$inst getName]__scan_q"]
+    [$inst findITerm QN] connect $previous
+    lappend touched $previous
+  }
 }
 $link_load connect $previous
 lappend touched $link $scan_enable
@@ -257,6 +283,9 @@ write_chain_file $::env(RESULTS_DIR)/scan_chains.txt $chains
 utl::info FLW 934 "ECO: flops joined chain $chain behind [$before getName]."
 
 global_connect
+foreach inst $spare_gates {
+  $inst setDoNotTouch 1
+}
 
 # ============================================================================
 # Routing
@@ -285,6 +314,7 @@ check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
 # misses the margin, so the rest of the base stays as it is.
 time_extracted $::env(RESULTS_DIR)/6_eco_route.spef
 report_eco_slack "after routing"
+report_checks -path_delay max -corner slow -digits 1 -fields {cap slew fanout}
 
 set hold_margin $::env(ROUTE_HOLD_MARGIN)
 set setup_missed [expr {[worst_slack -max -corner slow] < 0}]
@@ -297,30 +327,55 @@ if {$hold_missed} {
   repair_timing -hold -hold_margin $hold_margin
 }
 
-# ---------------------------------------------------------------- fill_wins inverter
+# ---------------------------------------------------------------- fill_wins inverters
 # fill_wins now settles after the allocation of S8, through an AOI21 that
-# has no larger size, and setup repair stops at 0 ps. The base's one load on
-# fill_wins, an inverter driving five gates, is then sized up to INVx2 in
-# place. Its left edge stays and it takes a site of the removed AND gate, so
-# no cell of the base moves.
-set fill_wins_loads [net_loads_outside $fill_wins $new_insts]
-set fill_wins_inverter [[lindex $fill_wins_loads 0] getInst]
-if {[llength $fill_wins_loads] != 1 || ![string match INV* [[$fill_wins_inverter getMaster] getName]]} {
-  error "eco_bank: fill_wins does not end at one inverter of the base"
-}
-set box [$fill_wins_inverter getBBox]
-set left [$box xMin]
-set bottom [$box yMin]
-$fill_wins_inverter swapMaster [$db findMaster INVx2_ASAP7_75t_SL]
-set box [$fill_wins_inverter getBBox]
-lassign [$fill_wins_inverter getLocation] x y
-$fill_wins_inverter setLocation [expr {$x + $left - [$box xMin]}] [expr {$y + $bottom - [$box yMin]}]
-foreach net [list $fill_wins [[output_iterm $fill_wins_inverter] getNet]] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+# has no larger size, and setup repair stops at 0 ps. Each inverter of the
+# base on fill_wins is then sized up to INVx2 in place, keeping its left
+# edge, where the wider cell covers only fill. Fill is placed again at the
+# end, and no other cell of the base moves.
+set inverter_master [$db findMaster INVx2_ASAP7_75t_SL]
+foreach load [net_loads_outside $fill_wins $new_insts] {
+  set inverter [$load getInst]
+  set old_master [$inverter getMaster]
+  if {![string match INV* [$old_master getName]] || [$old_master getWidth] >= [$inverter_master getWidth]} {
+    continue
   }
+  set box [$inverter getBBox]
+  set left [$box xMin]
+  set bottom [$box yMin]
+  $inverter swapMaster $inverter_master
+  set box [$inverter getBBox]
+  lassign [$inverter getLocation] x y
+  $inverter setLocation [expr {$x + $left - [$box xMin]}] [expr {$y + $bottom - [$box yMin]}]
+  set box [$inverter getBBox]
+  set covered {}
+  set blocked 0
+  foreach inst [$block getInsts] {
+    if {$inst eq $inverter || ![boxes_overlap [$inst getBBox] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]} {
+      continue
+    }
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+      lappend covered $inst
+    } else {
+      set blocked 1
+    }
+  }
+  if {$blocked} {
+    $inverter swapMaster $old_master
+    $inverter setLocation $x $y
+    utl::info FLW 938 "ECO: no room to size up [$inverter getName] on fill_wins."
+    continue
+  }
+  foreach inst $covered {
+    odb::dbInst_destroy $inst
+  }
+  foreach net [list $fill_wins [[output_iterm $inverter] getNet]] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::info FLW 937 "ECO: [$inverter getName] on fill_wins sized up to [$inverter_master getName]."
 }
-utl::info FLW 937 "ECO: [$fill_wins_inverter getName] on fill_wins sized up to INVx2_ASAP7_75t_SL."
 
 global_route -end_incremental
 check_placement
