@@ -189,16 +189,33 @@ and f + 4, or the next two cycles after an earlier fill to the same bank has
 held its own. A lane that is first offered in the first of them waits two
 cycles, and one offered in the second waits one.
 
-In the ECO revision a fill holds the two cycles after it wins the port, by
-the rule of the specification, section 12.1. A fill with a free entry and no
-fill ahead of it in its bank holds cycles f + 7 and f + 8. Fills on l2_fill
-in cycles f, f + 1 and f + 2 to one bank with a free entry hold f + 7 and
-f + 8, f + 13 and f + 14, and f + 19 and f + 20. A waiting fill wins at once,
-as in the base revision, in a cycle after which no fill-buffer entry will be
-free, as the specification, section 12.1, defines it. An entry whose last
-answer moves into an empty answer register in a cycle counts as free after
-that cycle, so a fill that the arbiter first sees in that cycle, with every
-other entry in use, waits its four cycles.
+In the ECO and metal ECO revisions a fill holds the two cycles after it wins
+the port, by the rule of the specification, section 12.1. A fill with a free
+entry lets lookups pass for four cycles in the ECO revision and for eight in
+the metal ECO revision, and a fill queued behind another counts them from the
+end of the slots of the fill ahead. A waiting fill wins at once, as in the
+base revision, in a cycle after which no fill-buffer entry will be free, as
+the specification, section 12.1, defines it. An entry whose last answer moves
+into an empty answer register in a cycle counts as free after that cycle, so
+a fill that the arbiter first sees in that cycle, with every other entry in
+use, waits its four or eight cycles.
+
+The held cycles of the three revisions are given in the following table for
+fills to one bank on l2_fill from cycle f. Each fill finds a free entry,
+except in the last row, where no entry will be free after cycle f + 2, in
+which the arbiter first sees the fill.
+
+========================== ============= =============== ===============
+Fills on l2_fill           Base          ECO             Metal ECO
+========================== ============= =============== ===============
+one in cycle f             f + 3, f + 4  f + 7, f + 8    f + 11, f + 12
+two in cycles f and f + 1  f + 3, f + 4, f + 7, f + 8,   f + 11, f + 12,
+                           f + 5, f + 6  f + 13, f + 14  f + 21, f + 22
+three in cycles f to f + 2 f + 3, f + 4, f + 7, f + 8,   f + 11, f + 12,
+                           f + 5, f + 6, f + 13, f + 14, f + 21, f + 22,
+                           f + 7, f + 8  f + 19, f + 20  f + 31, f + 32
+one in cycle f, none free  f + 3, f + 4  f + 3, f + 4    f + 3, f + 4
+========================== ============= =============== ===============
 
 With every lane of every request on its own bank and every lookup a hit, the
 block accepts one request per cycle and returns four descriptors per cycle.
@@ -256,7 +273,8 @@ and credits are ignored, and L2 resets with the block.
 
 A fill on l2_fill in cycle f holds the lookup input of its bank as given in
 section 2.4. The first lookup that waits for it can return at desc_ret in
-cycle f + 10 at the earliest, or f + 14 in the ECO revision.
+cycle f + 10 at the earliest, f + 14 in the ECO revision and f + 18 in the
+metal ECO revision.
 
 5 Register port
 ===============
@@ -408,15 +426,28 @@ line being filled merges into the entry. A lookup granted from cycle f + 5 on
 sees the new line and no longer the victim. No lookup ever sees a
 half-written line.
 
-In the ECO revision a fill with a free entry and no fill ahead of it wins in
-cycle f + 6 and writes its tag in f + 8 and its halves in f + 10 and f + 11.
-A lookup granted in cycle f + 6 or earlier sees the set as it was. It hits
-the victim, whose data it reads by cycle f + 9, and a lookup to the line
-being filled merges into the entry and is answered after the lookup that
-allocated it, which is answered from f + 14 on. No lookup of the bank is granted
-in f + 7 and f + 8, and a lookup granted from f + 9 on sees the new line. A
-fill that wins in another cycle w writes its tag in w + 2, and the same holds
-with w in place of f + 6.
+In the ECO and metal ECO revisions a fill with a free entry and no fill ahead
+of it wins later, in the cycles given in the following table. A lookup
+granted in the cycle of the win or earlier sees the set as it was. It hits
+the victim, whose data it reads before the overwrite, and a lookup to the
+line being filled merges into the entry and is answered after the lookup
+that allocated it. No lookup of the bank is granted in the two held cycles,
+and a lookup granted after them sees the new line.
+
+======================================= ============== ==============
+Step                                    ECO            Metal ECO
+======================================= ============== ==============
+fill wins the port                      f + 6          f + 10
+lookups held                            f + 7, f + 8   f + 11, f + 12
+tag written                             f + 8          f + 12
+victim data read by                     f + 9          f + 13
+halves written                          f + 10, f + 11 f + 14, f + 15
+first grant that sees the new line      f + 9          f + 13
+first answer of the entry, earliest     f + 14         f + 18
+======================================= ============== ==============
+
+A fill that wins in another cycle w takes each step at the same distance
+from w, so it writes its tag in w + 2.
 
 Two fills to one set install in the order of their tag writes, and each takes
 its own way, because the first sets its valid bit and updates the pseudo-LRU
@@ -458,7 +489,8 @@ seq_req_ready is 0. A fill can have reached the port arbiter of its bank at
 the clear, two cycles after it was on l2_fill, without having won the port.
 In the ECO revision this is the case for a fill on l2_fill in cycle f, with
 a free entry and no fill ahead of it, when the clear comes in one of cycles
-f + 2 to f + 5. Such a fill takes no input slots and installs nothing. Its
+f + 2 to f + 5, and in the metal ECO revision in one of cycles f + 2 to
+f + 9. Such a fill takes no input slots and installs nothing. Its
 entry answers its lookups from the line that it holds, the first on desc_ret
 in cycle c + 3 when its return lane is free, and a later lookup to the line
 fetches it again.

@@ -1125,7 +1125,7 @@ fill ahead, so with an entry free fill n then wins in cycle
 
 Of three fills on l2_fill in consecutive cycles with the fourth entry free,
 the third wins 26 cycles after the arbiter first sees it. The interface
-specification, section 2.4, gives the held cycles of both revisions.
+specification, section 2.4, gives the held cycles of all three revisions.
 
 An entry will be free after the cycle when it is free now and S8 does not
 allocate it, or when its last answer moves into an answer register that was
@@ -1160,7 +1160,7 @@ fill order, the entry states and the first write-step register, so the S8
 loop of section 4.1 gains a reduction over the four entries and the win
 select. The timing of that path is judged in the sign-off of the ECO layout.
 The stalls that the hit latency limit excludes are those of section 3.3 in
-both revisions, a fill hold among them.
+all three revisions, a fill hold among them.
 
 The ECO is one script that runs on the routed bank database. Any RTL or
 testbench change goes into eco/ as a patch, which make applies to a copy, so
@@ -1184,9 +1184,12 @@ sign-off command takes at most twelve runs, so the ECO's sign-off
 configuration adds the checks of eco_arb to the end of the fills run
 (+test=fills +eco_arb) and runs them on the RTL and on the ECO netlists of
 the bank. The reference model gives the fill holds of
-the base revision only, and the scoreboard predicts fill holds in neither
+the base revision only, and the scoreboard predicts fill holds in no
 revision. The exact cycles of the ECO revision are held by the checks of
-eco_arb, which are listed in the following table.
+eco_arb, which are listed in the following table. The metal ECO revision's
+eco_arb makes the same checks with the eight-cycle cycles of the interface
+specification and CTRL clears 0 to 7 cycles after a fill reached the
+arbiter.
 
 ========================================================== ==============================
 Check                                                      Cycles from

@@ -4,11 +4,11 @@
 CI_LEVELS   := dcw_top dcw_walker dcw_bank
 CI_SIGNOFF  ?= lock,design,bench,mutants,coverage
 
-.PHONY: ci ci-signoff ci-early ci-floorplan
+.PHONY: ci ci-signoff ci-eco ci-early ci-floorplan
 
-ci: ## every landing: model, bench and mutants, bank and walker placement, equivalence, early sign-off, floorplan
+ci: ## every landing: model, bench and mutants, ECO benches, bank and walker placement, equivalence, early sign-off, floorplan
 	@failed=""; \
-	  for target in refmodel ci-signoff ci-place equiv-dcw_bank place-dcw_walker equiv-dcw_walker ci-early ci-floorplan; do \
+	  for target in refmodel ci-signoff ci-eco ci-place equiv-dcw_bank place-dcw_walker equiv-dcw_walker ci-early ci-floorplan; do \
 	    echo "=== $$target"; \
 	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	  done; \
@@ -25,6 +25,19 @@ ci-signoff: ## sign-off groups of every landing on each level
 	  failed=0; \
 	  for job in $$(jobs -p); do wait $$job || failed=1; done; \
 	  for level in $(CI_LEVELS); do tail -3 $(BUILD)/ci/$$level.log; done; \
+	  exit $$failed
+
+# The four testbench builds run side by side, four threads each, and the
+# runs follow one after another.
+CI_ECO_BUILDS  = eco-bench-build $(ECO_BASE_BIN) meco-bench-build meco-bench-eco-build
+CI_ECO_RUNS    = eco-bench eco-bench-base-check meco-bench meco-bench-eco-check
+
+ci-eco: ## the ECO and metal ECO revisions on the testbench, each against the revision before
+	@$(MAKE) --no-print-directory -j 4 $(CI_ECO_BUILDS)
+	@failed=0; \
+	  for target in $(CI_ECO_RUNS); do \
+	    $(MAKE) --no-print-directory $$target || failed=1; \
+	  done; \
 	  exit $$failed
 
 # The bank is checked on the database that ci-place leaves, the walker and

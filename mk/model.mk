@@ -6,14 +6,14 @@ MODEL_THREADS := 4
 MODEL_LIMIT   := 300
 MODEL_RUNS    := dcw_bank_protocol_base dcw_bank_protocol_eco \
                  dcw_bank_protocol_gen2_base dcw_bank_protocol_gen2_eco \
-                 dcw_bank_pipeline_base dcw_bank_pipeline_eco
+                 dcw_bank_pipeline_base dcw_bank_pipeline_eco dcw_bank_pipeline_meco
 MODEL_FAULTS  := dcw_bank_pipeline_merge_without_gen \
                  dcw_bank_protocol_merge_into_marked
 
 .PHONY: model
-model: $(MODEL_RUNS:%=$(MODEL_DIR)/%.log) $(MODEL_FAULTS:%=$(MODEL_DIR)/%.fail) ## model-check the bank fill protocol in both revisions
+model: $(MODEL_RUNS:%=$(MODEL_DIR)/%.log) $(MODEL_FAULTS:%=$(MODEL_DIR)/%.fail) ## model-check the bank fill protocol in every revision
 
-.PRECIOUS: $(MODEL_DIR)/%_base.m $(MODEL_DIR)/%_eco.m $(MODEL_DIR)/%.verifier \
+.PRECIOUS: $(MODEL_DIR)/%_base.m $(MODEL_DIR)/%_eco.m $(MODEL_DIR)/%_meco.m $(MODEL_DIR)/%.verifier \
             $(MODEL_DIR)/dcw_bank_protocol_gen2_%.m
 
 $(MODEL_DIR):
@@ -23,9 +23,19 @@ $(MODEL_DIR):
 $(MODEL_DIR)/%_base.m: murphi/%.m | $(MODEL_DIR)
 	cp $< $@
 
+# $(call model_revision,ARBITRATION,AGE_LIMIT)
+define model_revision
+	sed -e 's/^  ECO_ARBITRATION : false;/  ECO_ARBITRATION : $(1);/' \
+	    -e 's/^  FILL_AGE_LIMIT  : 4;/  FILL_AGE_LIMIT  : $(2);/' $< > $@
+	grep -q '^  ECO_ARBITRATION : $(1);' $@
+	grep -q '^  FILL_AGE_LIMIT  : $(2);' $@
+endef
+
 $(MODEL_DIR)/%_eco.m: murphi/%.m | $(MODEL_DIR)
-	sed 's/^  ECO_ARBITRATION : false;/  ECO_ARBITRATION : true;/' $< > $@
-	grep -q '^  ECO_ARBITRATION : true;' $@
+	$(call model_revision,true,4)
+
+$(MODEL_DIR)/%_meco.m: murphi/%.m | $(MODEL_DIR)
+	$(call model_revision,true,8)
 
 # A 2-bit gen fits in the time limit only with one lookup id fewer.
 $(MODEL_DIR)/dcw_bank_protocol_gen2_%.m: $(MODEL_DIR)/dcw_bank_protocol_%.m
@@ -70,5 +80,6 @@ $(MODEL_DIR)/dcw_bank_protocol_gen2_base.log:          | $(MODEL_DIR)/dcw_bank_p
 $(MODEL_DIR)/dcw_bank_protocol_gen2_eco.log:           | $(MODEL_DIR)/dcw_bank_protocol_gen2_base.log
 $(MODEL_DIR)/dcw_bank_pipeline_base.log:               | $(MODEL_DIR)/dcw_bank_protocol_gen2_eco.log
 $(MODEL_DIR)/dcw_bank_pipeline_eco.log:                | $(MODEL_DIR)/dcw_bank_pipeline_base.log
-$(MODEL_DIR)/dcw_bank_pipeline_merge_without_gen.fail: | $(MODEL_DIR)/dcw_bank_pipeline_eco.log
+$(MODEL_DIR)/dcw_bank_pipeline_meco.log:               | $(MODEL_DIR)/dcw_bank_pipeline_eco.log
+$(MODEL_DIR)/dcw_bank_pipeline_merge_without_gen.fail: | $(MODEL_DIR)/dcw_bank_pipeline_meco.log
 $(MODEL_DIR)/dcw_bank_protocol_merge_into_marked.fail: | $(MODEL_DIR)/dcw_bank_pipeline_merge_without_gen.fail

@@ -852,5 +852,5 @@ cover "generation wrapped"
 cover "lookup passes a waiting fill"
   ECO_ARBITRATION -> (fill_count > 0 & age > 0 & holds_lookup(lookup_reg));
 
-cover "fill held back four cycles"
+cover "fill held back to the age limit"
   ECO_ARBITRATION -> age = FILL_AGE_LIMIT;
