@@ -1,22 +1,25 @@
 # ============================================================================
-# handoff.mk : hand-off folders of the base and ECO revisions
+# handoff.mk : hand-off folders of the three revisions
 # ============================================================================
 include tools/handoff.mk
 
 HANDOFF_DIR       := $(BUILD)/handoff
-HANDOFF_REVISIONS := base eco
+HANDOFF_REVISIONS := base eco meco
 HANDOFF_LEVELS    := dcw_top dcw_bank dcw_walker
 HANDOFF_CORNERS   := SS TT FF
 HANDOFF_MODES     := func shift
 
 # ---------------------------------------------------------------- sources
 # Every level is taken from its routed folder and its views. The walker is
-# the same in both revisions. The ECO top keeps the base top's netlist, so
-# its database is the base top's too, and only its GDS, with the ECO bank
-# merged, is its own.
-HANDOFF_ROUTED_eco_dcw_bank := $(BUILD)/dcw_bank_eco/final
-HANDOFF_VIEWS_eco_dcw_bank  := $(BUILD)/dcw_bank_eco/views
-HANDOFF_GDS_eco_dcw_top     := $(BUILD)/dcw_top_eco/final
+# the same in every revision. The ECO tops keep the base top's netlist, so
+# their databases are the base top's too, and only their GDS, with their
+# bank merged, is their own.
+HANDOFF_ROUTED_eco_dcw_bank  := $(BUILD)/dcw_bank_eco/final
+HANDOFF_VIEWS_eco_dcw_bank   := $(BUILD)/dcw_bank_eco/views
+HANDOFF_GDS_eco_dcw_top      := $(BUILD)/dcw_top_eco/final
+HANDOFF_ROUTED_meco_dcw_bank := $(BUILD)/dcw_bank_meco/final
+HANDOFF_VIEWS_meco_dcw_bank  := $(BUILD)/dcw_bank_meco/views
+HANDOFF_GDS_meco_dcw_top     := $(BUILD)/dcw_top_meco/final
 
 handoff_routed = $(or $(HANDOFF_ROUTED_$(1)_$(2)),$(BUILD)/$(2)/final)
 handoff_views  = $(or $(HANDOFF_VIEWS_$(1)_$(2)),$(BUILD)/$(2)/views)
@@ -35,11 +38,12 @@ handoff_copies = $(foreach level,$(HANDOFF_LEVELS), \
 handoff_constraints = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(ROOT)/constraints/$(level).$(mode).sdc))
 handoff_inputs      = $(foreach pair,$(call handoff_copies,$(1)),$(firstword $(subst =, ,$(pair)))) \
                       $(handoff_constraints)
+handoff_spares      = $(foreach level,$(HANDOFF_LEVELS),spares/$(level).csv)
 handoff_spefs       = $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),spef/$(level)_$(corner).spef))
 handoff_sdcs        = $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS), \
                         $(foreach mode,$(HANDOFF_MODES),sdc/$(level)_$(corner).$(mode).sdc)))
 handoff_expected    = $(foreach pair,$(call handoff_copies,$(1)),$(lastword $(subst =, ,$(pair)))) \
-                      $(handoff_spefs) $(handoff_sdcs)
+                      $(handoff_spares) $(handoff_spefs) $(handoff_sdcs)
 
 # ---------------------------------------------------------------- extraction
 # Each corner is extracted in a session of its own from the final database,
@@ -123,9 +127,9 @@ handoff_sdc_check = if $(call handoff_timing_env,$(1),$(2),$(3),$(4)) CHECK_ROLE
 # ---------------------------------------------------------------- folders
 # The folders are made from what the flow has built and never start it, so
 # a layout that is missing stops the target instead of being rebuilt.
-.PHONY: handoff handoff-base handoff-eco
+.PHONY: handoff handoff-base handoff-eco handoff-meco
 
-handoff: ## hand-off folders of both revisions
+handoff: ## hand-off folders of the three revisions
 	@failed=0; \
 	  for revision in $(HANDOFF_REVISIONS); do \
 	    $(MAKE) --no-print-directory handoff-$$revision || failed=1; \
@@ -134,8 +138,9 @@ handoff: ## hand-off folders of both revisions
 
 handoff-base: ## GDS, LEF, Liberty, netlists, databases, SPEF and SDC of the base revision
 handoff-eco:  ## the same for the ECO revision, from the ECO bank and top
+handoff-meco: ## the same for the metal ECO revision, from the metal ECO bank and top
 
-handoff-base handoff-eco: handoff-%:
+handoff-base handoff-eco handoff-meco: handoff-%:
 	@missing=""; \
 	  for file in $(call handoff_inputs,$*); do \
 	    [ -s $$file ] || missing="$$missing $${file#$(ROOT)/}"; \
@@ -148,6 +153,9 @@ handoff-base handoff-eco: handoff-%:
 	@for pair in $(call handoff_copies,$*); do \
 	    install -D -m 644 $${pair%%=*} $(HANDOFF_DIR)/$*/$${pair#*=} || exit 1; \
 	  done
+	@mkdir -p $(HANDOFF_DIR)/$*/spares
+	@$(foreach level,$(HANDOFF_LEVELS),python3 -B $(ROOT)/scripts/spare_list.py $(call handoff_routed,$*,$(level))/$(level).def \
+	   $(HANDOFF_DIR)/$*/spares/$(level).csv || exit 1;)
 	@$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_extract,$*,$(level),$(corner))))
 	@$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES), \
 	   $(call handoff_sdc_write,$*,$(level),$(corner),$(mode)))))

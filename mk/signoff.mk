@@ -7,21 +7,22 @@
 # since a top's run needs some 25 GB, and the project's checks run beside
 # them. Each run has a fixed thread count, so that its figures repeat. A
 # miss leaves make failing, and every level and check still runs.
-SIGNOFF_LEVELS          := dcw_bank dcw_walker dcw_top dcw_bank_eco dcw_top_eco
-SIGNOFF_PARTITIONS      := dcw_bank dcw_walker dcw_bank_eco
-SIGNOFF_TOPS            := dcw_top dcw_top_eco
-SIGNOFF_PARTITION_THREADS ?= 5
+SIGNOFF_LEVELS          := dcw_bank dcw_walker dcw_top dcw_bank_eco dcw_top_eco dcw_bank_meco dcw_top_meco
+SIGNOFF_PARTITIONS      := dcw_bank dcw_walker dcw_bank_eco dcw_bank_meco
+SIGNOFF_TOPS            := dcw_top dcw_top_eco dcw_top_meco
+SIGNOFF_PARTITION_THREADS ?= 4
 SIGNOFF_TOP_THREADS       ?= 8
 
 signoff_threads = $(if $(filter $(SIGNOFF_TOPS),$(1)),$(SIGNOFF_TOP_THREADS),$(SIGNOFF_PARTITION_THREADS))
 
 .PHONY: signoff signoff-layouts signoff-partitions signoff-tops signoff-checks signoff-ir $(addprefix signoff-,$(SIGNOFF_LEVELS))
 
-# The ECO revision starts from the base's routed bank and top, so its
-# layouts come after them.
+# The ECO revision starts from the base's routed bank and top, and the
+# metal ECO revision from the ECO revision's, so their layouts come after.
 signoff-layouts:
 	$(MAKE) --no-print-directory final-dcw_bank final-dcw_walker gds-dcw_top
 	$(MAKE) --no-print-directory eco-layout eco-views gds-dcw_top_eco
+	$(MAKE) --no-print-directory meco-layout meco-views gds-dcw_top_meco
 
 $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
 	@mkdir -p $(BUILD)/signoff
@@ -35,18 +36,18 @@ signoff_stream = failed=0; \
                  for target in $(1); do $(MAKE) --no-print-directory $$target || failed=1; done; \
                  exit $$failed
 
-signoff-partitions: ## sign-off of the bank, the walker and the ECO bank, side by side
-	@$(MAKE) --no-print-directory -j 3 --output-sync=line $(addprefix signoff-,$(SIGNOFF_PARTITIONS))
+signoff-partitions: ## sign-off of the bank, the walker and both ECO banks, side by side
+	@$(MAKE) --no-print-directory -j 4 --output-sync=line $(addprefix signoff-,$(SIGNOFF_PARTITIONS))
 
-signoff-tops: ## sign-off of the base and the ECO top, one after the other
+signoff-tops: ## sign-off of the base, the ECO and the metal ECO top, one after the other
 	@$(call signoff_stream,$(addprefix signoff-,$(SIGNOFF_TOPS)))
 
 signoff-checks:
-	@export CHECKS_IR=0; $(call signoff_stream,checks checks-eco)
+	@export CHECKS_IR=0; $(call signoff_stream,checks checks-eco checks-meco)
 
 # The drop sums read the tops' sign-off reports.
 signoff-ir:
-	@$(call signoff_stream,checks-ir checks-ir-eco)
+	@$(call signoff_stream,checks-ir checks-ir-eco checks-ir-meco)
 
 signoff: signoff-layouts ## rebuild every level to GDS, then sign-off and the project's checks
 	@echo "signoff: partitions started $$(date -u +%T)"
