@@ -8,8 +8,11 @@ and what covers it. Rows R1 to R9 come from the review made before design
 work and rows R10 to R13 from a second review of the plan. Rows R14 to R20
 come from a review of the ECO revision's port arbitration, which worked from
 the requirements, the specification and the interface specification. Row R21
-comes from a reading of the ECO revision's sign-off configurations. All
-three reviews worked cases by reading. The last column names the testbench
+comes from a reading of the ECO revision's sign-off configurations. Rows R22
+to R36 come from a review of the plan for spare cells and the metal ECO
+revision, held before its layout work, which worked from the requirements,
+the changed sections of the specification and the interface specification.
+All four reviews worked cases by reading. The last column names the testbench
 runs (+test=name), the Murphi models of the fill protocol, the four-state
 reset simulation (make xcheck) or the layout run that exercises each case. It
 records coverage and gives a result only for R8.
@@ -199,4 +202,111 @@ the runs and model of the ECO revision (sections 11 and 12).
 |      | comparison could find nothing whatever |          | no [frozen] table, and its DEF and |                              |
 |      | the ECO did, and the sign-off command  |          | bank LEF are held equal to the     |                              |
 |      | refused it.                            |          | base's.                            |                              |
++------+----------------------------------------+----------+------------------------------------+------------------------------+
+| R22  | A lone fill seen at f + 2 with three   | high     | The age has four bits with         | +test=eco_arb on the metal   |
+|      | entries free should win at f + 10 with |          | unchanged rules. The fourth bit is | ECO RTL and its netlists     |
+|      | age 8. A 3-bit age reads 7 at f + 9    |          | the spare flop of the ECO's own    | (lone fill, back to back at  |
+|      | and wraps to 0, so the fill then wins  |          | group, on the age flops' leaf and  | eight cycles); make          |
+|      | only when no entry is free, and a      |          | chain, and the win gate reads it.  | meco-bench-eco-check.        |
+|      | limit of 8 in a 3-bit compare          |          |                                    |                              |
+|      | truncates to 0, so every fill wins at  |          |                                    |                              |
+|      | once.                                  |          |                                    |                              |
++------+----------------------------------------+----------+------------------------------------+------------------------------+
+| R23  | The new bit loads fill_wins, the ECO   | high     | The ECO places an SLVT spare group | Record dcw_bank_meco-meco-1  |
+|      | revision's worst path, driven by a     |          | on its own sites beside the age    | (fill_wins and S8 loop +9.7  |
+|      | cell with no larger size. A metal      |          | logic. The change takes the age's  | to +11.4 ps at SS); sign-off |
+|      | change can neither resize nor move a   |          | clear net, not fill_wins, and was  | of both metal ECO levels.    |
+|      | cell, and spares of the grid stand 10  |          | tried on the ECO database before   |                              |
+|      | to 15 um away.                         |          | the group was kept.                |                              |
++------+----------------------------------------+----------+------------------------------------+------------------------------+
+| R24  | A lone fill and a CTRL clear at f + 7. | medium   | The interface gives the held       | +test=eco_arb on the metal   |
+|      | The fill still waits in the metal ECO  |          | cycles, first answers, fill steps  | ECO revision; make model     |
+|      | revision, but the interface gave the   |          | and clear window of all three      | (limit 8 run).               |
+|      | clear window as f + 2 to f + 5,        |          | revisions (sections 2.4, 4.2, 6.3, |                              |
+|      | eco_arb tested clears 0 to 3 cycles    |          | 6.6). eco_arb tests clears 0 to 7  |                              |
+|      | after arrival, and the pipeline model  |          | cycles after arrival, and make     |                              |
+|      | fixed the limit at 4.                  |          | model runs the pipeline model at   |                              |
+|      |                                        |          | limit 8.                           |                              |
++------+----------------------------------------+----------+------------------------------------+------------------------------+
+| R25  | A later fix on the register port's bus | medium   | Each level's spare flops hang      | Placement log of each level  |
+|      | side needs a flop on clk_reg, and a    |          | behind the root gate, the three    | (flops per clock); crossings |
+|      | fix to a wake or root-gate enable      |          | groups nearest each root gate hold | and scan shift checks with   |
+|      | needs one on the ungated clk. A spare  |          | a second flop on the ungated clk,  | the spares in.               |
+|      | behind the root gate stops while the   |          | and at the top the three nearest   |                              |
+|      | gate is closed and could never reopen  |          | the register port take clk_reg.    |                              |
+|      | it.                                    |          | Each joins a chain of its own      |                              |
+|      |                                        |          | clock.                             |                              |
++------+----------------------------------------+----------+------------------------------------+------------------------------+
+| R26  | Three fills on l2_fill in f, f + 1 and | high     | Section 12.1 gives win(n) =        | +test=eco_arb, two and three |
+|      | f + 2. A queued fill starts at age 0   |          | max(r(n) + 8, win(n - 1) + 10),    | fills back to back (holds f  |
+|      | two cycles after the win ahead, so it  |          | and the third fill wins 26 cycles  | + 11/12, f + 21/22, f +      |
+|      | wins ten cycles later, but the plan    |          | after the arbiter first sees it.   | 31/32).                      |
+|      | kept the four-cycle formula's + 6,     |          |                                    |                              |
+|      | giving wins at f + 10, f + 16, f + 22  |          |                                    |                              |
+|      | instead of f + 10, f + 20, f + 30.     |          |                                    |                              |
++------+----------------------------------------+----------+------------------------------------+------------------------------+
+| R27  | The metal change assumes the shape of  | medium   | The stage finds the third bit's    | The metal ECO stage's        |
+|      | the ECO's synthesized age logic. If    |          | AOI21, its carry and clear nets    | checks; equivalence of the   |
+|      | synthesis had folded age[2] into the   |          | and the win gate by shape, and     | metal ECO netlist with its   |
+|      | first two bits, the rewired age would  |          | stops unless the third bit's QN    | RTL at sign-off.             |
+|      | stick at 4 and a lone fill would never |          | has only that AOI21 and the win    |                              |
+|      | win.                                   |          | gate as loads.                     |                              |
++------+----------------------------------------+----------+------------------------------------+------------------------------+
+| R28  | The netlist's fourth bit is a spare    | medium   | The RTL wins on age >= 8, and the  | Sign-off equiv and rtl of    |
+|      | flop with no name in the RTL, the      |          | change rebuilds the third bit's    | dcw_bank_meco.               |
+|      | third bit's next state differs from    |          | next state as a counter (XNOR2 and |                              |
+|      | the RTL's where the ECO folded the win |          | NOR2), so each age bit equals the  |                              |
+|      | into it, and unused spare flops have   |          | RTL's in every state that clear    |                              |
+|      | no RTL counterpart.                    |          | does not cover.                    |                              |
++------+----------------------------------------+----------+------------------------------------+------------------------------+
+| R29  | Tying every input of a group low would | medium   | Only logic inputs and the flops' D | Scan shift through every     |
+|      | tie a spare flop's SI and SE, so in    |          | inputs are tied. SE is scan_en,    | chain of every level with    |
+|      | shift it loads 0 every cycle and every |          | and SI and QN are links of the     | the spares in.               |
+|      | bit ahead of it on the chain is lost.  |          | flop's chain.                      |                              |
++------+----------------------------------------+----------+------------------------------------+------------------------------+
+| R30  | The metal change adds loads to the     | medium   | The ECO revision keeps its         | Record dcw_bank_meco-meco-1  |
+|      | clear net after fill_wins. With the    |          | sign-off margins with the group in | (slack before and after);    |
+|      | ECO revision closing at a few ps, the  |          | place, and the group's buffer can  | sign-off slack of            |
+|      | change could miss timing with no means |          | split the clear net's loads. The   | dcw_bank_meco.               |
+|      | left but the group's buffer.           |          | change leaves fill_wins with one   |                              |
+|      |                                        |          | load less.                         |                              |
++------+----------------------------------------+----------+------------------------------------+------------------------------+
+| R31  | The metal ECO's frozen items do not    | medium   | The bank freezes base layers       | Sign-off frozen of           |
+|      | name the cell list with fill, the      |          | (every cell, fill included, in     | dcw_bank_meco; make          |
+|      | clock routing or the top, and a router |          | place), ports, pins, pin order,    | meco-count; make             |
+|      | that inserts antenna diodes would add  |          | outline and clock tree against the | check-meco-top-frozen. The   |
+|      | cells.                                 |          | ECO bank. The stage checks after   | power grid's wires are       |
+|      |                                        |          | routing that no cell was added,    | judged by the grid check     |
+|      |                                        |          | and the top's DEF and bank LEF are | only.                        |
+|      |                                        |          | held equal to the base's.          |                              |
++------+----------------------------------------+----------+------------------------------------+------------------------------+
+| R32  | A 30 um grid point at the top falls in | medium   | A grid point takes a group only    | A reading of the routed      |
+|      | the channel between u_bank2 and        |          | where rows lie under it and no     | top's DEF: none of 989       |
+|      | u_bank3, which is kept for repeaters,  |          | macro, halo or placement blockage  | spares in a channel, a       |
+|      | and a bank grid point can fall on the  |          | covers it. The channels and the    | partition or the strip. ECO  |
+|      | free sites kept for the ECO.           |          | strip under the bank row are       | stage: no base cell moved.   |
+|      |                                        |          | blockages, and the port arbiter's  |                              |
+|      |                                        |          | padding keeps its sites free.      |                              |
++------+----------------------------------------+----------+------------------------------------+------------------------------+
+| R33  | The reach figures are optimistic: 20   | medium   | Section 12.5 gives the routed      | Clock port check and         |
+|      | um of Manhattan routing covers about   |          | reach and the delay, and says that | sign-off clocks of every     |
+|      | two groups, and an RVT gate of size 1  |          | a change with less margin needs    | level with the spares in.    |
+|      | driving 4 fF takes 20 to 40 ps at SS.  |          | spares placed for it. Every clock  |                              |
+|      | The root gate's check of section 9.4   |          | and timing check runs with the     |                              |
+|      | was measured without spares.           |          | spares in.                         |                              |
++------+----------------------------------------+----------+------------------------------------+------------------------------+
+| R34  | One tie cell drives 33 inputs of its   | low      | The kit's Liberty gives the tie    | Sign-off electrical of every |
+|      | group, which a fanout limit below 33   |          | output no fanout or capacitance    | level.                       |
+|      | would fail.                            |          | limit, so one tie serves a group.  |                              |
++------+----------------------------------------+----------+------------------------------------+------------------------------+
+| R35  | Ungated spare flops stand in chains    | low      | The flow leaves scan_en free, so   | Sign-off slack in shift      |
+|      | beside flops behind the root gate, so  |          | hold repair sees every shift link, | mode; scan shift checks.     |
+|      | a shift link from an ungated to a      |          | and sign-off times the shift mode  |                              |
+|      | gated flop has some 100 ps of skew     |          | at FF and SS.                      |                              |
+|      | against hold.                          |          |                                    |                              |
++------+----------------------------------------+----------+------------------------------------+------------------------------+
+| R36  | A clear in the win cycle itself (4     | low      | Not changed. The clear range of    | Open: no run covers a clear  |
+|      | cycles after arrival in the ECO        |          | eco_arb stops one cycle before the | in the win cycle.            |
+|      | revision, 8 in the metal ECO revision) |          | win, as the checks of the ECO      |                              |
+|      | is not tested.                         |          | revision do.                       |                              |
 +------+----------------------------------------+----------+------------------------------------+------------------------------+
