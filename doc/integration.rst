@@ -218,25 +218,27 @@ that both modes can be timed on them.
 
 The block has 13 scan chains. Chain i runs from scan_in[i] to scan_out[i], and
 no chain mixes the two clocks. The chains are stitched by location after the
-first global placement of each level. The chains are given in the following
-table, with the lengths written by the placements of the layouts of L1 to L3.
+first global placement of each level, spare flops included, each in a chain
+of its own clock. The chains are given in the following table, with the
+lengths written by the placements of the layouts of L1 to L3.
 
 ======= ==================== ======= ===== =========
 Chains  Level                Clock   Flops Inverted
 ======= ==================== ======= ===== =========
-0, 2,   u_bank0 to u_bank3,  clk     1,973 yes
+0, 2,   u_bank0 to u_bank3,  clk     1,982 no
 4, 6    chain 0 of each
-1, 3,   u_bank0 to u_bank3,  clk     1,972 no
+1, 3,   u_bank0 to u_bank3,  clk     1,982 no
 5, 7    chain 1 of each
-8, 9    u_walker             clk     1,457 yes
-10      top core logic       clk     923   yes
-11      top core logic       clk     922   no
-12      top clk_reg logic    clk_reg 79    yes
+8, 9    u_walker             clk     1,462 no
+10      top core logic       clk     952   no
+11      top core logic       clk     951   yes
+12      top clk_reg logic    clk_reg 82    no
 ======= ==================== ======= ===== =========
 
-In the ECO revision chain 1 of each bank (chains 1, 3, 5 and 7) holds the
-three age flops of the port arbiter as well, 1,975 flops in all, and
-shifts its pattern inverted.
+In the ECO and metal ECO revisions chain 1 of each bank (chains 1, 3, 5 and
+7) holds the three age flops of the port arbiter and the spare flop of the
+ECO's group as well, 1,986 flops in all, and still shifts its pattern
+unchanged.
 
 Every scan flop shifts the inverse of its scan input, so a chain of odd
 length delivers the complement of what was shifted in. The scan shift check
@@ -345,10 +347,18 @@ make eco-layout        the ECO stage on the routed base bank, to GDS
 make eco-views         LEF and Liberty at SS, TT and FF of the ECO bank
 make gds-dcw_top_eco   the base top's layout with the ECO bank's GDS merged
 make checks-eco        the project's checks on the ECO revision
-make signoff           both revisions rebuilt, signed off and checked
+make meco-src          the metal ECO revision's RTL and testbench, patched onto a
+                       copy of the ECO revision's
+make meco-bench        the twelve testbench runs and eco_arb at eight cycles
+make meco-layout       the metal ECO stage on the routed ECO bank, to GDS
+make meco-views        LEF and Liberty at SS, TT and FF of the metal ECO bank
+make gds-dcw_top_meco  the base top's layout with the metal ECO bank's GDS merged
+make checks-meco       the project's checks on the metal ECO revision
+make signoff           the three revisions rebuilt, signed off and checked
 make handoff-base      the hand-off folder of the base revision (section 8)
 make handoff-eco       the hand-off folder of the ECO revision
-make handoff           both folders
+make handoff-meco      the hand-off folder of the metal ECO revision
+make handoff           the three folders
 ====================== ============================================================
 
 The hand-off targets only read the routed layouts. They never start the
@@ -389,12 +399,59 @@ DEF and the bank LEF equal the base's byte for byte.
 The ECO revision keeps every port and budget of sections 2 to 6, because its
 outline, pins and clock tree are frozen.
 
+7.4 Metal ECO revision
+----------------------
+
+The metal ECO revision takes the L2 owner's later approval of an eight-cycle
+hold on fills. It is the ECO revision with the age of the bank's port
+arbiter grown to four bits, and a fill with a free entry wins after eight
+cycles rather than four. It differs from the other two as given in the
+following table.
+
+==================== ================================== ==================================
+Item                 ECO                                Metal ECO
+==================== ================================== ==================================
+Fill on l2_fill in f holds the input in f+7 and f+8     holds it in f+11 and f+12 with a
+                     with a free entry                  free entry
+Clear window of a    f+2 to f+5                         f+2 to f+9
+waiting fill
+Layout change        cells added on the routed base     wires and vias only, on the routed
+                     bank, at most 200                  ECO bank, no cell added, removed,
+                                                        resized or moved
+New logic            27 cells and a spare group of 11   six cells of that spare group
+                     beside the age logic               rewired, one of them the fourth age
+                                                        flop
+Frozen against       the base bank                      the ECO bank: base layers with fill,
+                                                        ports, pins, pin order, outline and
+                                                        clock tree
+Walker and top       the base's, with the ECO bank      the base's, with the metal ECO bank
+                     merged into the top's GDS          merged into the top's GDS
+==================== ================================== ==================================
+
+The exact cycles are given in the interface specification, sections 2.4,
+4.2, 6.3 and 6.6, and the change cell by cell in the Tekoa-DCW
+Specification, section 12.6. The fourth age flop was a spare flop of the ECO
+revision, already on the age flops' clock leaf and in chain 1 of each bank,
+so the chains are those of the ECO revision. Hit latency, ports, budgets,
+outline, pins, clock tree and grid are those of the ECO revision.
+
+7.5 Spare cells
+---------------
+
+Every level holds groups of spare cells for later metal-only changes, on a
+grid of 20 um in the partitions and 30 um at the top, and the ECO revision
+adds a group of 11 SLVT cells beside the age logic of each bank. Their
+inputs are tied low, their outputs unloaded, and each spare flop is a link
+of the scan chain of its clock. The groups are listed in the Tekoa-DCW
+Specification, section 12.5, and each hand-off folder lists every spare
+cell with its place (section 8).
+
 8 Hand-off folder
 =================
 
-make handoff-base and make handoff-eco each write one folder, build/handoff/
-base and build/handoff/eco, from the routed databases. Its content is given in
-the following table.
+make handoff-base, make handoff-eco and make handoff-meco each write one
+folder, build/handoff/base, build/handoff/eco and build/handoff/meco, from
+the routed databases. Its content is given in the following table.
 
 ========= ========================================= ==========================================
 Folder    Files                                     Source
@@ -412,12 +469,18 @@ def       dcw_top.def, dcw_bank.def, dcw_walker.def the same layouts in DEF
 spef      dcw_top_SS.spef to dcw_walker_FF.spef     extraction of each level at SS, TT and FF
 sdc       dcw_top_SS.func.sdc to                    plain constraints of each level in each
           dcw_walker_FF.shift.sdc                   mode at SS, TT and FF
+spares    dcw_top.csv, dcw_bank.csv, dcw_walker.csv every spare cell of each level with its
+                                                    cell, place, orientation and whether it
+                                                    is free or used
 (top)     MANIFEST.csv                              path, size, SHA-256 and source commit of
                                                     every file
 ========= ========================================= ==========================================
 
 In the ECO folder the bank's GDS, LEF, Liberty, netlist, database and
 extraction come from the ECO bank, and the top's GDS holds the ECO bank. The
+metal ECO folder takes the same files from the metal ECO bank, and its bank
+spare list marks the six spares that the metal ECO used. A spare counts as
+free while it is still on its group's tie net. The
 walker's files and the top's netlist, database and extraction are those of
 the base revision. The
 commit in the manifest is that of the checkout that wrote the folder, marked

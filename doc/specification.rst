@@ -20,27 +20,29 @@ cycle. The block is built in ASAP7 for a 1.0 GHz core clock.
 The block is built as three levels, listed in the following table. The name of
 a level is also its module name and the name of its sign-off configuration.
 The own cells of each level are given as estimated by the plan, as
-synthesized and as routed in the make signoff of commit 0870ee7 from a clean
-checkout (run record signoff clean-1), and as planned, which is the routed
-count rounded to hundreds. Routed counts include buffers and clock cells and
-leave out taps, decaps and fill.
+synthesized, as routed in the make signoff of release 1.2 from a clean
+checkout (run record signoff clean-7), and as planned, which is the routed
+count of release 1.1 rounded to hundreds. Routed counts include buffers and
+clock cells and leave out taps, decaps, fill and spare cells.
 
-========== ================== ======== =========== ====== ======= =====================================
-Level      Instances          Estimate Synthesized Routed Planned SRAMs per instance
-========== ================== ======== =========== ====== ======= =====================================
-dcw_top    1                  12,000   7,161       20,664 20,700  none
-dcw_walker u_walker           19,000   8,875       11,086 11,100  2 x fakeram7_128x64 (binding layout,
-                                                                  one per bind point)
-dcw_bank   u_bank0 to u_bank3 20,000   11,082      16,363 16,400  4 x fakeram_32x46 (tags, one per way)
-                                                                  and 2 x fakeram_256x128 (data)
-========== ================== ======== =========== ====== ======= =====================================
+========== ================== ======== =========== ====== ======= ====== =====================================
+Level      Instances          Estimate Synthesized Routed Planned Spares SRAMs per instance
+========== ================== ======== =========== ====== ======= ====== =====================================
+dcw_top    1                  12,000   7,161       20,834 20,700  989    none
+dcw_walker u_walker           19,000   8,875       10,852 11,100  122    2 x fakeram7_128x64 (binding layout,
+                                                                         one per bind point)
+dcw_bank   u_bank0 to u_bank3 20,000   11,082      16,262 16,400  275    4 x fakeram_32x46 (tags, one per way)
+                                                                         and 2 x fakeram_256x128 (data)
+========== ================== ======== =========== ====== ======= ====== =====================================
 
 The planned size of the block is about 48,200 unique cells and about 97,400
 placed cells with four banks and 26 SRAMs, against the plan's estimates of
-51,000 and 111,000. The routed block has 48,113 unique and 97,202 placed
-cells, and synthesis gives 27,118 and 60,364. The walker's figures and the
-top's routed count are those of release 1.1 (clean run of commit b45eb05),
-the others those of commit 0870ee7, which release 1.1 leaves unchanged.
+51,000 and 111,000. Routed and planned counts leave the spare cells of
+section 12.5 out, and the spares column gives them apart. The routed block
+has 47,948 unique and 96,734 placed cells of its function, and 1,386 unique
+and 2,211 placed spare cells, and synthesis gives 27,118 and 60,364. The
+ECO revision adds 27 cells and 11 spares to each bank, and the metal ECO
+revision uses six of those spares.
 
 The only sizing parameter is FB_ENTRIES of dcw_bank, the number of fill-buffer
 entries per bank, which may be 2 to 4. It sets the number of misses that a
@@ -53,8 +55,8 @@ its estimate.
 The estimates assume an average cell of 0.125 um² with a flop in about one
 cell of six (section 6), but about a third of the synthesized cells of the
 bank and the walker are flops (3,946 of 11,082 and 2,915 of 8,875), so the
-routed bank has 2,757.7 um² of cells, about 10% above the planned 2,500 um²,
-in 16,363 cells rather than 20,000. The own cells of the top pass the
+routed bank of commit 0870ee7 had 2,757.7 um² of cells, about 10% above the
+planned 2,500 um², in 16,363 cells rather than 20,000. The own cells of the top pass the
 estimate only in layout, where 13,518 of the 20,678 of commit 0870ee7 are
 buffers.
 
@@ -930,6 +932,14 @@ at SS, on the path from wake through one OR3 (the gate takes 150.4 ps at SS
 to its slowest port register). The walker's enable takes seq_req_valid,
 which has the earliest input delay of any enable, and so it alone needs the
 budget above.
+
+The tree builder's first levels below the walker's root gate vary with the
+walker's placement, and with the spare cells in, its tree put the port
+registers four buffers below the gate, 129 ps at SS. The layout flow
+therefore replaces the buffers behind the gate with four, one for each
+quarter round it, and moves up every buffer that drives only buffers below
+the second level, so that the port registers sit three buffers below the
+gate whatever the builder chooses there.
 
 10 Idle power
 =============
