@@ -158,18 +158,16 @@ following table.
 ========== ============ ============ =========== =========== ====
 Level      Mean, SS     Mean, FF     Spread, SS  Spread, FF  Run
 ========== ============ ============ =========== =========== ====
-dcw_top    382.6 ps     215.5 ps     19.9 ps     19.9 ps     L3
-dcw_bank   170.4 ps     106.3 ps     45.3 ps     30.8 ps     L1
-dcw_walker 160.9 ps     96.6 ps      30.4 ps     23.4 ps     L2
+dcw_top    374.2 ps     208.3 ps     26.7 ps     31.1 ps     L3
+dcw_bank   172.9 ps     107.7 ps     47.3 ps     30.6 ps     L1
+dcw_walker 162.3 ps     96.1 ps      40.3 ps     26.1 ps     L2
 ========== ============ ============ =========== =========== ====
 
 The top's tree delays each partition's clock pin by one buffer where the
 pin's arrival plus the midpoint of the partition view's insertion delay lies
-more than half a buffer before the mean of the top's own registers at SS.
-In the top of release 1.1, banks 1 to 3 and the walker got one buffer each
-and bank 0 none, which left each partition's midpoint within 20 ps of the
-mean of the top's own registers at SS, so flat timing and the top's own
-timing count their port budgets from nearly the same mean arrival.
+more than half a buffer before the mean of the top's own registers at SS,
+so that flat timing and the top's own timing count their port budgets from
+nearly the same mean arrival.
 
 The arrival of clk_reg at its registers is not recorded. The only paths
 between the clocks belong to the register port. Its request and acknowledge
@@ -278,19 +276,21 @@ workload, with the SRAM powers that the specification assumes.
 =================== ========= =========== =========== =====
 Level               Limit     VDD         VSS         Run
 =================== ========= =========== =========== =====
-dcw_top             1.5%      1.01%       1.15%       S3
-ECO top             1.5%      1.01%       1.15%       S5
+dcw_top             1.5%      1.02%       1.15%       S3
+ECO top             1.5%      1.02%       1.15%       S5
+metal ECO top       1.5%      1.02%       1.15%       S7
 dcw_bank            1.5%      1.41%       1.36%       S1
 dcw_walker          1.5%      0.52%       0.55%       S2
 ECO bank            1.5%      1.41%       1.36%       S4
+metal ECO bank      1.5%      1.41%       1.36%       S6
 top and bank        3%        2.43%       2.51%       C
 ECO top and bank    3%        2.43%       2.51%       C
+metal ECO, the same 3%        2.43%       2.51%       C
 =================== ========= =========== =========== =====
 
-The sum adds the bank, which is the worse partition. The
-power of the workload at TT recorded by the sign-off runs is 171.5 mW for the
-whole block (S3), 38.0 mW for one bank (S1) and 11.8 mW for the walker
-(S2).
+The sum adds the bank, which is the worse partition. The power of the
+workload at TT recorded by the sign-off runs is 172.4 mW for the whole block
+(S3), 38.0 mW for one bank (S1) and 11.8 mW for the walker (S2).
 
 7 Revisions
 ===========
@@ -368,25 +368,27 @@ not been built.
 7.3 State of the ECO revision
 -----------------------------
 
-The ECO stage adds 27 cells to the routed base bank, removes the arbiter's
-two old gates, resizes four cells (the inverter on fill_wins among them, in
-place) and moves none, against the limit of 200 added or moved. The figures
-of the ECO revision are given in the following table, from runs S4, S5 and C of
-release 1.1.
+The ECO stage adds 38 cells to the routed base bank, 27 of logic and a
+spare group of 11, and 15 hold buffers, removes the arbiter's two old gates,
+resizes six cells (the inverter on fill_wins among them, in place) and moves
+none, 53 added or moved against the limit of 200. The figures of the ECO
+revision are given in the following table, from runs S4, S5 and C of
+release 1.2.
 
 ================================ ============================================
 Figure                           ECO revision
 ================================ ============================================
-sign-off, ECO bank               SIGNOFF PASS, setup +22.0 ps SS, hold
-                                 +10.7 ps FF (S4)
-sign-off, ECO top                SIGNOFF PASS, setup +20.6 ps SS, hold
-                                 +17.4 ps FF (S5)
-S8 loop slack at SS              +38.6 ps (the ECO stage's own report)
+sign-off, ECO bank               SIGNOFF PASS, setup +16.3 ps SS, hold
+                                 +13.1 ps FF (S4)
+sign-off, ECO top                SIGNOFF PASS, setup +12.4 ps SS, hold
+                                 +16.4 ps FF (S5)
+worst path at SS, ECO stage      +9.7 ps, through the S8 allocation and
+                                 fill_wins
 router markers and DRC           0 and 0 in the ECO bank
-static drop, ECO bank            1.41% VDD, 1.36% VSS (S4)
-flat timing                      setup +10.7 ps SS, hold +26.4 ps SS and
-                                 +12.2 ps FF (C)
-idle power                       1.74% of the workload's at TT (C)
+static drop, ECO bank            1.41% (S4)
+flat timing                      setup +9.7 ps SS, hold +19.6 ps SS and
+                                 +13.2 ps FF (C)
+idle power                       1.82% of the workload's at TT (C)
 hit throughput and latency       4 descriptors per cycle, 11 cycles
 ================================ ============================================
 
@@ -435,7 +437,35 @@ revision, already on the age flops' clock leaf and in chain 1 of each bank,
 so the chains are those of the ECO revision. Hit latency, ports, budgets,
 outline, pins, clock tree and grid are those of the ECO revision.
 
-7.5 Spare cells
+7.5 State of the metal ECO revision
+-----------------------------------
+
+The metal ECO stage rewires six spares of the ECO's group beside the age
+logic and reroutes 11 nets, and the two DEFs give 0 cells added, removed,
+resized or moved and no fill changed. The figures are given in the following
+table, from runs S6, S7 and C of release 1.2.
+
+================================ ============================================
+Figure                           Metal ECO revision
+================================ ============================================
+sign-off, metal ECO bank         SIGNOFF PASS, setup +16.3 ps SS, hold
+                                 +13.1 ps FF, frozen items passed (S6)
+sign-off, metal ECO top          SIGNOFF PASS, setup +12.4 ps SS, hold
+                                 +16.4 ps FF (S7)
+worst path at SS, metal ECO      +11.4 ps, through the S8 allocation and
+stage                            fill_wins
+static drop, metal ECO bank      1.41% (S6)
+flat timing                      setup +11.4 ps SS, hold +18.7 ps SS and
+                                 +13.2 ps FF (C)
+idle power                       1.82% of the workload's at TT (C)
+hit throughput and latency       4 descriptors per cycle, 11 cycles
+================================ ============================================
+
+The metal ECO top takes no change of its own either. make
+check-meco-top-frozen shows that its DEF and the bank LEF equal the base's
+byte for byte, so the metal ECO bank keeps the ECO bank's pins and abstract.
+
+7.6 Spare cells
 ---------------
 
 Every level holds groups of spare cells for later metal-only changes, on a
@@ -542,21 +572,20 @@ the MMU budgets of the walker is an estimate at 0.65 ps per um.
 9.2 Open items
 --------------
 
-The block is signed off at release 1.1. All five levels reach SIGNOFF PASS
-and every project check passes in both revisions, the walker's root gate
-within its budget (97.4 ps at SS) and the static drop sums among them. No
-item is open. The walker's root gate figure rests on one choice of the
-tree builder at its first level, and a rebuild of the walker that moves its
-placement can take it over 100 ps, so the clock port check must be read
-again after any change to the walker.
+The block is signed off at release 1.2. All seven levels reach SIGNOFF
+PASS and every project check passes in the three revisions, the walker's
+root gate within its budget (89.4 ps at SS) and the static drop sums among
+them. No item is open. The walker's first tree levels below its root gate
+are built by script, and a change to the tree below them can still move the
+figure, so the clock port check must be read again after any change to the
+walker.
 
 10 Runs
 =======
 
-The figures of this guide come from the clean make signoff of release 1.1
-at commit 44462f6 with an empty build folder (run record signoff clean-5),
-whose layouts are built from the settings of b45eb05. The runs are named
-in the following table.
+The figures of this guide come from the clean make signoff of release 1.2
+at commit 317d26e with an empty build folder (run record signoff clean-7).
+The runs are named in the following table.
 
 ==== ======================================================================
 Run  Command and layout
@@ -569,8 +598,10 @@ S2   signoff run signoff/dcw_walker.toml --record on L2
 S3   signoff run signoff/dcw_top.toml --record on L3
 S4   signoff run signoff/dcw_bank_eco.toml --record on the ECO bank
 S5   signoff run signoff/dcw_top_eco.toml --record on the ECO top
-C    make checks and make checks-eco on these layouts, then make checks-ir
-     and checks-ir-eco on the tops' reports
-H    make handoff-base and handoff-eco in the same clone on these
-     layouts, with the plain SDC read back (runs/handoff-1.rst)
+S6   signoff run signoff/dcw_bank_meco.toml --record on the metal ECO bank
+S7   signoff run signoff/dcw_top_meco.toml --record on the metal ECO top
+C    make checks, checks-eco and checks-meco on these layouts, then make
+     checks-ir, checks-ir-eco and checks-ir-meco on the tops' reports
+H    make handoff in the same clone on these layouts, with the plain SDC
+     read back
 ==== ======================================================================

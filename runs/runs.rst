@@ -13,10 +13,10 @@ router's violation count, and area the standard-cell area in um2. A dash
 means the stage did not produce the figure. A commit marked (step) names the
 commit that holds the last of a series of settings tried in turn, each of
 them built and judged before the next, and its record gives each step.
-The clean-1, clean-5 and clean-6 rows give the sign-off command's own slack of each
-level in the clean make signoff (signoff-clean-1.rst, signoff-clean-5.rst,
-signoff-clean-6.rst),
-and its DRC count.
+The clean-1, clean-5, clean-6 and clean-7 rows give the sign-off command's own
+slack of each level in the clean make signoff (signoff-clean-1.rst,
+signoff-clean-5.rst, signoff-clean-6.rst, signoff-clean-7.rst), and its DRC
+count.
 
 .. list-table::
    :header-rows: 1
@@ -461,3 +461,103 @@ and its DRC count.
      - \-
      - 0
      - 2550.1
+   * - cts-4
+     - e2830b8
+     - dcw_walker
+     - GDS and views, root levels by script (record dcw_walker-cts-4)
+     - +12.9
+     - 0
+     - +13.3
+     - \-
+     - \-
+     - \-
+   * - eco-3
+     - 80cace2
+     - dcw_bank_eco
+     - ECO stage on the bank with spares (record dcw_bank_eco-eco-3)
+     - +9.7
+     - 0
+     - +13.2
+     - \-
+     - \-
+     - \-
+   * - meco-1
+     - 46ba0a5
+     - dcw_bank_meco
+     - metal ECO stage (record dcw_bank_meco-meco-1)
+     - +11.4
+     - 0
+     - +13.2
+     - \-
+     - \-
+     - \-
+   * - clean-7
+     - 317d26e
+     - dcw_bank
+     - GDS and sign-off PASS from a clean checkout
+     - +16.4
+     - 0
+     - +13.2
+     - \-
+     - 0
+     - 2797.4
+   * - clean-7
+     - 317d26e
+     - dcw_walker
+     - GDS and sign-off PASS from a clean checkout
+     - +16.0
+     - 0
+     - +13.2
+     - \-
+     - 0
+     - 1916.4
+   * - clean-7
+     - 317d26e
+     - dcw_top
+     - GDS and sign-off PASS from a clean checkout
+     - +12.4
+     - 0
+     - +16.4
+     - \-
+     - 0
+     - 2848.4
+   * - clean-7
+     - 317d26e
+     - dcw_bank_eco
+     - GDS and sign-off PASS from a clean checkout
+     - +16.3
+     - 0
+     - +13.1
+     - \-
+     - 0
+     - 2802.9
+   * - clean-7
+     - 317d26e
+     - dcw_top_eco
+     - GDS and sign-off PASS from a clean checkout
+     - +12.4
+     - 0
+     - +16.4
+     - \-
+     - 0
+     - 2848.4
+   * - clean-7
+     - 317d26e
+     - dcw_bank_meco
+     - GDS and sign-off PASS from a clean checkout
+     - +16.3
+     - 0
+     - +13.1
+     - \-
+     - 0
+     - 2802.9
+   * - clean-7
+     - 317d26e
+     - dcw_top_meco
+     - GDS and sign-off PASS from a clean checkout
+     - +12.4
+     - 0
+     - +16.4
+     - \-
+     - 0
+     - 2848.4
