@@ -10,8 +10,8 @@ Tekoa-DCW is the descriptor-set walker and four-bank descriptor cache of one
 shader array, built in ASAP7 for a 1.0 GHz core clock. It is delivered as one
 hard block, dcw_top, which holds one walker partition (dcw_walker, instance
 u_walker) and four bank partitions (dcw_bank, instances u_bank0 to u_bank3).
-The GPU carries 48 copies. The block ships in two revisions, base and ECO,
-which differ only in the port arbitration of each bank. Every figure below
+The GPU carries 48 copies. The block ships in three revisions, base, ECO and
+metal ECO, which differ only in the port arbitration of each bank. Every figure below
 names the run that produced it, and the runs are listed in section 10.
 
 1 Block
@@ -301,9 +301,10 @@ workload at TT recorded by the sign-off runs is 172.4 mW for the whole block
 In the base revision a waiting fill always takes the lookup input of its bank.
 In the ECO revision a lookup wins unless the fill at the head of the bank's
 fill order has waited four cycles or no fill-buffer entry will be free after
-the cycle. The change waits for the L2 owner's approval of a
-four-cycle hold on fills, so both revisions ship. The two are compared in the
-following table.
+the cycle. The change waits for the L2 owner's approval of a four-cycle hold
+on fills, so both revisions ship, with the metal ECO revision of section 7.4
+for the later eight-cycle hold. The base and ECO revisions are compared in
+the following table.
 
 ==================== ========================== =================================
 Item                 Base                       ECO
