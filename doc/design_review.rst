@@ -15,7 +15,8 @@ the changed sections of the specification and the interface specification.
 All four reviews worked cases by reading. The last column names the testbench
 runs (+test=name), the Murphi models of the fill protocol, the four-state
 reset simulation (make xcheck) or the layout run that exercises each case. It
-records coverage and gives a result only for R8.
+records coverage and gives a result only for R8, R23 and R32, and R36 stays
+open with no run that covers it.
 
 The review of the ECO revision found no fault where S8 takes the last free
 entry in the cycle in which a fill would win, for a core or register-side
@@ -25,6 +26,16 @@ specification: the reset of the age flops (section 5.3), the depth of the
 fill order (section 4.2), and the stalls that the hit latency limit excludes,
 the term added to the S8 loop, the answer register in the free-entry term and
 the runs and model of the ECO revision (sections 11 and 12).
+
+The review of the spare cells and the metal ECO revision found no fault in
+the width and wrap of the four-bit age, the hit latency of the three
+revisions, the root gate staying open while a fill waits, the clocks of the
+spare flops against the chains, idle power with the spares in, or the cell
+count of the ECO. It did not check the kit's cells and drives, the ECO's
+synthesized netlist or what the sign-off command can express. The netlist
+was read later by the metal ECO stage (R27), and the command's structure
+check refused the [[allow]] entries that the plan gave the spares' constant
+outputs, because it reports no such output, so the configurations hold none.
 
 +------+----------------------------------------+----------+------------------------------------+------------------------------+
 | Row  | Failing case                           | Severity | Fix                                | Covered by                   |
