@@ -103,3 +103,8 @@ constraints. The manifests name commit 317d26e marked dirty, since the
 sign-off command's ``--record`` had rewritten runs/signoff.csv in the clone,
 which is the only file that differed from the commit. runs/signoff.csv in
 the repository is that file.
+
+The layout pictures in doc/images were drawn from the build of the records
+named above. Its final and placed DEFs of the bank, walker, top, ECO bank
+and metal ECO bank were compared by checksum with the clean run's and are
+equal, so the pictures show the layouts of run R.
