@@ -11,4 +11,4 @@ include tools/equiv.mk
 
 .PHONY: help
 help:
-	@grep -h -E '^[a-z][a-z_-]*:.*## ' $(MAKEFILE_LIST) | sed 's/:.*## /\t/' | sort
+	@grep -h -E '^[a-z][a-z0-9_-]*:.*## ' $(MAKEFILE_LIST) | sed 's/:.*## /\t/' | sort

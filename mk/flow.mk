@@ -8,7 +8,14 @@
 # setting does not restart the floorplan.
 
 FLOW_HOME    ?= /opt/orfs/flow
-FLOW_LEVELS  := dcw_bank dcw_walker dcw_top
+# The 1.1 GHz speed grade builds the same modules as levels of their own,
+# named with the grade's suffix, in folders and work areas of their own.
+GRADE        := f1100
+GRADE_LEVELS := $(addsuffix _$(GRADE),dcw_bank dcw_walker dcw_top)
+FLOW_LEVELS  := dcw_bank dcw_walker dcw_top $(GRADE_LEVELS)
+
+# $(call module_of,LEVEL): the RTL module that a level builds
+module_of = $(patsubst %_$(GRADE),%,$(1))
 FLOW_THREADS ?= 8
 RTL_DIR      ?= $(ROOT)/rtl
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -31,7 +38,13 @@ SRAMS_dcw_bank   := fakeram_32x46 fakeram_256x128
 SRAMS_dcw_walker := fakeram7_128x64
 SRAMS_dcw_top    :=
 
+# The grade's levels build the frozen base RTL with the same SRAMs.
+$(foreach level,$(GRADE_LEVELS),$(eval RTL_$(level) = $$(RTL_$(call module_of,$(level)))) \
+  $(eval SRAMS_$(level) := $(SRAMS_$(call module_of,$(level)))))
+
+# $(call partitions_of,TOP): the partition levels that a top reads
 PARTITIONS := dcw_bank dcw_walker
+partitions_of = $(if $(filter %_$(GRADE),$(1)),$(addsuffix _$(GRADE),$(PARTITIONS)),$(PARTITIONS))
 
 # ---------------------------------------------------------------- stage inputs
 FLOW_SCRIPTS := $(ROOT)/flow/scripts
@@ -49,10 +62,10 @@ synth_inputs = $(RTL_$(1)) $(ROOT)/constraints/$(1).func.sdc \
 floorplan_inputs = $(call synth_netlist,$(1)) \
                    $(ROOT)/constraints/$(1).func.sdc \
                    $(addprefix $(FLOW_SCRIPTS)/, flow.sdc routing_layers.tcl \
-                     pin_edges.tcl pins_$(1).tcl macro_util.tcl floorplan_$(1).tcl write_def.tcl \
+                     pin_edges.tcl pins_$(call module_of,$(1)).tcl macro_util.tcl floorplan_$(call module_of,$(1)).tcl write_def.tcl \
                      scan_common.tcl scan_swap.tcl eco_keep.tcl eco_bank_util.tcl layout_image.tcl \
-                     $(if $(filter dcw_top,$(1)),pdn_top.tcl layer_rc_top.tcl plan_top.tcl sdc_top.tcl,pdn_partition.tcl)) \
-                   $(if $(filter dcw_top,$(1)),$(foreach part,$(PARTITIONS),$(call views,$(part))))
+                     $(if $(filter dcw_top,$(call module_of,$(1))),pdn_top.tcl layer_rc_top.tcl plan_top.tcl sdc_top.tcl,pdn_partition.tcl)) \
+                   $(if $(filter dcw_top,$(call module_of,$(1))),$(foreach part,$(call partitions_of,$(1)),$(call views,$(part))))
 
 place_inputs = $(BUILD)/$(1)/floorplan.stamp \
                $(addprefix $(FLOW_SCRIPTS)/, scan_common.tcl scan_stitch.tcl spare_cells.tcl eco_room.tcl \
@@ -61,9 +74,9 @@ place_inputs = $(BUILD)/$(1)/floorplan.stamp \
 
 cts_inputs   = $(BUILD)/$(1)/place.stamp \
                $(addprefix $(FLOW_SCRIPTS)/, cts_prepare.tcl cts_repair.tcl stage_report.tcl \
-                 $(if $(filter dcw_walker,$(1)),cts_prepare_walker.tcl cts_root_level.tcl cts_repair_walker.tcl))
+                 $(if $(filter dcw_walker,$(call module_of,$(1))),cts_prepare_walker.tcl cts_root_level.tcl cts_repair_walker.tcl))
 grt_inputs   = $(BUILD)/$(1)/cts.stamp $(FLOW_SCRIPTS)/grt_report.tcl \
-               $(if $(filter dcw_walker,$(1)),$(FLOW_SCRIPTS)/grt_prepare_walker.tcl)
+               $(if $(filter dcw_walker,$(call module_of,$(1))),$(FLOW_SCRIPTS)/grt_prepare_walker.tcl)
 route_inputs = $(BUILD)/$(1)/grt.stamp $(FLOW_SCRIPTS)/route_check.tcl $(ROOT)/tools/hooks/route_repair.tcl
 final_inputs = $(BUILD)/$(1)/route.stamp $(FLOW_SCRIPTS)/final_summary.tcl
 
@@ -72,8 +85,11 @@ final_inputs = $(BUILD)/$(1)/route.stamp $(FLOW_SCRIPTS)/final_summary.tcl
 abstract_inputs = $(BUILD)/$(1)/place.stamp $(FLOW_SCRIPTS)/abstract.tcl
 views_inputs    = $(BUILD)/$(1)/final.stamp $(FLOW_SCRIPTS)/abstract.tcl
 
-abstracts = $(BUILD)/$(1)/$(1).lef $(foreach corner,slow typ fast,$(BUILD)/$(1)/$(1)_$(corner).lib)
-views     = $(BUILD)/$(1)/views/$(1).lef $(foreach corner,SS TT FF,$(BUILD)/$(1)/views/$(1)_$(corner).lib)
+# The files carry the module's name, in the level's folder.
+abstracts = $(BUILD)/$(1)/$(call module_of,$(1)).lef \
+            $(foreach corner,slow typ fast,$(BUILD)/$(1)/$(call module_of,$(1))_$(corner).lib)
+views     = $(BUILD)/$(1)/views/$(call module_of,$(1)).lef \
+            $(foreach corner,SS TT FF,$(BUILD)/$(1)/views/$(call module_of,$(1))_$(corner).lib)
 
 # $(call write_stamp,FILES,SETTINGS) rewrites $@ only if a hash changed.
 define write_stamp
@@ -100,7 +116,7 @@ orfs = flock $(BUILD)/flow/$(1).lock \
 image_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
              $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
              $(foreach sram,$(SRAMS_$(1)),$(PLATFORM_DIR)/lef/$(sram).lef) \
-             $(if $(filter dcw_top,$(1)),$(foreach part,$(PARTITIONS),$(or $(wildcard $(BUILD)/$(part)/views/$(part).lef),$(BUILD)/$(part)/$(part).lef)))
+             $(if $(filter dcw_top,$(call module_of,$(1))),$(foreach part,$(call partitions_of,$(1)),$(or $(wildcard $(filter %.lef,$(call views,$(part)))),$(filter %.lef,$(call abstracts,$(part))))))
 
 # $(call layout_image,LEVEL,DEF,PNG,GRID) draws a layout with the open viewer.
 layout_image = LAYOUT_LEFS="$(call image_lefs,$(1))" LAYOUT_DEF=$(2) LAYOUT_IMAGE=$(3) LAYOUT_GRID=$(4) \
@@ -256,7 +272,7 @@ $(call views,$(1)): $(BUILD)/$(1)/views.done
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
-$(foreach part,$(PARTITIONS),$(eval $(call partition_rules,$(part))))
+$(foreach part,$(PARTITIONS) $(call partitions_of,dcw_top_$(GRADE)),$(eval $(call partition_rules,$(part))))
 
 synth-dcw_bank:        ## synthesis of the bank at SS
 synth-dcw_walker:      ## synthesis of the walker at SS
@@ -280,8 +296,9 @@ abstract-dcw_walker:   ## LEF and Liberty of the placed walker, for an early top
 views-dcw_bank:        ## LEF and Liberty of the routed bank at SS, TT and FF
 views-dcw_walker:      ## LEF and Liberty of the routed walker at SS, TT and FF
 
-# The top's floorplan reads the partitions' routed views.
-$(BUILD)/dcw_top/floorplan.stamp: | $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/views.done)
+# Each top's floorplan reads its partitions' routed views.
+$(foreach top,dcw_top dcw_top_$(GRADE),$(eval \
+  $(BUILD)/$(top)/floorplan.stamp: | $(foreach part,$(call partitions_of,$(top)),$(BUILD)/$(part)/views.done)))
 
 # ---------------------------------------------------------------- continuous integration
 # The bank through placement, which fails at the placement gate on an

@@ -18,7 +18,7 @@ read_db $::env(RESULTS_DIR)/$stage.odb
 # driving cells, since the model would else count the port driver into every
 # arc. scan_en stays free, so that the shift checks stay in the model.
 set design $::env(DESIGN_NAME)
-set source [open [file normalize $::env(DESIGN_DIR)/../../constraints/$design.func.sdc]]
+set source [open [file normalize $::env(DESIGN_DIR)/../../constraints/$::env(DESIGN_NICKNAME).func.sdc]]
 set lines [lsearch -all -inline -not -regexp [split [read $source] \n] {^\s*set_driving_cell}]
 close $source
 set views_sdc $::env(OBJECTS_DIR)/views_$stage.sdc

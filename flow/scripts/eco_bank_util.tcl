@@ -80,10 +80,24 @@ proc shared_input {gates} {
   expr {[llength $shared] == 1 ? [lindex $shared 0] : "NULL"}
 }
 
+# Whether a net's fan-in within the given number of gates holds another net.
+proc cone_holds {net wanted levels} {
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || $levels == 0} {
+    return 0
+  }
+  foreach input [input_nets $driver] {
+    if {$input eq $wanted || [cone_holds $input $wanted [expr {$levels - 1}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # ---------------------------------------------------------------- S8 allocation
 # Each entry's alloc term is the input of the first state bit's D gate that
 # is neither the reset, nor the settled state, nor the clear and free
-# select. The one net that the two-input alloc gates share is the
+# select, which synthesis builds with the clear one or two gates up. The one net that the two-input alloc gates share is the
 # allocation of S8. The search holds only on the synthesized netlist, before
 # repair merges or buffers those gates.
 proc find_allocation {reset} {
@@ -95,7 +109,7 @@ proc find_allocation {reset} {
     set gate [net_driver [[$flop findITerm D] getNet]]
     set candidates {}
     foreach net [input_nets $gate] {
-      if {$net eq $settled || [drives_from_reset $net $reset] || $clear in [input_nets [net_driver $net]]} {
+      if {$net eq $settled || [drives_from_reset $net $reset] || [cone_holds $net $clear 2]} {
         continue
       }
       lappend candidates $net

@@ -2,7 +2,9 @@
 # flow.sdc : layout constraints, functional mode with scan_en free
 # ============================================================================
 
-source [file normalize $::env(DESIGN_DIR)/../../constraints/$::env(DESIGN_NAME).func.sdc]
+# The level's own constraints, named after its nickname: the module's name
+# at 1.0 GHz, and with the grade's suffix at 1.1 GHz.
+source [file normalize $::env(DESIGN_DIR)/../../constraints/$::env(DESIGN_NICKNAME).func.sdc]
 
 # Layout leaves scan_en free, so that the shift paths through SI and the clock
 # gates' test enables are timed and buffered along with the functional ones.
