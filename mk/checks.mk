@@ -9,6 +9,11 @@ CHECKS_PYTHON  ?= python3
 CHECK_LEVELS   := dcw_bank dcw_walker dcw_top
 CHECK_LAYOUT   ?= 3_place
 
+# The 1.1 GHz speed grade builds the same modules as levels of their own,
+# with their files in the levels' folders and rows of their own. Each
+# level's checks are made for these too, and make checks-f1100 runs them.
+CHECK_GRADE_LEVELS := dcw_bank_f1100 dcw_walker_f1100 dcw_top_f1100
+
 # $(call checks_row,KEY[,REASON]): set or clear a row of signoff/pending.
 # The checks read what the flow has built and build nothing themselves, so
 # a missing layout fails the check instead of starting the flow.
@@ -30,16 +35,26 @@ checks: ## run every project check, floorplan, reset, scan, SLVT, flat timing, d
 # ============================================================================
 # Floorplan and scan targets of the placed layout
 # ============================================================================
-.PHONY: $(addprefix check-floorplan-,$(CHECK_LEVELS))
+.PHONY: $(addprefix check-floorplan-,$(CHECK_LEVELS) $(CHECK_GRADE_LEVELS))
 
 # The top is checked against the partition LEFs that its flow used, the
-# routed views where they exist and the placed abstracts before that.
-partition_lef = $(firstword $(wildcard $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/$(1).lef) $(BUILD)/$(1)/views/$(1).lef)
-CHECK_LEFS_dcw_top = $(foreach part,dcw_bank dcw_walker,--lef $(call partition_lef,$(part)))
+# routed views where they exist and the placed abstracts before that. The
+# views carry the module's name in the level's folder.
+partition_lef = $(firstword $(wildcard $(BUILD)/$(1)/views/$(call module_of,$(1)).lef $(BUILD)/$(1)/$(call module_of,$(1)).lef) \
+                  $(BUILD)/$(1)/views/$(call module_of,$(1)).lef)
+CHECK_LEFS_dcw_top       = $(foreach part,dcw_bank dcw_walker,--lef $(call partition_lef,$(part)))
+CHECK_LEFS_dcw_top_f1100 = $(foreach part,dcw_bank_f1100 dcw_walker_f1100,--lef $(call partition_lef,$(part)))
 
-$(addprefix check-floorplan-,$(CHECK_LEVELS)): check-floorplan-%:
-	@$(CHECKS_PYTHON) -B scripts/check_floorplan.py $* --root $(ROOT) \
-	  --def $(BUILD)/$*/$(CHECK_LAYOUT).def $(CHECK_LEFS_$*) --pending $(CHECKS_PENDING)
+# A grade level is checked as its module, from its own netlist, chain order
+# and settings.
+check_grade_files = --synth $(call synth_netlist,$(1)) --chains $(BUILD)/$(1)/scan_chains.txt \
+                    --config $(ROOT)/flow/$(1)/config.mk --key floorplan-$(1)
+$(foreach level,$(CHECK_GRADE_LEVELS),$(eval CHECK_FILES_$(level) = $$(call check_grade_files,$(level))))
+
+$(addprefix check-floorplan-,$(CHECK_LEVELS) $(CHECK_GRADE_LEVELS)): check-floorplan-%:
+	@$(if $(CHECK_FILES_$*),echo "$*: the $(call module_of,$*) module in build/$*")
+	@$(CHECKS_PYTHON) -B scripts/check_floorplan.py $(call module_of,$*) --root $(ROOT) \
+	  --def $(BUILD)/$*/$(CHECK_LAYOUT).def $(CHECK_LEFS_$*) $(CHECK_FILES_$*) --pending $(CHECKS_PENDING)
 
 checks-floorplan: ## hold each placed level to the floorplan and scan targets
 	@failed=0; \
@@ -92,6 +107,10 @@ SCAN_PORTS_dcw_bank    := 2
 SCAN_PORTS_dcw_walker  := 2
 SCAN_PORTS_dcw_top     := 13
 
+SCAN_LEVELS_dcw_bank_f1100   := dcw_bank_f1100
+SCAN_LEVELS_dcw_walker_f1100 := dcw_walker_f1100
+SCAN_LEVELS_dcw_top_f1100    := dcw_bank_f1100 dcw_walker_f1100 dcw_top_f1100
+
 CHECK_CELL_MODELS = $(foreach group,AO INVBUF OA SEQ SIMPLE, \
                       $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_$(group)_RVT_TT_*.v)) \
                     $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
@@ -101,9 +120,11 @@ $(CHECKS_DIR)/models/cells.v: scripts/cell_models.py
 	@mkdir -p $(@D)
 	$(CHECKS_PYTHON) -B scripts/cell_models.py $@ $(CHECK_CELL_MODELS)
 
-.PHONY: $(addprefix check-scan-,$(CHECK_LEVELS))
+.PHONY: $(addprefix check-scan-,$(CHECK_LEVELS) $(CHECK_GRADE_LEVELS))
 
-$(addprefix check-scan-,$(CHECK_LEVELS)): check-scan-%: $(CHECKS_DIR)/models/cells.v
+# The chain lengths are read from a folder for each module, into which each
+# level's chain order is copied.
+$(addprefix check-scan-,$(CHECK_LEVELS) $(CHECK_GRADE_LEVELS)): check-scan-%: $(CHECKS_DIR)/models/cells.v
 	@work=$(SCAN_DIR)/$*; \
 	  rm -rf $$work && mkdir -p $$work; \
 	  fail() { echo "FAIL  scan $*: $$1"; $(call checks_row,scan-$*,"$$1"); exit 1; }; \
@@ -112,9 +133,12 @@ $(addprefix check-scan-,$(CHECK_LEVELS)): check-scan-%: $(CHECKS_DIR)/models/cel
 	      fail "cannot run, no stitched netlist because build/$$level/$(CHECK_LAYOUT).odb is not built"; \
 	    $(call netlist_write,$(BUILD)/$$level/$(CHECK_LAYOUT).odb,$$work/$$level.v,$$work/$$level.netlist.log) || \
 	      fail "cannot run, the netlist of $$level was not written (see $${work#$(ROOT)/}/$$level.netlist.log)"; \
+	    module=$${level%_$(GRADE)}; \
+	    mkdir -p $$work/chains/$$module && cp $(BUILD)/$$level/scan_chains.txt $$work/chains/$$module/ 2>/dev/null || \
+	      fail "cannot run, no chain order because build/$$level/scan_chains.txt is not built"; \
 	  done; \
-	  lengths=$$($(CHECKS_PYTHON) -B scripts/scan_lengths.py $* --build $(BUILD) 2>&1) || fail "cannot run, $$lengths"; \
-	  $(call scan_sim,$$work/shift.log,$*,$(SCAN_PORTS_$*),$(filter dcw_top,$*), \
+	  lengths=$$($(CHECKS_PYTHON) -B scripts/scan_lengths.py $(call module_of,$*) --build $$work/chains 2>&1) || fail "cannot run, $$lengths"; \
+	  $(call scan_sim,$$work/shift.log,$(call module_of,$*),$(SCAN_PORTS_$(call module_of,$*)),$(filter dcw_top,$(call module_of,$*)), \
 	    $(CHECKS_DIR)/models/cells.v $(CHECK_SRAM_MODELS) \
 	    $(foreach level,$(SCAN_LEVELS_$*),$$work/$(level).v) tests/scan_shift_tb.sv,$$lengths); \
 	  status=$$?; \
@@ -143,9 +167,15 @@ VT_FILES_dcw_top    = $(BUILD)/dcw_top/$(CHECK_LAYOUT).def \
                       $(BUILD)/dcw_bank/$(CHECK_LAYOUT).def@4 \
                       $(BUILD)/dcw_walker/$(CHECK_LAYOUT).def
 
-.PHONY: $(addprefix check-vt-,$(CHECK_LEVELS))
+VT_FILES_dcw_bank_f1100   = $(BUILD)/dcw_bank_f1100/$(CHECK_LAYOUT).def
+VT_FILES_dcw_walker_f1100 = $(BUILD)/dcw_walker_f1100/$(CHECK_LAYOUT).def
+VT_FILES_dcw_top_f1100    = $(BUILD)/dcw_top_f1100/$(CHECK_LAYOUT).def \
+                            $(BUILD)/dcw_bank_f1100/$(CHECK_LAYOUT).def@4 \
+                            $(BUILD)/dcw_walker_f1100/$(CHECK_LAYOUT).def
 
-$(addprefix check-vt-,$(CHECK_LEVELS)): check-vt-%:
+.PHONY: $(addprefix check-vt-,$(CHECK_LEVELS) $(CHECK_GRADE_LEVELS))
+
+$(addprefix check-vt-,$(CHECK_LEVELS) $(CHECK_GRADE_LEVELS)): check-vt-%:
 	@echo "$*: SLVT share"
 	@$(CHECKS_PYTHON) -B scripts/check_vt.py $(VT_FILES_$*) --key vt-$* --pending $(CHECKS_PENDING)
 
@@ -196,13 +226,20 @@ FLAT_SPEFS_dcw_top    = - $(call flat_file,dcw_top,spef) \
 FLAT_SPEFS_dcw_bank   = - $(call flat_file,dcw_bank,spef)
 FLAT_SPEFS_dcw_walker = - $(call flat_file,dcw_walker,spef)
 
+# the grade's top with its own partitions
+FLAT_NETLISTS_dcw_top_f1100 = $(call flat_file,dcw_top_f1100,v) $(call flat_file,dcw_bank_f1100,v) \
+                              $(call flat_file,dcw_walker_f1100,v)
+FLAT_SPEFS_dcw_top_f1100    = - $(call flat_file,dcw_top_f1100,spef) \
+                              u_walker $(call flat_file,dcw_walker_f1100,spef) \
+                              $(foreach bank,0 1 2 3,u_bank$(bank) $(call flat_file,dcw_bank_f1100,spef))
+
 FLAT_WORK  = $(FLAT_DIR)/$(FLAT_LEVEL)
 FLAT_LOGS  = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_WORK)/$(mode)_$(corner).log))
 
 # $(call flat_session,MODE,CORNER): a session that fails is judged by its log
 define flat_session
 	@echo "$(FLAT_LEVEL): flat timing, $(1) mode at $(2)"
-	@FLAT_TOP=$(FLAT_LEVEL) FLAT_LIBS="$(strip $(call flat_libs,$(2)))" \
+	@FLAT_TOP=$(call module_of,$(FLAT_LEVEL)) FLAT_LIBS="$(strip $(call flat_libs,$(2)))" \
 	  FLAT_NETLISTS="$(strip $(FLAT_NETLISTS_$(FLAT_LEVEL)))" \
 	  FLAT_SPEFS="$(strip $(FLAT_SPEFS_$(FLAT_LEVEL)))" FLAT_SDC=$(FLAT_SDC_$(1)) \
 	  $(call flat_sta,$(FLAT_WORK)/$(1)_$(2).log) || true
@@ -222,12 +259,13 @@ checks-flat: ## flat setup and hold of the top with every partition in place
 IR_REPORTS ?= $(BUILD)/signoff
 IR_TOP     ?= dcw_top
 IR_BANK    ?= dcw_bank
+IR_WALKER  ?= dcw_walker
 IR_KEY     ?= ir-sum
 
 checks-ir: ## static drop of the top and its worst partition at most 3% a rail
-	@echo "dcw_top: static drop with the partitions"
+	@echo "$(IR_TOP): static drop with the partitions"
 	@$(CHECKS_PYTHON) -B scripts/check_ir_sum.py --top $(IR_REPORTS)/$(IR_TOP)/report.json \
-	  --partitions $(IR_REPORTS)/$(IR_BANK)/report.json $(IR_REPORTS)/dcw_walker/report.json \
+	  --partitions $(IR_REPORTS)/$(IR_BANK)/report.json $(IR_REPORTS)/$(IR_WALKER)/report.json \
 	  --key $(IR_KEY) --pending $(CHECKS_PENDING)
 
 # ============================================================================

@@ -3,10 +3,11 @@
 # ============================================================================
 include tools/checks_clock.mk
 
-CLOCK_DIR     := $(BUILD)/clockcheck
-CLOCK_STAGE   ?= final
-CLOCK_CORNERS ?= SS FF
-CLOCK_LEVELS  := dcw_bank dcw_walker dcw_top
+CLOCK_DIR          := $(BUILD)/clockcheck
+CLOCK_STAGE        ?= final
+CLOCK_CORNERS      ?= SS FF
+CLOCK_LEVELS       := dcw_bank dcw_walker dcw_top
+CLOCK_GRADE_LEVELS := $(CHECK_GRADE_LEVELS)
 
 # The clock ports are the roots of the trees, and the scan ports carry no
 # data while scan_en is held at 0.
@@ -28,6 +29,18 @@ CLOCK_SPEFS_dcw_top    = - $(call clock_file,dcw_top,spef) \
 CLOCK_SPEFS_dcw_bank   = - $(call clock_file,dcw_bank,spef)
 CLOCK_SPEFS_dcw_walker = - $(call clock_file,dcw_walker,spef)
 
+# the grade's levels, the top with its own partitions
+CLOCK_NETLISTS_dcw_top_f1100    = $(call clock_file,dcw_top_f1100,v) $(call clock_file,dcw_bank_f1100,v) \
+                                  $(call clock_file,dcw_walker_f1100,v)
+CLOCK_NETLISTS_dcw_bank_f1100   = $(call clock_file,dcw_bank_f1100,v)
+CLOCK_NETLISTS_dcw_walker_f1100 = $(call clock_file,dcw_walker_f1100,v)
+
+CLOCK_SPEFS_dcw_top_f1100    = - $(call clock_file,dcw_top_f1100,spef) \
+                               u_walker $(call clock_file,dcw_walker_f1100,spef) \
+                               $(foreach bank,0 1 2 3,u_bank$(bank) $(call clock_file,dcw_bank_f1100,spef))
+CLOCK_SPEFS_dcw_bank_f1100   = - $(call clock_file,dcw_bank_f1100,spef)
+CLOCK_SPEFS_dcw_walker_f1100 = - $(call clock_file,dcw_walker_f1100,spef)
+
 # ============================================================================
 # Scopes, root gates and clocks
 # ============================================================================
@@ -46,13 +59,17 @@ CLOCK_CLOCKS_dcw_top    := clk clk_reg
 CLOCK_CLOCKS_dcw_bank   := clk
 CLOCK_CLOCKS_dcw_walker := clk
 
+# The grade's levels have the same instances and gates as their modules.
+$(foreach level,$(CLOCK_GRADE_LEVELS),$(foreach table,PARTITIONS SCOPES CLOCKS, \
+  $(eval CLOCK_$(table)_$(level) = $$(CLOCK_$(table)_$(patsubst %_f1100,%,$(level))))))
+
 # ============================================================================
 # Sessions and judgement
 # ============================================================================
 # $(call clock_session,LEVEL,CORNER): a session that fails is judged by its log
 define clock_session
 	@echo "$(1): clock arrival at the port registers, func mode at $(2)"
-	@CLOCK_TOP=$(1) CLOCK_LIBS="$(strip $(call flat_libs,$(2)))" \
+	@CLOCK_TOP=$(call module_of,$(1)) CLOCK_LIBS="$(strip $(call flat_libs,$(2)))" \
 	  CLOCK_NETLISTS="$(strip $(CLOCK_NETLISTS_$(1)))" \
 	  CLOCK_SPEFS="$(strip $(CLOCK_SPEFS_$(1)))" CLOCK_SDC=constraints/$(1).func.sdc \
 	  CLOCK_SCOPES="$(strip $(CLOCK_SCOPES_$(1)))" CLOCK_SKIP="$(CLOCK_SKIP)" \
@@ -60,14 +77,15 @@ define clock_session
 
 endef
 
-# $(call clock_judge,LEVEL,LOGS,PENDING): figures and limits of one level
-clock_judge = $(CHECKS_PYTHON) -B $(ROOT)/scripts/check_clock_ports.py $(1) $(2) \
+# $(call clock_judge,LEVEL,LOGS,PENDING): figures and limits of one level,
+# whose own scope is named after its module
+clock_judge = $(CHECKS_PYTHON) -B $(ROOT)/scripts/check_clock_ports.py $(call module_of,$(1)) $(2) \
                 $(if $(CLOCK_PARTITIONS_$(1)),--scopes $(CLOCK_PARTITIONS_$(1))) \
                 --clocks $(CLOCK_CLOCKS_$(1)) --key $(or $(CLOCK_KEY_$(1)),clock-ports-$(1)) --pending $(3)
 
-.PHONY: checks-clock checks-clock-selftest $(addprefix check-clock-,$(CLOCK_LEVELS))
+.PHONY: checks-clock checks-clock-selftest $(addprefix check-clock-,$(CLOCK_LEVELS) $(CLOCK_GRADE_LEVELS))
 
-$(addprefix check-clock-,$(CLOCK_LEVELS)): check-clock-%:
+$(addprefix check-clock-,$(CLOCK_LEVELS) $(CLOCK_GRADE_LEVELS)): check-clock-%:
 	@rm -rf $(CLOCK_DIR)/$* && mkdir -p $(CLOCK_DIR)/$*
 	$(foreach corner,$(CLOCK_CORNERS),$(call clock_session,$*,$(corner)))
 	@$(call clock_judge,$*,$(foreach corner,$(CLOCK_CORNERS),$(CLOCK_DIR)/$*/func_$(corner).log),$(CHECKS_PENDING))

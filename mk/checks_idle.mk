@@ -3,15 +3,17 @@
 # ============================================================================
 include tools/checks_idle.mk
 
-IDLE_DIR     := $(BUILD)/idle
-IDLE_WORK    ?= $(IDLE_DIR)/run
-IDLE_KEY     ?= idle-power
-IDLE_THREADS ?= 3
-IDLE_CORNER  ?= TT
-IDLE_SDC     ?= constraints/dcw_top.func.sdc
-IDLE_MARGIN  ?= 100
-IDLE_SCOPE   := idle_power_tb/bench/dut
-IDLE_CHECK    = $(CHECKS_PYTHON) -B $(ROOT)/scripts/check_idle_power.py
+IDLE_DIR       := $(BUILD)/idle
+IDLE_WORK      ?= $(IDLE_DIR)/run
+IDLE_KEY       ?= idle-power
+IDLE_THREADS   ?= 3
+IDLE_CORNER    ?= TT
+IDLE_LEVEL     ?= dcw_top
+IDLE_SDC       ?= constraints/$(IDLE_LEVEL).func.sdc
+IDLE_PERIOD_NS ?= 1
+IDLE_MARGIN    ?= 100
+IDLE_SCOPE     := idle_power_tb/bench/dut
+IDLE_CHECK      = $(CHECKS_PYTHON) -B $(ROOT)/scripts/check_idle_power.py
 
 .PHONY: checks-idle checks-idle-selftest
 
@@ -24,9 +26,9 @@ IDLE_CHECK    = $(CHECKS_PYTHON) -B $(ROOT)/scripts/check_idle_power.py
 IDLE_MODELS     := $(IDLE_DIR)/models/cells.v
 IDLE_TB         ?= $(BENCH_TB)
 IDLE_RTL_FILES  ?= $(BENCH_RTL) $(BENCH_MODELS) $(IDLE_TB)
-IDLE_GATE_FILES  = $(IDLE_MODELS) $(CHECK_SRAM_MODELS) $(FLAT_NETLISTS_dcw_top) \
+IDLE_GATE_FILES  = $(IDLE_MODELS) $(CHECK_SRAM_MODELS) $(FLAT_NETLISTS_$(IDLE_LEVEL)) \
                    rtl/dcw_pkg.sv $(IDLE_TB) tests/idle_power_tb.sv
-IDLE_LAYOUT      = $(FLAT_NETLISTS_dcw_top) $(filter-out - u_%,$(FLAT_SPEFS_dcw_top)) $(IDLE_SDC)
+IDLE_LAYOUT      = $(FLAT_NETLISTS_$(IDLE_LEVEL)) $(filter-out - u_%,$(FLAT_SPEFS_$(IDLE_LEVEL))) $(IDLE_SDC)
 
 $(IDLE_MODELS): scripts/cell_models.py
 	@mkdir -p $(@D)
@@ -42,14 +44,14 @@ define idle_power
 $(IDLE_CHECK) windows $(1)/gate.log $(1)/workload.vcd > $(1)/windows.txt || \
 	  fail "$$(cat $(1)/windows.txt)"; \
 	while read -r window first last; do \
-	  echo "dcw_top: power of the $$window window at $(IDLE_CORNER)"; \
-	  POWER_TOP=dcw_top POWER_LIBS="$(strip $(call flat_libs,$(IDLE_CORNER)))" \
-	    POWER_NETLISTS="$(strip $(FLAT_NETLISTS_dcw_top))" POWER_SPEFS="$(strip $(FLAT_SPEFS_dcw_top))" \
+	  echo "$(IDLE_LEVEL): power of the $$window window at $(IDLE_CORNER)"; \
+	  POWER_TOP=$(call module_of,$(IDLE_LEVEL)) POWER_LIBS="$(strip $(call flat_libs,$(IDLE_CORNER)))" \
+	    POWER_NETLISTS="$(strip $(FLAT_NETLISTS_$(IDLE_LEVEL)))" POWER_SPEFS="$(strip $(FLAT_SPEFS_$(IDLE_LEVEL)))" \
 	    POWER_SDC=$(IDLE_SDC) POWER_VCD=$(1)/workload.vcd POWER_SCOPE=$(IDLE_SCOPE) \
 	    POWER_WINDOW="$$window $$first $$last" $(call idle_sta,$(1)/$$window.log) || true; \
 	done < $(1)/windows.txt; \
 	$(IDLE_CHECK) judge $(1)/gate.log --idle $(1)/idle.log --busy $(1)/busy.log \
-	  --corner $(IDLE_CORNER) --pending $(2) --key $(3)
+	  --corner $(IDLE_CORNER) --period-ns $(IDLE_PERIOD_NS) --pending $(2) --key $(3)
 endef
 
 # ============================================================================
@@ -61,17 +63,17 @@ checks-idle: $(IDLE_MODELS) ## standard-cell idle power at most 15% of the workl
 	  for path in $(IDLE_LAYOUT); do \
 	    [ -f $$path ] || fail "cannot run, no file $${path#$(ROOT)/}"; \
 	  done; \
-	  echo "dcw_top: workload on the RTL, for the dump span"; \
-	  $(call idle_rtl_sim,$(IDLE_WORK)/rtl.log,dcw_tb,$(IDLE_RTL_FILES),+test=workload +period_ns=1) || \
+	  echo "$(IDLE_LEVEL): workload on the RTL, for the dump span"; \
+	  $(call idle_rtl_sim,$(IDLE_WORK)/rtl.log,dcw_tb,$(IDLE_RTL_FILES),+test=workload +period_ns=$(IDLE_PERIOD_NS)) || \
 	    fail "cannot run, the RTL workload run failed (see $(IDLE_WORK:$(ROOT)/%=%)/rtl.log)"; \
 	  span=$$($(IDLE_CHECK) span $(IDLE_WORK)/rtl.log --margin $(IDLE_MARGIN)) || fail "$$span"; \
 	  read -r from to <<< "$$span"; \
-	  echo "dcw_top: workload on the routed netlists, dump from $$from to $$to ns"; \
+	  echo "$(IDLE_LEVEL): workload on the routed netlists, dump from $$from to $$to ns"; \
 	  start=$$SECONDS; \
 	  $(call idle_gate_sim,$(IDLE_WORK)/gate.log,idle_power_tb,$(IDLE_GATE_FILES), \
-	    +test=workload +period_ns=1 +dump_from_ns=$$from +dump_to_ns=$$to +dump=$(IDLE_WORK)/workload.vcd) || \
+	    +test=workload +period_ns=$(IDLE_PERIOD_NS) +dump_from_ns=$$from +dump_to_ns=$$to +dump=$(IDLE_WORK)/workload.vcd) || \
 	    fail "cannot run, the netlist workload run failed (see $(IDLE_WORK:$(ROOT)/%=%)/gate.log)"; \
-	  echo "dcw_top: netlist run took $$((SECONDS - start)) s, dump of $$(du -m $(IDLE_WORK)/workload.vcd | cut -f1) MB"; \
+	  echo "$(IDLE_LEVEL): netlist run took $$((SECONDS - start)) s, dump of $$(du -m $(IDLE_WORK)/workload.vcd | cut -f1) MB"; \
 	  $(call idle_power,$(IDLE_WORK),$(CHECKS_PENDING),$(IDLE_KEY))
 
 # ============================================================================

@@ -6,10 +6,12 @@
 # (its levels check). Both tops then go one after the other in one stream,
 # since a top's run needs some 25 GB, and the project's checks run beside
 # them. Each run has a fixed thread count, so that its figures repeat. A
-# miss leaves make failing, and every level and check still runs.
-SIGNOFF_LEVELS          := dcw_bank dcw_walker dcw_top dcw_bank_eco dcw_top_eco dcw_bank_meco dcw_top_meco
-SIGNOFF_PARTITIONS      := dcw_bank dcw_walker dcw_bank_eco dcw_bank_meco
-SIGNOFF_TOPS            := dcw_top dcw_top_eco dcw_top_meco
+# miss leaves make failing, and every level and check still runs. The
+# 1.1 GHz speed grade's levels join the same two steps.
+SIGNOFF_LEVELS          := dcw_bank dcw_walker dcw_top dcw_bank_eco dcw_top_eco dcw_bank_meco dcw_top_meco \
+                           dcw_bank_f1100 dcw_walker_f1100 dcw_top_f1100
+SIGNOFF_PARTITIONS      := dcw_bank dcw_walker dcw_bank_eco dcw_bank_meco dcw_bank_f1100 dcw_walker_f1100
+SIGNOFF_TOPS            := dcw_top dcw_top_eco dcw_top_meco dcw_top_f1100
 SIGNOFF_PARTITION_THREADS ?= 4
 SIGNOFF_TOP_THREADS       ?= 8
 
@@ -19,10 +21,12 @@ signoff_threads = $(if $(filter $(SIGNOFF_TOPS),$(1)),$(SIGNOFF_TOP_THREADS),$(S
 
 # The ECO revision starts from the base's routed bank and top, and the
 # metal ECO revision from the ECO revision's, so their layouts come after.
+# The speed grade has layouts of its own.
 signoff-layouts:
 	$(MAKE) --no-print-directory final-dcw_bank final-dcw_walker gds-dcw_top
 	$(MAKE) --no-print-directory eco-layout eco-views gds-dcw_top_eco
 	$(MAKE) --no-print-directory meco-layout meco-views gds-dcw_top_meco
+	$(MAKE) --no-print-directory final-dcw_bank_f1100 final-dcw_walker_f1100 gds-dcw_top_f1100
 
 $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
 	@mkdir -p $(BUILD)/signoff
@@ -36,18 +40,18 @@ signoff_stream = failed=0; \
                  for target in $(1); do $(MAKE) --no-print-directory $$target || failed=1; done; \
                  exit $$failed
 
-signoff-partitions: ## sign-off of the bank, the walker and both ECO banks, side by side
+signoff-partitions: ## sign-off of the bank, the walker, both ECO banks and the 1.1 GHz partitions, side by side
 	@$(MAKE) --no-print-directory -j 4 --output-sync=line $(addprefix signoff-,$(SIGNOFF_PARTITIONS))
 
-signoff-tops: ## sign-off of the base, the ECO and the metal ECO top, one after the other
+signoff-tops: ## sign-off of the base, the ECO, the metal ECO and the 1.1 GHz top, one after the other
 	@$(call signoff_stream,$(addprefix signoff-,$(SIGNOFF_TOPS)))
 
 signoff-checks:
-	@export CHECKS_IR=0; $(call signoff_stream,checks checks-eco checks-meco)
+	@export CHECKS_IR=0; $(call signoff_stream,checks checks-eco checks-meco checks-f1100)
 
 # The drop sums read the tops' sign-off reports.
 signoff-ir:
-	@$(call signoff_stream,checks-ir checks-ir-eco checks-ir-meco)
+	@$(call signoff_stream,checks-ir checks-ir-eco checks-ir-meco checks-ir-f1100)
 
 signoff: signoff-layouts ## rebuild every level to GDS, then sign-off and the project's checks
 	@echo "signoff: partitions started $$(date -u +%T)"

@@ -11,7 +11,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import pending
 
 LIMIT_PCT      = 15.0
-IDLE_MIN_NS    = 2000.0
+IDLE_MIN_CYCLES = 2000
 ANNOTATED_MIN  = 0.95
 LEVELS         = ("top", "u_walker", "u_bank0", "u_bank1", "u_bank2", "u_bank3")
 WINDOW_FIGURES = ("idle_start_ns", "idle_end_ns", "busy_start_ns", "busy_end_ns")
@@ -173,9 +173,9 @@ def judge(args):
         if share < ANNOTATED_MIN:
             misses.append(f"{name} window has {100 * share:.1f}% of pins annotated from the dump "
                           f"(at least {100 * ANNOTATED_MIN:.0f}%)")
-    idle_ns = figures["idle_end_ns"] - figures["idle_start_ns"]
-    if idle_ns < IDLE_MIN_NS:
-        misses.append(f"idle window {idle_ns / 1000:.2f} us (at least {IDLE_MIN_NS / 1000:.0f} us)")
+    idle_cycles = (figures["idle_end_ns"] - figures["idle_start_ns"]) / args.period_ns
+    if idle_cycles < IDLE_MIN_CYCLES - 0.5:
+        misses.append(f"idle window {idle_cycles:.0f} cycles (at least {IDLE_MIN_CYCLES})")
     overlap = min(figures["idle_end_ns"], figures["busy_end_ns"]) - max(figures["idle_start_ns"], figures["busy_start_ns"])
     if overlap > 0:
         misses.append(f"idle and busy windows overlap by {overlap:.1f} ns")
@@ -226,6 +226,7 @@ def main():
     command.add_argument("--idle", required=True, help="timer log of the idle window")
     command.add_argument("--busy", required=True, help="timer log of the busy window")
     command.add_argument("--corner", default="TT")
+    command.add_argument("--period-ns", type=float, default=1.0, help="clock period of the run")
     command.add_argument("--pending", help="file of open items to update")
     command.add_argument("--key", default="idle-power", help="key of this check's row")
     args = parser.parse_args()
