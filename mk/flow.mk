@@ -70,7 +70,8 @@ floorplan_inputs = $(call synth_netlist,$(1)) \
 place_inputs = $(BUILD)/$(1)/floorplan.stamp \
                $(addprefix $(FLOW_SCRIPTS)/, scan_common.tcl scan_stitch.tcl spare_cells.tcl eco_room.tcl \
                  place_repair.tcl path_util.tcl place_report.tcl place_check.tcl macro_util.tcl \
-                 layout_image.tcl)
+                 layout_image.tcl) \
+               $(if $(filter dcw_top_$(GRADE),$(1)),$(FLOW_SCRIPTS)/bus_plan_top.tcl)
 
 cts_inputs   = $(BUILD)/$(1)/place.stamp \
                $(addprefix $(FLOW_SCRIPTS)/, cts_prepare.tcl cts_repair.tcl stage_report.tcl \

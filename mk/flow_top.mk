@@ -20,7 +20,8 @@ top_part_gds   = $(foreach part,$(call partitions_of,$(1)),$(BUILD)/$(part)/fina
 
 # ---------------------------------------------------------------- stage inputs
 top_reports      = $(addprefix $(FLOW_SCRIPTS)/, stage_report.tcl report_top.tcl path_util.tcl)
-top_cts_inputs   = $(BUILD)/$(1)/place.stamp $(FLOW_SCRIPTS)/cts_top.tcl $(top_reports)
+top_cts_inputs   = $(BUILD)/$(1)/place.stamp $(FLOW_SCRIPTS)/cts_top.tcl $(top_reports) \
+                   $(if $(filter %_$(GRADE),$(1)),$(FLOW_SCRIPTS)/cts_skew_top.tcl)
 top_grt_inputs   = $(BUILD)/$(1)/cts.stamp $(FLOW_SCRIPTS)/grt_prepare_top.tcl $(FLOW_SCRIPTS)/grt_top.tcl \
                    $(FLOW_SCRIPTS)/grt_report.tcl \
                    $(top_reports)

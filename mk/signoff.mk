@@ -21,12 +21,14 @@ signoff_threads = $(if $(filter $(SIGNOFF_TOPS),$(1)),$(SIGNOFF_TOP_THREADS),$(S
 
 # The ECO revision starts from the base's routed bank and top, and the
 # metal ECO revision from the ECO revision's, so their layouts come after.
-# The speed grade has layouts of its own.
+# The speed grade has layouts of its own. A grade layout that stops leaves
+# the released levels to go on, and its own sign-off then fails on the
+# missing files.
 signoff-layouts:
 	$(MAKE) --no-print-directory final-dcw_bank final-dcw_walker gds-dcw_top
 	$(MAKE) --no-print-directory eco-layout eco-views gds-dcw_top_eco
 	$(MAKE) --no-print-directory meco-layout meco-views gds-dcw_top_meco
-	$(MAKE) --no-print-directory final-dcw_bank_f1100 final-dcw_walker_f1100 gds-dcw_top_f1100
+	-$(MAKE) --no-print-directory -k final-dcw_bank_f1100 final-dcw_walker_f1100 gds-dcw_top_f1100
 
 $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
 	@mkdir -p $(BUILD)/signoff

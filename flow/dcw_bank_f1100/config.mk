@@ -76,6 +76,10 @@ export ROUTE_SETUP_FLOOR     = -20
 export PRE_DETAIL_ROUTE_TCL  = $(DESIGN_DIR)/../scripts/route_check.tcl
 export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/../../tools/hooks/route_repair.tcl
 export ROUTE_HOLD_MARGIN     = $(HOLD_SLACK_MARGIN)
+# Sign-off's extraction read the grade's first routed bank 2.6 ps worse than
+# the route repair's, which left one lookup path 0.6 ps short, so the
+# repair keeps 10 ps of setup in hand.
+export ROUTE_SETUP_MARGIN    = 10
 # Decap cells carry M1 shapes that can break spacing to the routed wires,
 # so the rows are filled with plain fillers.
 export FILL_CELLS            = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R

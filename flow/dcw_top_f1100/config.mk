@@ -78,15 +78,22 @@ export POST_FLOORPLAN_TCL    = $(DESIGN_DIR)/../scripts/scan_swap.tcl
 # ---------------------------------------------------------------- placement
 export PLACE_DENSITY         = 0.45
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/../scripts/scan_stitch.tcl
-export POST_RESIZE_TCL       = $(DESIGN_DIR)/../scripts/place_repair.tcl
+# The grade plans the L2 wires across the bank row before the repair.
+export POST_RESIZE_TCL       = $(DESIGN_DIR)/../scripts/bus_plan_top.tcl
 export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/../scripts/place_report.tcl
 
 # ---------------------------------------------------------------- clock tree
 # The tree builder spends skew on data paths unless bounded, and the flops
 # at the ports must stay within 50 ps of the mean arrival.
-export CTS_ARGS              = -max_skew 40
+# At the grade the tree is built of SLVT buffers. Every port budget counts
+# from a register's late arrival against another's early one, so 5% of the
+# RVT tree's 420 ps came off each port path twice over. The list goes in
+# CTS_ARGS, which takes the place of the flow's own tree settings.
+export CTS_ARGS              = -max_skew 40 \
+                               -buf_list "BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL"
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL          = $(DESIGN_DIR)/../scripts/cts_top.tcl
+export CTS_SKEW_TCL          = $(DESIGN_DIR)/../scripts/cts_skew_top.tcl
 export HOLD_SLACK_MARGIN     = 15
 
 # ---------------------------------------------------------------- routing

@@ -59,6 +59,13 @@ proc pin_arrival {pin corner} {
 }
 
 estimate_parasitics -placement
+
+# A speed grade may move branches of the tree first (CTS_SKEW_TCL).
+if {[info exists ::env(CTS_SKEW_TCL)]} {
+  source $::env(CTS_SKEW_TCL)
+  estimate_parasitics -placement
+}
+
 set sinks [dict get [::clock_arrival::sinks clk] slow]
 set top_mean [expr {[tcl::mathop::+ {*}[dict values $sinks]] / [dict size $sinks]}]
 foreach inst [get_cells *] {
