@@ -79,6 +79,7 @@ proc input_net {inst} {
 }
 
 set count 0
+set drops {}
 foreach term [concat $inputs $outputs] {
   set x [pin_x $term]
   set port [port_buffer $term]
@@ -101,6 +102,7 @@ foreach term [concat $inputs $outputs] {
   }
   set drop [$block findInst [get_full_name $drop]]
   place_at $drop $x $drop_y
+  dict set drops [$term getName] $drop
   $port setDoNotTouch 1
   [$term getNet] setDoNotTouch 1
   $drop setDoNotTouch 1
@@ -108,6 +110,64 @@ foreach term [concat $inputs $outputs] {
   incr count
 }
 utl::info FLW 950 "Bus plan: $count L2 nets cross the bank row straight on kept wires."
+
+# ---------------------------------------------------------------- fill enable tree
+# l2_fill_valid enables the fill register's 86 clock gates, spread under
+# banks 1 and 2. Repair grew a tree four buffers deep for it, about 100 ps.
+# The tree is taken down, and the drop buffer drives one buffer for each run
+# of at most 20 loads along x, at the run's middle.
+set drop [dict get $drops l2_fill_valid]
+$drop setDoNotTouch 0
+replace_cell [$drop getName] BUFx16f_ASAP7_75t_SL
+set trunk [output_net $drop]
+set tree {}
+set nets [list $trunk]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+      lappend tree [$inst getName]
+      lappend nets [output_net $inst]
+    }
+  }
+}
+if {[llength $tree]} {
+  remove_buffers {*}$tree
+}
+set loads {}
+foreach iterm [$trunk getITerms] {
+  if {[$iterm isInputSignal]} {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend loads [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [$iterm getInst] [$iterm getMTerm]]
+  }
+}
+set loads [lsort -real -index 0 $loads]
+set run_size 20
+set runs [expr {([llength $loads] + $run_size - 1) / $run_size}]
+set per_run [expr {([llength $loads] + $runs - 1) / $runs}]
+for {set run 0} {$run < $runs} {incr run} {
+  set group [lrange $loads [expr {$run * $per_run}] [expr {($run + 1) * $per_run - 1}]]
+  set pins {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load $group {
+    lassign $load x y inst mterm
+    lappend pins [get_pins [$inst getName]/[$mterm getName]]
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set branch [insert_buffer -load_pins $pins -buffer_cell BUFx12f_ASAP7_75t_SL \
+    -buffer_name l2_fill_valid_branch -net_name l2_fill_valid_branched]
+  set branch [$block findInst [get_full_name $branch]]
+  place_at $branch [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+  $branch setDoNotTouch 1
+  [output_net $branch] setDoNotTouch 1
+}
+$drop setDoNotTouch 1
+$trunk setDoNotTouch 1
+utl::info FLW 954 "Bus plan: l2_fill_valid drives [llength $loads] loads through $runs branch buffers, [llength $tree] repair buffers taken out."
 
 # ---------------------------------------------------------------- fill clock gates
 # The fill register's clock gates take l2_fill_valid as their enable, 550 ps
