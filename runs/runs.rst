@@ -13,7 +13,9 @@ router's violation count, and area the standard-cell area in um2. A dash
 means the stage did not produce the figure. A commit marked (step) names the
 commit that holds the last of a series of settings tried in turn, each of
 them built and judged before the next, and its record gives each step.
-The clean-1, clean-5, clean-6 and clean-7 rows give the sign-off command's own
+The f1100 rows are runs of the 1.1 GHz speed grade's levels, whose run
+records are dcw_bank_f1100 final-1 (both partitions) and dcw_top_f1100 grt-1
+(the top, with each step). The clean-1, clean-5, clean-6 and clean-7 rows give the sign-off command's own
 slack of each level in the clean make signoff (signoff-clean-1.rst,
 signoff-clean-5.rst, signoff-clean-6.rst, signoff-clean-7.rst), and its DRC
 count.
@@ -561,3 +563,53 @@ count.
      - \-
      - 0
      - 2848.4
+   * - f1100-1
+     - 51fc963
+     - dcw_walker_f1100
+     - routed, views
+     - +7.5
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 1955.6
+   * - f1100-1
+     - 51fc963
+     - dcw_bank_f1100
+     - routed, views
+     - +2.1
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 2807.7
+   * - f1100-1
+     - 51fc963
+     - dcw_top_f1100
+     - global route
+     - -103.4
+     - -6217.3
+     - +15.0
+     - 0
+     - \-
+     - 2666.1
+   * - f1100-2
+     - 7387571
+     - dcw_bank_f1100
+     - routed, views, 10 ps route margin
+     - +10.4
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 2806.9
+   * - f1100-2
+     - b2dd516 (step)
+     - dcw_top_f1100
+     - routed, GDS
+     - +10.8
+     - 0
+     - +16.2
+     - 0
+     - 0
+     - 3052.9
