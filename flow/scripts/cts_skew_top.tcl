@@ -7,11 +7,12 @@
 # into the cycle from L2, and each gate sees the clock one gated branch
 # (about 40 ps) and the tree's derate before the registers that the port
 # budget counts from. Each of these gates gets its clock through delay
-# buffers, so that it and its registers take the edge later. The register's
-# outputs into the banks kept over 40 ps at global route with two of them,
-# and three leave the gates about 20 ps more.
+# buffers, so that it and its registers take the edge later. The fill
+# register's flops are port registers, which sign-off keeps within 5% of
+# the period of the mean arrival: three buffers put them 54.7 ps after it,
+# two 32.8 ps.
 set fill_delay_cell BUFx4_ASAP7_75t_SL
-set fill_delay_count 3
+set fill_delay_count 2
 set block [ord::get_db_block]
 set delayed 0
 foreach inst [$block getInsts] {
