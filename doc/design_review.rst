@@ -37,6 +37,15 @@ was read later by the metal ECO stage (R27), and the command's structure
 check refused the [[allow]] entries that the plan gave the spares' constant
 outputs, because it reports no such output, so the configurations hold none.
 
+Rows G1 to G13 come from a review of the 1.1 GHz speed grade plan by one
+reviewer, who read only the requirements and the changed plan (section 13 of
+the specification with its locked limits and constraints) and worked cases by
+reading. It was held after the grade's partitions had first been routed and
+while the grade's top was being closed, not before the layout work. The fix
+column of the G rows gives the plan as it was then built, and their last
+column the sign-off or project check and the run record that give each
+result.
+
 +------+----------------------------------------+----------+------------------------------------+------------------------------+
 | Row  | Failing case                           | Severity | Fix                                | Covered by                   |
 +======+========================================+==========+====================================+==============================+
@@ -320,4 +329,199 @@ outputs, because it reports no such output, so the configurations hold none.
 |      | cycles after arrival in the ECO        |          | eco_arb stops one cycle before the | in the win cycle.            |
 |      | revision, 8 in the metal ECO revision) |          | win, as the checks of the ECO      |                              |
 |      | is not tested.                         |          | revision do.                       |                              |
++------+----------------------------------------+----------+------------------------------------+------------------------------+
+| G1   | Interface delays taken as shares of    | low      | None needed for the delays, which  | Sign-off port budgets of     |
+|      | the 909 ps cycle would give the        |          | stay in ps in the top's limits and | dcw_walker_f1100 (PASS) and  |
+|      | sequencer request 364 ps instead of    |          | constraints. Section 13.3 keeps    | dcw_top_f1100 (run record    |
+|      | 400, the MMU 455 instead of 500, the   |          | the walker's pass-through budgets  | dcw_top_f1100-grt-1).        |
+|      | L2 fill 500 instead of 550 and the L2  |          | at 450, 500 and 600 ps and moves   |                              |
+|      | request 455 instead of 500, 36 to 50   |          | no time between the walker and the |                              |
+|      | ps kinder than the requirements. The   |          | top (G5).                          |                              |
+|      | plan keeps the ps in the top's limits  |          |                                    |                              |
+|      | and constraints and in the walker's    |          |                                    |                              |
+|      | pass-through budgets of 450, 500 and   |          |                                    |                              |
+|      | 600 ps. Only scan and the register     |          |                                    |                              |
+|      | port take 45% of their periods.        |          |                                    |                              |
++------+----------------------------------------+----------+------------------------------------+------------------------------+
+| G2   | At the grade's power the released bank | medium   | Not as proposed. The grade's bank  | ir check of the              |
+|      | drops 1.55% on VDD, over the 1.5% per  |          | was built at a 4.32 um M5 and M6   | dcw_bank_f1100 sign-off run  |
+|      | level, and 1.496% on VSS, only 0.03 mV |          | strap pitch without centred tag    | of 2026-12-24. Drop-sum      |
+|      | under it. The plan handles this with   |          | SRAM straps, and sign-off read     | check with the top's         |
+|      | an M5 strap of each rail centred on    |          | 0.95% on VDD and 1.30% on VSS      | sign-off figure (run record  |
+|      | every tag SRAM. Its 6.5 mV for a       |          | against 1.5%. Section 13.5 gives   | dcw_top_f1100-grt-1).        |
+|      | centred strap is a VSS figure, and the |          | the derivation as an estimate and  |                              |
+|      | nearest VDD strap (0.31 um) gave 7.76  |          | says that the per-level limit      |                              |
+|      | mV, 1.22% at grade power. The plan     |          | bounds each sum to 3%.             |                              |
+|      | also moves the core pitch to 4.32 um,  |          |                                    |                              |
+|      | which adds a quarter more M5 straps on |          |                                    |                              |
+|      | a bank with its S8 loop at -41.5 ps,   |          |                                    |                              |
+|      | while the logic drops only 2.3 mV      |          |                                    |                              |
+|      | (0.33%) at 5.4 um. The sum needs no    |          |                                    |                              |
+|      | check of its own, because 1.5% per     |          |                                    |                              |
+|      | level bounds a top and a partition to  |          |                                    |                              |
+|      | 3%.                                    |          |                                    |                              |
++------+----------------------------------------+----------+------------------------------------+------------------------------+
+| G3   | Section 9.4 keeps 30 ps on the S8 loop | medium   | Section 13.7 reads the S8 loop     | Run record                   |
+|      | for the ECO's term. Section 13.2 aims  |          | from the bank's final report,      | dcw_bank_f1100-final-1 (S8   |
+|      | the 30 ps only at the path from the    |          | +86.0 ps at SS. No script of the   | line of the final report,    |
+|      | tag read registers (+25.7 ps) and      |          | project holds it to 30 ps. The ECO | ECO trial).                  |
+|      | gives the two paths from the lookup    |          | trial ran with the grade's bank    |                              |
+|      | word (-41.5 and -34.2 ps) no target,   |          | constraints and gave 38 cells      |                              |
+|      | so a bank that closes them at +5 ps    |          | added (4 flops), 2 removed, +6.5   |                              |
+|      | passes sign-off and leaves the ECO 25  |          | ps at SS after the ECO repair and  |                              |
+|      | ps short. Section 13.7 records the     |          | +73.6 ps on the S8 loop, flow      |                              |
+|      | slacks but names no constraints, pass  |          | figures that are not signed off. A |                              |
+|      | figure or record for the trial. Its    |          | failed trial stands as a miss      |                              |
+|      | fallback, a rebuild with the ECO's     |          | instead of a rebuild.              |                              |
+|      | RTL, is not an ECO as the requirements |          |                                    |                              |
+|      | define one (one script on the routed   |          |                                    |                              |
+|      | database, frozen tree and grid, at     |          |                                    |                              |
+|      | most 200 cells).                       |          |                                    |                              |
++------+----------------------------------------+----------+------------------------------------+------------------------------+
+| G4   | At 0.909 ns the S10 grant has -24.8    | high     | The spare cycle is not taken in    | Sign-off setup of            |
+|      | ps, the S10 data -0.5 ps and S5 -0.0   |          | release 1.3. A class short after   | dcw_top_f1100 with the       |
+|      | ps, and the locked testbench rules out |          | three attempts stands pending with | grade's partition views (run |
+|      | the spare cycle. Section 13 says so,   |          | its best figure, and the spare     | record dcw_top_f1100-grt-1). |
+|      | but section 13.8 makes the spare cycle |          | cycle is the step after this       | Flat timing of the grade.    |
+|      | the next step after three attempts,    |          | release, as a change of the        |                              |
+|      | and a cycle-exact patch on a crossing  |          | interface (section 13.10). The     |                              |
+|      | would move logic across pins that the  |          | return crossbar stands beside the  |                              |
+|      | grade keeps. The figures run end to    |          | walker, as section 6.3 places it.  |                              |
+|      | end through the 1.0 GHz views and      |          | The top closed in the flow on its  |                              |
+|      | borrow the partitions' margins         |          | fourth attempt, +10.8 ps at SS     |                              |
+|      | (ret_lane +31.4, ret_grant -3.9, lane  |          | routed (section 13.9).             |                              |
+|      | outputs +39.5, lookup inputs -6.4 ps). |          |                                    |                              |
+|      | The top's own part of the S10 grant is |          |                                    |                              |
+|      | then 52.3 ps over its share, and that  |          |                                    |                              |
+|      | of S5 33.1 ps. Section 13.2 puts the   |          |                                    |                              |
+|      | return crossbar registers between the  |          |                                    |                              |
+|      | banks and section 13.6 puts the        |          |                                    |                              |
+|      | crossbar beside the walker.            |          |                                    |                              |
++------+----------------------------------------+----------+------------------------------------+------------------------------+
+| G5   | Section 13.3 says that the top used 77 | high     | The walker gets no extra time and  | Sign-off port budgets and    |
+|      | of its 100 ps on the MMU input and     |          | keeps 450, 500 and 600 ps. The     | skew at port registers of    |
+|      | 22.5 of its 50 ps on the sequencer     |          | arrival difference is not measured | dcw_top_f1100 (run record    |
+|      | input, so the walker could take 20 and |          | apart. The top's clock tree is     | dcw_top_f1100-grt-1). Flat   |
+|      | 25 ps more. The end-to-end figures of  |          | built of SLVT buffers (section     | timing of the grade.         |
+|      | section 13.2 disagree. The MMU input   |          | 13.9), the walker passed sign-off  |                              |
+|      | is -78.6 ps at the top against -64.3   |          | at its budgets and the routed top  |                              |
+|      | ps in the walker, and the sequencer    |          | has +10.8 ps at SS in the flow.    |                              |
+|      | input -8.8 ps against -0.1 ps, so the  |          |                                    |                              |
+|      | top's part runs 14.3 and 8.7 ps over   |          |                                    |                              |
+|      | its share instead of 23 and 27.5 ps    |          |                                    |                              |
+|      | under. The gap of about 37 ps on both  |          |                                    |                              |
+|      | points to the walker's registers       |          |                                    |                              |
+|      | seeing the clock earlier than the      |          |                                    |                              |
+|      | top's mean arrival, which neither      |          |                                    |                              |
+|      | level's budget counts. A walker closed |          |                                    |                              |
+|      | at its 600 ps budget then fails at the |          |                                    |                              |
+|      | top by about 14 ps, and by about 34 ps |          |                                    |                              |
+|      | with 20 ps more.                       |          |                                    |                              |
++------+----------------------------------------+----------+------------------------------------+------------------------------+
+| G6   | Several closures of section 13.2 rest  | high     | The closures are sized from their  | Sign-off setup of            |
+|      | on placement, but the wire column      |          | cells and win the S8, address and  | dcw_walker_f1100 (+10.5 ps)  |
+|      | bounds what placement can give. The    |          | MMU paths in their logic.          | and dcw_bank_f1100 (run      |
+|      | walker MMU input (-64.3 ps) has 9.8 ps |          | lookup_busy gets no placement of   | record                       |
+|      | of wire, the walker address path       |          | its own and the lane registers     | dcw_bank_f1100-final-1), and |
+|      | (-71.6 ps) 2.5 ps and the S8 path from |          | stay where the lane outputs need   | of dcw_top_f1100 (S5).       |
+|      | the lookup word (-41.5 ps) 8.8 ps.     |          | them (section 13.8). The walker    |                              |
+|      | Their cells must then give 21% of      |          | routed at +7.5 ps and the bank at  |                              |
+|      | 255.5 ps, 8.4% of 823.0 ps and 4.1% of |          | +10.4 ps in the flow, and both     |                              |
+|      | 791.0 ps (7.9% for the 30 ps of G3).   |          | passed sign-off.                   |                              |
+|      | The plan also places lookup_busy both  |          |                                    |                              |
+|      | at the compare and at the south edge,  |          |                                    |                              |
+|      | and moves the lane registers to the    |          |                                    |                              |
+|      | adder outputs, which takes from the    |          |                                    |                              |
+|      | +39.5 ps of the lane outputs that      |          |                                    |                              |
+|      | holds S5 at 0.0 ps.                    |          |                                    |                              |
++------+----------------------------------------+----------+------------------------------------+------------------------------+
+| G7   | The top's L2 fill in has -63.5 ps with | high     | The fill clock gates are SLVT and  | Sign-off setup, gating and   |
+|      | 61.2 ps of wire, and moving the fill   |          | take the clock edge through two    | port skew checks of          |
+|      | register only trades slack with the    |          | delay buffers, so that it arrives  | dcw_top_f1100 (run record    |
+|      | fill distribution, ending near -43 ps  |          | closer to that of their registers. | dcw_top_f1100-grt-1). Clock  |
+|      | (section 13.2). Gates at the L2 pins   |          | Three buffers met setup but put    | port check of dcw_top_f1100, |
+|      | and l2_fill_valid on M7 remove at most |          | the fill register 54.7 ps after    | which now runs and misses on |
+|      | the wire and leave -2.3 ps. From its   |          | the mean arrival, over sign-off's  | the walker's root gate       |
+|      | launch of 949.2 ps and slack of -63.5  |          | port skew limit of 45.5 ps. The L2 | alone.                       |
+|      | ps the gate's clock, less its setup,   |          | nets are planned straight over the |                              |
+|      | lies about 177 ps before the mean      |          | bank row, and the enable tree of   |                              |
+|      | register arrival, and no step of the   |          | l2_fill_valid as one drop buffer   |                              |
+|      | plan moves it.                         |          | and a branch buffer for each run   |                              |
+|      |                                        |          | of at most 20 loads. The first run |                              |
+|      |                                        |          | gave -103.4 ps and the routed top  |                              |
+|      |                                        |          | +12.5 ps at SS (section 13.9).     |                              |
++------+----------------------------------------+----------+------------------------------------+------------------------------+
+| G8   | The walker MMU input replaces its hold | medium   | The hold buffer stays and the      | Sign-off hold at FF and skew |
+|      | buffer by skew on the paddr leaf. The  |          | paddr leaf stays balanced (section | at port registers of         |
+|      | paddr registers capture mmu_rsp_paddr, |          | 13.2). The class closed in its     | dcw_walker_f1100 (PASS).     |
+|      | whose minimum input delay is 0 ps in   |          | logic, and the grade's walker      |                              |
+|      | the grade's walker constraints. A      |          | passed sign-off with +11.1 ps of   |                              |
+|      | later paddr clock gains setup but      |          | hold.                              |                              |
+|      | loses the same hold at FF with the     |          |                                    |                              |
+|      | buffer gone, and an earlier one costs  |          |                                    |                              |
+|      | setup on the -64.3 ps class. The skew  |          |                                    |                              |
+|      | also falls on port registers, whose    |          |                                    |                              |
+|      | skew sign-off checks, and on every     |          |                                    |                              |
+|      | path that paddr launches.              |          |                                    |                              |
++------+----------------------------------------+----------+------------------------------------+------------------------------+
+| G9   | Section 13.4 keeps 100 ps of insertion | medium   | Not changed. The insertion budget  | Sign-off clock gating check  |
+|      | in the walker's root-gate budget and   |          | stays 100 ps at SS, and section    | of dcw_walker_f1100 (PASS).  |
+|      | says that a tree past 100 ps takes the |          | 13.4 counts the margin from it,    | Clock port check of          |
+|      | difference off the +15.0 ps. That      |          | +4.4 ps (estimate), with the       | dcw_walker_f1100 (pending,   |
+|      | +15.0 ps was measured with 89.4 ps     |          | gate's setup and derate at about   | 122.3 ps).                   |
+|      | below the gate, so every ps above 89.4 |          | 97 ps. The grade's walker passed   |                              |
+|      | comes off it. A tree at the 100 ps     |          | sign-off's gating check. Its clock |                              |
+|      | budget leaves +4.4 ps, and the         |          | port check reads 122.3 ps and      |                              |
+|      | four-buffer tree of section 9.4 (129   |          | stands pending.                    |                              |
+|      | ps) gives -24.6 ps. With 89.4 ps of    |          |                                    |                              |
+|      | insertion the gate's setup and derate  |          |                                    |                              |
+|      | take about 97 ps, not the 50 ps        |          |                                    |                              |
+|      | allowed.                               |          |                                    |                              |
++------+----------------------------------------+----------+------------------------------------+------------------------------+
+| G10  | Section 9.4 gives the bank's gating    | low      | Section 13.4 names the layout and  | Sign-off clock gating check  |
+|      | check +35.0 ps at SS on the routed     |          | run behind each figure (+35.0 ps   | of dcw_bank_f1100 (run       |
+|      | bank, and section 13.2 gives +22.7 ps  |          | before release 1.1, +22.7 and -9.2 | record                       |
+|      | for the same class from wake at 1.0    |          | ps on the release 1.2 sign-off     | dcw_bank_f1100-final-1).     |
+|      | GHz. At +35.0 ps the grade passes with |          | database). The wake budget stays   | Sign-off setup of            |
+|      | +3.2 ps unchanged, and at +22.7 ps it  |          | 0.65 of the period (591 ps), so no | dcw_top_f1100 (wake).        |
+|      | misses by 9.2 ps. Section 13.4 leaves  |          | budget moves, and the grade's bank |                              |
+|      | open whether the insertion below the   |          | passed sign-off with it.           |                              |
+|      | gate shrinks or 10 ps of the wake      |          |                                    |                              |
+|      | budget moves, and a budget of 581 ps   |          |                                    |                              |
+|      | no longer follows from the period as   |          |                                    |                              |
+|      | the bank's constraints state.          |          |                                    |                              |
++------+----------------------------------------+----------+------------------------------------+------------------------------+
+| G11  | The grade's bank and walker limits     | medium   | The sign-off configurations of     | Sign-off setup and hold in   |
+|      | time a shift mode at 10 ns, but the    |          | dcw_bank_f1100 and                 | shift mode of                |
+|      | grade has shift constraints only for   |          | dcw_walker_f1100 use the shift     | dcw_walker_f1100 (PASS) and  |
+|      | the top, and section 13 names none for |          | constraints of the 1.0 GHz         | dcw_bank_f1100.              |
+|      | the partitions. Their shift timing     |          | partitions, since shift runs at 10 |                              |
+|      | then runs on constraints that the plan |          | ns in both grades (section 13.3).  |                              |
+|      | does not name, or not at all, and a    |          |                                    |                              |
+|      | check that cannot run fails.           |          |                                    |                              |
++------+----------------------------------------+----------+------------------------------------+------------------------------+
+| G12  | The closures put BUFx8 SLVT repeaters  | medium   | Not changed. Section 13.6 holds    | SLVT share and idle power    |
+|      | on the long buses (515 fill bits, 4 x  |          | every grade level to the 35% SLVT  | checks of each grade level.  |
+|      | 268 return bits and the lane buses),   |          | share and the idle power limit by  | ir check of dcw_top_f1100    |
+|      | at least one a bit or some 1,600       |          | the project's checks, and the      | (run record                  |
+|      | cells, 8% of the top's 20,834, and     |          | top's IR figure comes from its     | dcw_top_f1100-grt-1).        |
+|      | SLVT on many cones. Section 13 gives   |          | sign-off with the grade's cells    |                              |
+|      | no SLVT count against the 35% limit    |          | (section 13.5).                    |                              |
+|      | and no idle figure at 0.909 ns. The    |          |                                    |                              |
+|      | added leakage raises the idle share,   |          |                                    |                              |
+|      | because it is the same in the busy and |          |                                    |                              |
+|      | idle windows. The top's IR terms (1.13 |          |                                    |                              |
+|      | and 1.26%) scale only with the clock   |          |                                    |                              |
+|      | and leave 0.24 points to the 1.5% per  |          |                                    |                              |
+|      | level.                                 |          |                                    |                              |
++------+----------------------------------------+----------+------------------------------------+------------------------------+
+| G13  | The S5 budget of section 13.3 keeps 35 | low      | Section 13.3 takes 53 ps, 5% of    | Sign-off setup of            |
+|      | ps of OCV for about 700 ps of clock    |          | the released S5's 1,068 ps of      | dcw_top_f1100 (S5), run      |
+|      | and data. The released S5 at the grade |          | launch clock and data with no      | record dcw_top_f1100-grt-1.  |
+|      | has 549.3 ps of launch latency and     |          | credit for the common clock, as an | Routed top +10.8 ps at SS in |
+|      | 518.2 ps of cells and wire. Unless     |          | estimate, which leaves 224 ps for  | the flow.                    |
+|      | most of that latency is common with    |          | logic.                             |                              |
+|      | the capture clock, 5% of the launch    |          |                                    |                              |
+|      | side is 53 ps, and the 242 ps left for |          |                                    |                              |
+|      | logic is at least 18 ps too high.      |          |                                    |                              |
 +------+----------------------------------------+----------+------------------------------------+------------------------------+

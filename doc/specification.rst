@@ -905,8 +905,9 @@ Left for logic 180  arbitration and the 4:1 lane multiplexer
 The arbitration also needs lookup_ready of every bank in the same cycle.
 lookup_ready is a bank flop, but from u_bank3 it crosses the same 390 um back
 to the crossbar, so that path and the lane_grant budget are checked in the
-first placed timing of the top together with the lane data. If S5 comes out
-short, the spare pipeline cycle of section 3.1 goes there. The first
+first placed timing of the top together with the lane data. In the 1.0 GHz
+plan, if S5 comes out short, the spare pipeline cycle of section 3.1 goes
+there. The speed grade does not take it (section 13). The first
 placement of the top left S5 with a setup slack of +124 ps at SS.
 
 9.4 Bank loop and root-gate enables
@@ -927,9 +928,11 @@ bank's own pending state, from registers behind the gate, with wake and
 flush from the top, whose input delays of 650 and 600 ps (section 9.2) count
 from the mean clock arrival of the bank's registers, as every port budget
 does. The clock gating check at the root gate therefore times the whole
-insertion delay below the gate. On the routed bank it passes with +35.0 ps
-at SS, on the path from wake through one OR3 (the gate takes 150.4 ps at SS
-to its slowest port register). The walker's enable takes seq_req_valid,
+insertion delay below the gate. On a routed bank that preceded release 1.1
+it passed with +35.0 ps at SS, a layout that no run record keeps, on the
+path from wake through one OR3 (the gate takes 150.4 ps at SS
+to its slowest port register). The release 1.2 sign-off database gives +22.7 ps
+on the same check (section 13.4). The walker's enable takes seq_req_valid,
 which has the earliest input delay of any enable, and so it alone needs the
 budget above.
 
@@ -949,7 +952,7 @@ pending, every root gate is closed, so only the clock up to the root gates and
 the ungated synchronizers, reset registers and wake logic toggle.
 Standard-cell power in that state must be at most 15% of that of the sustained
 workload. The workload run of the testbench marks a busy window and an idle
-window of at least 2 us for the power analysis.
+window of at least 2,000 cycles (2 us at 1.0 GHz) for the power analysis.
 
 11 Verification
 ===============
@@ -1333,3 +1336,498 @@ The metal ECO's testbench patch makes eco_arb check the eight-cycle holds of
 the interface specification, with CTRL clears 0 to 7 cycles after a fill
 reached the arbiter. It runs on the metal ECO RTL and its netlists, and
 ``make meco-bench-eco-check`` requires it to fail on the four-cycle ECO RTL.
+
+13 Speed grade
+==============
+
+The speed grade is the base revision closed at 1.1 GHz, a period of 0.909
+ns. It is built as three levels of its own (dcw_bank_f1100, dcw_walker_f1100
+and dcw_top_f1100) from the frozen RTL of the base revision, on the outlines,
+pins, macro places and routing layers of the 1.0 GHz levels. It is cycle-exact
+with the base revision, and the hit latency stays 11 cycles. The spare
+pipeline cycle of section 3.1 is not taken in release 1.3, because it
+changes what the sequencer sees and the locked testbench checks the base
+cycles (section 13.10). The ECO revisions are not built at 1.1 GHz in this
+release.
+
+Unless stated otherwise, the figures at 0.909 ns in this section come from a
+static timing analysis at SS of the release 1.2 sign-off databases and their
+sign-off extraction (run record signoff clean-7) with the grade's
+constraints, with no change to any layout. The top is timed there with the
+1.0 GHz views of its partitions. Figures marked as estimates are derived by
+hand. Sections 13.7 to 13.9 give the results of the grade's own layouts.
+
+13.1 Targets
+------------
+
+The targets of the grade are given in the following table. Every target of
+section 1.2 that the table does not name is unchanged.
+
+======================== ===============================================================
+Target                   Value
+======================== ===============================================================
+clk                      0.909 ns in func mode, 10 ns in shift mode
+clk_reg                  20 ns
+Interface delays         in ps as in the interface specification, section 1 (sequencer
+                         request in 400, descriptor return and seq_req_ready out 450,
+                         MMU in and out 500, L2 fill in 550, L2 request out 500)
+Register port and scan   45% of the period of their clock
+Maximum delays           at most one period (0.909 ns) for every crossing and reset
+SRAM power for IR        fakeram_256x128 8.8 mW, fakeram7_128x64 3.3 mW, fakeram_32x46
+                         2.2 mW
+Static IR drop           at most 1.5% per level and at most 3% per rail for the sum of
+                         the top and a partition
+Outlines                 those of the 1.0 GHz levels
+Hit latency              11 cycles, as the base revision
+======================== ===============================================================
+
+The interface delays stay in ps because the wires and logic outside the block
+do not become faster with its clock. The SRAM powers are those of section 7
+scaled with the clock.
+
+13.2 Path classes
+-----------------
+
+Every class of path was taken from the worst path that the class has in the
+release 1.2 databases. The tables give its slack at 1.0 GHz with the 1.0 GHz
+constraints (column 1.0) and at 0.909 ns with the grade's constraints
+(column 0.909), in ps at SS. Cells
+include every repeater and, at the top, the clock-to-output and setup arcs of
+the partition views. Wire is the interconnect alone. Launch is the arrival at
+the startpoint, which is the clock latency for a register and the input delay
+above the mean clock arrival for a port.
+
+The classes of the partitions are listed in the following table.
+
+============================== ====== ===== ==== ====== ====== ==========================================
+Class                          1.0    Cells Wire Launch 0.909  Closure
+============================== ====== ===== ==== ====== ====== ==========================================
+bank S8 loop from the tag      +116.7 679.7 9.9  309.2  +25.7  SLVT and sizing on the tag and gen
+read registers (s8_tag_word                                    compare, since section 9.4 asks for
+to the miss order)                                             30 ps
+bank S8 loop from the lookup   +49.5  791.0 8.8  283.8  -41.5  SLVT and sizing on the fill-buffer
+word (s8_word to lookup_busy)                                  match and allocation (section 13.8)
+bank S8 word to fill-buffer    +56.8  741.8 14.2 295.2  -34.2  as the row above
+flops
+bank port arbiter              +165.4 617.1 19.6 320.3  +74.4  none needed
+(arrival_entry to entry_state)
+bank fill steps to tag SRAM    +60.0  715.9 22.3 300.6  -31.0  SLVT and sizing on the tag_set select,
+(tag_set to ce_in)                                             registers placed at the SRAM pins
+bank data read (data SRAM to   +575.9 64.0  1.3  465.7  +484.9 none needed
+ret_data)
+bank return out (ret_lane)     +54.1  69.6  0.3  285.2  +31.4  none needed
+bank lookup input              +16.4  156.1 6.4  939.1  -6.4   sizing behind the pins (section 13.8)
+(lookup_valid to lookup_busy)
+bank fill input (fill_data to  +17.9  171.9 15.4 839.1  -14.0  buffer tree of fill_valid and the
+entry_data)                                                    entry enables sized up
+bank grant input (ret_grant    +28.0  221.9 20.6 839.1  -3.9   SLVT on the grant cone
+to entry_state)
+bank root gate (wake to ENA)   +22.7  81.3  2.4  839.1  -9.2   wake budget kept (section 13.4)
+bank scan out                  +328.4 69.5  1.5  309.7  +278.4 none needed
+walker address path (sum_base  +19.4  823.0 2.5  261.4  -71.6  SLVT and sizing on the pbase + offset
+to lane_addr)                                                  adder
+walker MMU input (mmu_rsp_id   +26.7  255.5 9.8  777.0  -64.3  the id compare and the paddr enables in
+to paddr)                                                      SLVT, the hold buffer kept and the
+                                                               paddr leaf balanced
+walker MMU output              +164.4 121.3 0.8  260.5  +73.4  none needed
+walker sequencer input         +90.9  351.2 13.5 627.0  -0.1   sizing on the skid enables
+(seq_req_valid to skid_index)
+walker lane_grant input        +69.8  261.5 7.6  726.9  +28.8  none needed
+walker register input (cfg_req +16.0  237.5 5.2  827.0  -15.8  sizing on the command register enables
+to command_data)
+walker root gate               +106.0 220.6 7.5  627.0  +15.0  section 13.4
+(seq_req_valid to ENA)
+walker scan out                +360.9 54.3  0.2  281.6  +310.9 none needed
+============================== ====== ===== ==== ====== ====== ==========================================
+
+The classes of the top are listed in the following table.
+
+============================== ====== ===== ==== ====== ====== ==========================================
+Class                          1.0    Cells Wire Launch 0.909  Closure
+============================== ====== ===== ==== ====== ====== ==========================================
+MMU input to the walker        +12.4  46.0  30.9 899.2  -78.6  walker closed at its 600 ps budget,
+(mmu_rsp_id[3])                                                top clock tree of SLVT buffers
+                                                               (section 13.9)
+L2 fill in (l2_fill_valid to   +27.5  154.3 61.2 949.2  -63.5  L2 nets planned over the bank row, fill
+the fill clock gate)                                           clock gates in SLVT behind delay
+                                                               buffers (section 13.9)
+S10 grant (u_bank3 ret_lane to +66.2  403.4 44.0 555.2  -24.8  return crossbar beside the walker
+u_bank0 ret_grant)                                             (section 6.3), grant logic in SLVT
+S10 data (u_bank0 ret_answer   +90.5  595.1 43.0 565.6  -0.5   return buses on M6 and M7 with
+to desc_ret_data)                                              repeaters at the spacing of section 13.6
+fill distribution (u_fill to   +68.6  508.6 36.9 500.3  -22.4  fill bus on M7 with SLVT repeaters at
+u_bank0 fill_data)                                             the spacing of section 13.6
+bank-to-walker handshake       +82.8  305.2 43.8 569.5  -8.2   lookup_ready of u_bank3 on M7, the
+(u_bank3 lookup_ready to                                       arbitration in SLVT beside the walker
+lane_grant[1])
+S5 (u_walker lane_valid to     +91.0  487.2 31.0 549.3  -0.0   lane buses on M7 (section 13.3)
+u_bank2 lookup_addr)
+sequencer input to the walker  +82.2  18.8  3.7  799.2  -8.8   walker closed at its 450 ps budget
+scan input to the partitions   +25.5  219.1 40.1 849.2  -24.5  scan_in repeaters on M7 from the east
+(scan_in[0] to u_bank0)                                        pins at the spacing of section 13.6
+partition scan out (u_bank0    +131.2 136.3 55.1 596.6  +81.2  none needed
+to scan_out[0])
+L2 request out                 +96.9  245.7 11.1 515.4  +5.9   none needed, watched
+descriptor return out          +105.8 311.3 18.3 483.9  +14.8  none needed, watched
+wake to the banks              +119.0 398.8 42.0 496.8  +28.0  none needed
+core root gate                 +194.4 328.9 6.8  484.3  +103.4 none needed
+crossings clk_reg to clk       +755.7 86.8  2.5  400.1  +664.7 none needed
+============================== ====== ===== ==== ====== ====== ==========================================
+
+The run record dcw_top final-8, made on an earlier layout of release 1.1,
+gave +27.2 ps for the L2 fill in, +25.7 ps for the return crossbar and +51.0
+ps for S5, which are -63.7, -65.2 and -39.9 ps at 0.909 ns. The release 1.2
+layout keeps the L2 figure and has more slack on the other two. The final
+timing report of the release 1.2 bank gives the S8 loop from the tag read
+registers as +99.7 ps with the layout's own extraction, which is +8.8 ps at
+0.909 ns. That figure does not include the S8 paths from the lookup word,
+which are the bank's worst at the grade.
+
+The L2 fill in and the fill distribution are two cycles of one route from
+the L2 pins to the banks, with -63.5 and -22.4 ps at 0.909 ns. Moving the
+fill register towards the L2 pins only trades slack between them, so the
+worst of the two ends near -43 ps unless the fill gate enables and the
+wires become faster as well. The grade's top makes both faster (section
+13.9).
+
+The main work of the grade is therefore the walker's address path and MMU
+input, the bank's S8 loop from the lookup word, and the top's L2 fill in.
+The reg-to-reg classes lose the whole 90.9 ps. A partition port class loses
+only the change of its inside share, such as 22.7 ps for a budget of 0.75
+of the period.
+
+13.3 Partition port budgets
+---------------------------
+
+The budgets of section 9.2 are derived again for 909 ps. A budget between a
+partition and the top's own logic and wires keeps its 1.0 GHz fraction of
+the period (0.75, 0.65, 0.60 or 0.55), so the partition and the top lose time
+in proportion. The walker's ports that the top passes through from the
+sequencer and the MMU keep 450, 500 and 600 ps, because they hold the
+interface delays of section 13.1 and the top's wire, neither of which
+shrinks. Scan has 45% of the period. The budgets in func mode are given in
+the following table, where the last column is the slack of the released
+partition at the budget.
+
+========= ============================= ======= ======== =========== =================== ========
+Partition Ports                         In (ps) Out (ps) Inside (ps) Derivation          Released
+========= ============================= ======= ======== =========== =================== ========
+walker    ``seq_req_`` inputs           450              459         400 + 50 of top     -0.1
+                                                                     wire, kept
+walker    seq_req_ready                         500      409         450 + 50, kept      +173.0
+walker    ``mmu_`` inputs               600              309         500 + 100, kept     -64.3
+walker    ``mmu_`` outputs                      600      309         500 + 100, kept     +73.4
+walker    ``lane_`` outputs                     682      227         0.75 x 909          +39.5
+walker    lane_grant                    500              409         0.55 x 909          +28.8
+walker    ``cfg_`` inputs, wake         591              318         0.65 x 909          -15.8
+walker    cfg_ack, cfg_rdata, flush_req         682      227         0.75 x 909          +38.0
+walker    bank_busy, ans_late           545              364         0.60 x 909          +9.9
+bank      ``lookup_`` inputs            682              227         0.75 x 909          -6.4
+bank      lookup_ready, lookup_busy,            682      227         0.75 x 909          +29.3
+          ``ret_``, ``miss_``, ret_late
+bank      ret_grant, miss_grant         591              318         0.65 x 909          -3.9
+bank      ``fill_``                     591              318         0.65 x 909          -14.0
+bank      flush                         545              364         0.60 x 909          +20.3
+bank      wake                          591              318         0.65 x 909          -9.2
+both      rst_n                         545              364         0.60 x 909
+both      scan_in, scan_en, scan_out    409      409     500         0.45 x 909          +275.1
+========= ============================= ======= ======== =========== =================== ========
+
+The pass-through ports take their whole loss of 91 ps inside the walker,
+which leaves the walker's MMU input 309 ps. The walker keeps 450, 500 and
+600 ps as the grade's constraints have them, and no time moves between the
+walker and the top. The figures of section 13.2 put the top's part of the
+MMU input 14.3 ps over its 100 ps and that of the sequencer input 8.7 ps
+over its 50 ps, because the walker's registers see the clock earlier than
+the top's mean arrival, which neither level's budget counts. The grade
+moves no budget for it. Its top builds the clock tree of SLVT buffers, which
+shortens the tree and with it the derated difference between arrivals
+(section 13.9), and sign-off checks the skew at the port registers. The grade's
+walker closed at these budgets and passed sign-off, and the routed top meets
+both paths in the flow report (sections 13.8 and 13.9).
+
+In shift mode every port of a partition has 45% of the 10 ns period, as at
+1.0 GHz. Shift runs at 10 ns in both grades, so the sign-off configurations
+of the grade's partitions use the shift constraints of the 1.0 GHz
+partitions.
+
+The S5 budget of section 9.3 becomes that of the following table.
+
+============== ==== ===============================================
+Item           ps   Derivation
+============== ==== ===============================================
+Period         909
+Walker share   -227 clock to ``lane_`` pins, 0.25 x 909
+Bank share     -227 ``lookup_`` pins to the lookup register
+Uncertainty    -30  setup
+OCV            -53  5% of 1,068 ps of launch clock and data (estimate)
+Top share      372
+Wire           -148 390 um at 0.38 ps per um on M7 (estimate, 13.6)
+Left for logic 224  arbitration and the 4:1 lane multiplexer
+============== ==== ===============================================
+
+The OCV term is taken from the released S5 at the grade, which has 549.3 ps
+of launch latency and 518.2 ps of cells and wire. It credits none of the
+launch clock as common with the capture clock, so the sign-off analysis,
+which removes the common part, can only give more. The released S5 has 0.0
+ps at 0.909 ns, because the partitions use less than their shares. The
+walker's lane outputs keep +39.5 ps and the bank's lookup inputs miss by 6.4
+ps at their budgets.
+
+13.4 Root-gate enables
+----------------------
+
+The walker's enable from seq_req_valid keeps its 450 ps input delay in ps,
+so the whole loss of 91 ps comes out of the room for the enable logic. The
+insertion budget below the walker's root gate stays 100 ps at SS. Of the 909
+ps period, 450 ps of input delay, 30 ps of uncertainty, the 100 ps of
+insertion and about 50 ps of gate setup leave about 279 ps for the enable
+logic, against 370 ps at 1.0 GHz.
+
+The released walker uses 228 ps from the port to the gate's enable (220.6 ps
+of cells and 7.5 ps of wire) and has +15.0 ps at 0.909 ns. Its tree has three
+buffers below the gate, 89.4 ps at SS. With that insertion the gate's setup
+and derate take about 97 ps, not the 50 ps allowed. Counted from the budget,
+the margin is +4.4 ps (estimate), because a tree at the full 100 ps takes
+10.6 ps more than the released one. Every ps of insertion above 100 ps comes
+off that margin as well. The grade's walker passed sign-off, its clock gating
+check included. The project's clock port check reads 122.3 ps at SS from the
+grade walker's root gate to its port registers, which stands pending against
+the 100 ps budget.
+
+The bank's gating check times the whole insertion below its gate against the
+wake budget. Its figures at SS are given in the following table with the
+layout and the run that each comes from.
+
+=============================== ======== ====== ===================================================
+Layout                          Period   Slack  Run
+=============================== ======== ====== ===================================================
+routed bank before release 1.1  1.0 ns   +35.0  section 9.4, a layout that no run record keeps
+release 1.2 sign-off database   1.0 ns   +22.7  static analysis of section 13, signoff clean-7
+release 1.2 sign-off database   0.909 ns -9.2   the same analysis with the grade's constraints
+dcw_bank_f1100                  0.909 ns pass   sign-off, run record dcw_bank_f1100-final-1
+=============================== ======== ====== ===================================================
+
+The grade keeps the wake budget at 0.65 of the period (591 ps) in the bank's
+constraints, so no budget moves between the bank and the top, and the tree
+below the gate is built as in the 1.0 GHz bank. The grade's bank was closed
+with that budget and passed sign-off. The top's wake path keeps +28.0 ps at
+0.909 ns in the analysis of section 13.2.
+
+13.5 Power grid
+---------------
+
+The released bank drops 1.411% on VDD and 1.360% on VSS in the release 1.2
+sign-off, at the 5.4 um strap pitch. The voltage maps of that analysis place
+the worst nodes at the tag SRAMs, and the worst standard cell drops only 2.1
+mV (0.30%). The drops at the tag SRAMs are listed in the following table.
+
+============ ============== =========== ========== ==========
+Tag SRAM     Middle x (um)  Rail        Strap x    Drop (mV)
+============ ============== =========== ========== ==========
+ways 0 and 1 40.57          VDD         39.37      9.87, 9.71
+ways 0 and 1 40.57          VSS         39.18      9.52, 9.43
+ways 2 and 3 60.66          VDD         60.97      7.76, 7.62
+ways 2 and 3 60.66          VSS         60.78      6.48, 6.32
+============ ============== =========== ========== ==========
+
+A tag SRAM is 6.08 um wide, so at 5.4 um exactly one M5 strap of each rail
+crosses it and picks up all of its M4 supply pins. About 2 mV of the drop
+lies in the straps, rails and vias that also feed the logic, and the rest,
+some 6 to 8 mV, lies in the M4 pins of the tag SRAM and the one strap above
+it. The drop grows with the strap's distance from the SRAM's middle, from
+6.5 mV at 0.12 um to 9.9 mV at 1.2 um. At the grade's power every drop
+rises by 10%, so the 5.4 um pitch would give about 1.55% on VDD (estimate).
+
+The grade's bank therefore moves its M5 and M6 straps to a pitch of 4.32 um.
+From the pitch and offset the straps over the tag SRAMs were estimated to
+give 1.1 to 1.4% on VDD and 1.50 to 1.55% on VSS at grade power, because the
+one VSS strap of ways 2 and 3 lands 1.20 um from the middle. On that
+estimate the plan proposed an M5 strap of each rail centred on every tag
+SRAM. The grade's bank was built at the 4.32 um pitch (the PDN_STRAP_PITCH
+setting of its layout) without those straps. Its sign-off read 0.95% on VDD
+and 1.30% on VSS (static drop, the sign-off ir check in the dcw_bank_f1100
+sign-off run of 2026-12-24), against 1.5%, so the centred straps were not
+needed.
+
+The released walker drops 0.52% on VDD and 0.55% on VSS. At the grade's
+power that is about 0.61% (estimate), so its 5.4 um pitch stays. The
+released top drops 1.02% and 1.15%, about 1.13% and 1.26% at grade power
+(estimate) before the leakage of the grade's SLVT cells. The top's own
+figures come from the grade top's sign-off and are recorded in the run
+record dcw_top_f1100-grt-1 and the README. With the estimate for the top,
+the sums per rail of the top and the bank are about 2.1% on VDD and 2.6% on
+VSS, within 3%. Each level is held to 1.5%, which bounds every sum to 3%,
+and the project's drop-sum check adds the measured figures.
+
+13.6 Top long buses
+-------------------
+
+The long buses of the top are the 512-bit fill distribution, the four 256-bit
+returns, the bank-to-walker handshake and the scan outputs. The layer data of
+the top and the SS Liberty give the wire delay per length in the following
+table, for a repeater at the spacing that gives the least delay.
+
+===== =========== ============ ========== ========== =================
+Layer R (ohm/um)  C (fF/um)    Repeater   Spacing    Delay (ps per um)
+===== =========== ============ ========== ========== =================
+M4    20.3        0.189        BUFx4 SLVT 125 um     0.58
+M6    11.9        0.176        BUFx8 SLVT 170 um     0.37
+M7    12.5        0.147        BUFx4 RVT  225 um     0.56
+M7    12.5        0.147        BUFx8 SLVT 180 um     0.34
+===== =========== ============ ========== ========== =================
+
+These rates are estimates from a lumped model of the buffer (BUFx8 SLVT with
+about 22 ps intrinsic delay and 0.56 kohm of drive at SS, BUFx4 RVT with 34
+ps and 1.6 kohm). Below about 100 um the wire adds less than 10 ps on any
+layer, so slew and not delay sets the spacing there. The plan for the buses
+is given in the following table.
+
+=================== ======= =========================================================
+Bus                 Layers  Registers and repeaters
+=================== ======= =========================================================
+``fill_`` (515)     M7, M6  u_fill under the L2 pins above u_bank1 and u_bank2, BUFx8
+                            SLVT repeaters every 120 to 180 um along the bank row
+``ret_`` (4 x 268)  M6, M7  return crossbar beside the walker, desc_ret registers along
+                            the south edge, one repeater row at the middle of the band
+lookup_ready, busy  M7      from u_bank3 to the arbitration beside the walker, one BUFx8
+and lane_grant              SLVT at about 180 um
+``lane_`` to banks  M7      repeaters every 180 um, so two on the 390 um of S5
+scan outputs        M6      repeaters every 170 um from the bank pins to the east edge
+=================== ======= =========================================================
+
+The repeaters stand in the channels between the banks and in the band of
+section 6.4. Of this plan, the grade's layout scripts place the 568 L2 nets
+(a port buffer under each pin in the north strip, a drop buffer under it at
+the top of the band, and the M7 wire over the bank between them kept from
+repair) and the enable tree of l2_fill_valid (section 13.9). The other buses
+closed with the repair's repeaters and are not planned by script in release
+1.3. In release 1.2 the top's repair placed 13,665 buffers among the
+20,834 own cells (13,518 of 20,664 in release 1.1): 5,381 rebuffers, 5,362
+slew buffers, 1,211 hold buffers, 467 length buffers, 953 port buffers and
+286 clock buffers. The release 1.2 sign-off gives the top's own cells 8.46 mW
+at TT in the workload (5.80 mW combinational, 1.49 mW sequential and 1.17 mW
+of clock) and a routed wire length of 831,132 um, of which 81,310 um are on
+M7. The grade's figures are recorded in the run record dcw_top_f1100-grt-1.
+
+The SLVT repeaters and cones of the grade count against the 35% share of
+section 1.2, which the project's SLVT share check measures on every grade
+level. Their leakage is the same in the busy and the idle windows, so the
+idle power check runs on every grade level with the grade's own cells.
+
+13.7 ECO readiness
+------------------
+
+Section 9.4 keeps 30 ps of setup slack on the S8 loop for the ECO's term.
+The final report of the bank's layout flow gives the S8 loop slack, and the
+grade's routed bank has +86.0 ps at SS there.
+
+The ECO stage of section 12.3 was run as a trial on the grade's routed bank,
+with the grade's bank constraints. The trial is not a sign-off level. Its
+figures are given in the following table, from the layout flow's reports at
+SS (run record dcw_bank_f1100-final-1).
+
+=========================== ===================
+Item                        Trial
+=========================== ===================
+cells added                 38, 4 of them flops
+cells removed               2
+setup after routing         -92.6 ps
+setup after the ECO repair  +6.5 ps
+S8 loop after the ECO       +73.6 ps
+=========================== ===================
+
+The grade's bank can therefore take the ECO in place by the ECO stage, as far
+as the flow's figures show. The trial is not signed off. A trial that fails
+stands as a miss with its figure, and a rebuild with the ECO's RTL does not
+take its place.
+
+13.8 Partition results
+----------------------
+
+The results of the grade's partitions are given in the following table.
+Flow figures come from the layout flow's own reports at SS, and sign-off
+figures from the sign-off command with its own extraction.
+
+========================== ======== ========== ========= ========================================
+Level and step             Source   Setup (ps) Hold (ps) Note
+========================== ======== ========== ========= ========================================
+dcw_walker_f1100, routed   flow     +7.5
+dcw_walker_f1100           sign-off +10.5      +11.1     PASS at every check
+dcw_bank_f1100, first      flow     +2.1
+dcw_bank_f1100, first      sign-off -0.55                lookup_valid to lookup_busy
+dcw_bank_f1100, margin     flow     +10.4                S8 loop +86.0 ps
+dcw_bank_f1100, margin     sign-off pass                 run record dcw_bank_f1100-final-1
+========================== ======== ========== ========= ========================================
+
+Sign-off's extraction read the first routed bank 2.6 ps worse than the
+flow's, which left its lookup input from lookup_valid to lookup_busy 0.55 ps
+short. The route repair of the grade's bank now keeps 10 ps of setup in hand
+(ROUTE_SETUP_MARGIN 10), and the bank built with it passed sign-off.
+
+lookup_busy ends both the lookup input and the S8 path from the lookup word,
+so the plan gives it no placement of its own, and both classes close in
+their logic. The walker's lane registers stay where the lane outputs need
+them, and the address path closes in the adder.
+
+13.9 Top closure
+----------------
+
+The top's closure attempts are given in the following table, with the worst
+setup slack at SS from the layout flow at global route unless stated
+(run record dcw_top_f1100-grt-1).
+
+======= ================================================================ ==========================
+Attempt Change                                                           Setup (ps)
+======= ================================================================ ==========================
+none    no plan of the L2 nets                                           -103.4
+1       L2 nets planned straight over the bank row, fill clock gates on  -78.5
+        SLVT
+2       top clock tree of SLVT buffers                                   -56.9
+3       fill clock gates take the edge through two delay buffers, late   -21.4
+        partition clock pins moved up the tree
+3       as above with three delay buffers                                -8.7, routed +3.5
+3       the same settings on the bank built with its margin              -39.1, stopped at the
+                                                                         route gate
+4       l2_fill_valid's enable tree planned, with three delay buffers    -9.5, routed +10.8
+5       as 4 with two delay buffers, for the port registers' skew        -15.6, routed +12.5
+======= ================================================================ ==========================
+
+The first run failed from l2_fill_valid to the enables of the 86 fill clock
+gates. The L2 fill bits ran down the channels beside u_bank1 and u_bank2
+through up to ten repair buffers. Attempt 1 plans each L2 net straight over
+the bank row, with a port buffer in the north strip and a drop buffer at
+the top of the band, and keeps the wire between them from the repair.
+Attempt 2 builds the top's tree of SLVT buffers, since every port budget
+counts from one register's late arrival against another's early one. Attempt
+3 brings the fill clock gates' clock later, closer to that of their
+registers. On the bank built with its 10 ps margin, its settings stopped at
+the route gate with the MMU outputs behind hold buffers.
+
+Attempt 4 plans the enable tree of l2_fill_valid as one drop buffer and a
+branch buffer for each run of at most 20 loads, with the three delay
+buffers. The routed top had +10.8 ps of setup at SS and +16.2 ps of hold at
+FF in the flow report, but sign-off's port skew check failed on it. The
+fill register's flops are port registers, which must take the edge within
+5% of the period (45.5 ps) of the mean arrival, and the three buffers put
+them 54.7 ps after it. Attempt 5 keeps two delay buffers. Its routed top has
++12.5 ps of setup at SS and +16.7 ps of hold at FF, and the port registers
+spread 32.8 ps at SS. The sign-off result is in the run record
+dcw_top_f1100-grt-1.
+
+13.10 Classes that do not close
+-------------------------------
+
+A class inside a partition that implementation cannot close can get a
+cycle-exact RTL patch, which make applies to a copy of the base RTL and
+which moves no logic across the pins that the grade keeps. The S8 loop stays
+in one cycle, and the locked testbench passes unchanged on the patched RTL
+and its netlists. A class that misses after three well-founded attempts
+stands pending with its best figure and cause, and the release goes on from
+the best routed database.
+
+The spare pipeline cycle of section 3.1 is not taken in release 1.3, for
+any class. It changes what the sequencer sees, and the locked testbench
+checks the base cycles. Taking it is a change of the interface, not an
+implementation fix, and it is the step after this release for a class that
+stays short.
