@@ -477,6 +477,45 @@ of the scan chain of its clock. The groups are listed in the Tekoa-DCW
 Specification, section 12.5, and each hand-off folder lists every spare
 cell with its place (section 8).
 
+7.7 Speed grade at 1.1 GHz
+--------------------------
+
+The speed grade is the base revision closed at 1.1 GHz (clk period 0.909
+ns) as three levels of its own, dcw_bank_f1100, dcw_walker_f1100 and
+dcw_top_f1100. It has the base revision's RTL, cycles, ports, pins,
+outlines, partition places, scan chains and modes, and it takes the place of
+the 1.0 GHz block in a GPU whose core clock runs at 1.1 GHz. The ECO and
+metal ECO revisions are not built at 1.1 GHz. The grade's bank took the ECO
+stage in a trial with +6.5 ps at SS in the layout flow's report, but that
+trial is not signed off, so the grade takes a later ECO only after its own
+sign-off. The grade differs from the 1.0 GHz block in the points of the
+following table (Tekoa-DCW Specification, section 13).
+
+===================== =================================== ===================================
+Item                  1.0 GHz                             1.1 GHz grade
+===================== =================================== ===================================
+clk                   1.0 ns func, 10 ns shift            0.909 ns func, 10 ns shift
+Top port delays       interface specification, in ps      the same ps
+Register port, scan   45% of the period                   45% of the period (scan 409 ps)
+Maximum delays        1.0 ns                              0.909 ns
+Partition budgets     section 2.2                         the same fractions of 0.909 ns,
+                                                          sequencer and MMU ports as at 1.0
+                                                          GHz (450, 500 and 600 ps)
+Mean clock arrival    top registers 374.2 ps at SS (the   396.8 ps at SS (the same report),
+                      flow's final report)                port registers spread 32.8 ps
+Root gate, walker     89.4 ps at SS                       122.3 ps at SS, over the 100 ps of
+                                                          the plan (open item)
+Workload power        172.4 mW                            see section 9.2
+Bank straps           M5 and M6 every 5.4 um              every 4.32 um
+Bank drop             1.41% VDD, 1.36% VSS                0.95% VDD, 1.30% VSS
+Walker drop           0.52% VDD, 0.55% VSS                0.57% VDD, 0.60% VSS
+===================== =================================== ===================================
+
+The fill register of the grade's top takes the clock about 30 ps after the
+top's other port registers, through two delay buffers ahead of its clock
+gates. Its flops are port registers of the L2 fill inputs, and the hold
+budget of l2_fill_* (minimum input delay 0) counts from the mean arrival.
+
 8 Hand-off folder
 =================
 

@@ -22,8 +22,22 @@ Sign-off passed at every check (SIGNOFF PASS dcw_walker_f1100, setup
 +10.5 ps, hold +11.1 ps, drop 0.57% VDD and 0.60% VSS). The project's clock
 port check failed: the root gate reaches its slowest port register in
 122.3 ps at SS against the budget of 100 ps (specification section 13).
-Sign-off's own clock gating check of the gate passed. The tree below the
-gate was not examined further, and the miss stands in the pending list.
+Sign-off's own clock gating check of the gate passed. The tree stage's log
+shows where the grade's walker differs from the 1.0 GHz one:
+
+.. code-block:: text
+
+   1.0 GHz  Root level: 1 builder buffers replaced by 4 for 15 loads.
+            Root level: 6 pass-through buffers moved up to the first level's nets.
+   grade    Root level: 1 builder buffers replaced by 4 for 10 loads.
+            Root level: 0 pass-through buffers moved up to the first level's nets.
+
+On the grade's placement the tree builder gave the root level ten second-
+level loads and no pass-through buffer that the script of specification
+section 9.4 moves up, so the port registers stand deeper below the gate. The
+tree was not changed in this release, since a new walker needs the top
+rebuilt and judged again (run record dcw_top_f1100 grt-1), and the miss
+stands in the pending list.
 
 2 Bank
 ======

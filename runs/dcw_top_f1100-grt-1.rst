@@ -82,6 +82,7 @@ Step  Change                                                            WNS     
 5     l2_fill_valid's enable tree planned, three delay buffers taken    -48.1   -600.4
       out
 5b    as 5 with the three delay buffers again (commit b2dd516)          -9.5    -372.2
+5c    as 5 with two delay buffers (commit c21a413)                      -15.6   -419.8
 ====  ================================================================  ======  =======
 
 Step 3b routed at +3.5 ps setup at SS and +17.2 ps hold at FF, on the first
@@ -105,22 +106,28 @@ buffers again (5b) the enable met at global route within the gate.
 3 Result
 ========
 
-Step 5b routed (commit b2dd516). The flow's final report:
+Step 5b routed (commit b2dd516) at +10.8 ps setup at SS, +42.5 ps hold at
+SS and +16.2 ps at FF in the flow's final report, with 25,007 cells, 16.7%
+SLVT and no router marker. The project's flat timing of the grade (make
+checks-flat FLAT_LEVEL=dcw_top_f1100, both netlists and the extraction of
+each copy) read +1.3 ps setup at SS in func mode, +35.5 ps hold at SS and
++11.9 ps at FF on it. Its sign-off passed the slack check (36 of 36 items)
+and failed the port skew of the clocks check:
 
 .. code-block:: text
 
-   worst setup slack slow                   10.8 ps
-   worst hold slack slow                    42.5 ps
-   worst hold slack fast                    16.2 ps
-   mean clock arrival slow                 351.3 ps
-   standard cells                          25007
-   SLVT share                               16.7 %
-   router markers                              0
+   fail port_skew/func/SS/clk: 0.054693 ns (at most 0.04545), u_fill.fill_data[507]$_DFFE_PP_/CLK
+   at 0.46, mean 0.4053; 114 of 1633 port registers over
 
-The project's flat timing of the grade (make checks-flat FLAT_LEVEL=
-dcw_top_f1100, both netlists and the extraction of each copy) read +1.3 ps
-setup at SS in func mode, +35.5 ps hold at SS and +11.9 ps at FF. The
-sign-off result of this top is in section 5.
+The fill register's flops are port registers, and the three delay buffers
+put them 54.7 ps after the mean arrival against 5% of the period. That
+sign-off run was stopped before its end, since the next layout replaced the
+files under it. Step 5c keeps two delay buffers and routed at +12.5 ps
+setup at SS, +43.2 ps hold at SS and +16.7 ps at FF. The project's clock
+port check read the top's port registers at 373.4 to 435.9 ps at SS
+(mean 403.1, spread 32.8 ps), and the flat timing +5.8 ps setup at SS,
++35.5 ps hold at SS and +11.9 ps at FF. The sign-off result of step 5c is
+in section 5.
 
 Counted from the final DEFs, with fillers, taps and partitions left out,
 the top of release 1.2 (the clean-7 build) has 21,823 cells of its own, of
