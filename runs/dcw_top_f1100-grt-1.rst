@@ -150,3 +150,23 @@ plan removed (593 in the tree stage and 535 at global route in step 5b).
   gave +3.5 ps routed on one bank and -39.1 ps at global route on the bank
   rebuilt with 10 ps more setup in hand. A change to either partition needs
   the top rebuilt and judged again.
+
+5 Sign-off of step 5c
+=====================
+
+The sign-off command on the layout of commit c21a413 (started 16:54) passed
+slack (setup +13.8 ps at SS, hold +16.1 ps at FF), clocks with the port
+skew, power, LVS and every check that had ended when this record was
+written, and failed drc:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 3258 s
+        fail rule/M4.S.2: 22 of 'Min. horizontal spacing between M4 : 40nm' at (80.11, 151.93)
+        in dcw_top, (80.11, 151.16) in dcw_top, (80.11, 152.69) in dcw_top and 19 more
+
+The markers lie inside u_bank0 over a tag SRAM. The bank's own sign-off ran
+its deck on 36 of its 121 windows and passed, so the grade's bank probably
+carries them too, most likely from the 4.32 um strap pitch over the SRAM's
+M4 pins. The cause was not confirmed and the markers stand in the pending
+list. The top's drop check had not ended, so the drop sums were not read.

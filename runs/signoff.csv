@@ -38,6 +38,25 @@ dcw_bank_eco,setup_slack_ns,0.016305
 dcw_bank_eco,synth_cells,11252
 dcw_bank_eco,timed_endpoints,18688
 dcw_bank_eco,wire_length_um,132865
+dcw_bank_f1100,bench_busy_end_ns,8266.3
+dcw_bank_f1100,bench_busy_start_ns,6883.1
+dcw_bank_f1100,bench_cycles,9143
+dcw_bank_f1100,bench_hit_descriptors_per_cycle,4
+dcw_bank_f1100,bench_hit_latency_cycles,11
+dcw_bank_f1100,bench_idle_end_ns,6846.7
+dcw_bank_f1100,bench_idle_start_ns,4844.7
+dcw_bank_f1100,cell_area_um2,2807.55
+dcw_bank_f1100,core_area_um2,9818.83
+dcw_bank_f1100,die_area_um2,10260.7
+dcw_bank_f1100,excepted_endpoints,0
+dcw_bank_f1100,exceptions,2
+dcw_bank_f1100,hold_slack_ns,0.010024
+dcw_bank_f1100,period_ns,0.909
+dcw_bank_f1100,power_mw,41.7384
+dcw_bank_f1100,setup_slack_ns,0.009673
+dcw_bank_f1100,synth_cells,11105
+dcw_bank_f1100,timed_endpoints,18674
+dcw_bank_f1100,wire_length_um,135065
 dcw_bank_meco,bench_busy_end_ns,9037.9
 dcw_bank_meco,bench_busy_start_ns,7517.9
 dcw_bank_meco,bench_cycles,9097
@@ -98,6 +117,26 @@ dcw_top_eco,setup_slack_ns,0.012448
 dcw_top_eco,synth_cells,7161
 dcw_top_eco,timed_endpoints,15554
 dcw_top_eco,wire_length_um,831132
+dcw_top_f1100,bench_busy_end_ns,8266.3
+dcw_top_f1100,bench_busy_start_ns,6883.1
+dcw_top_f1100,bench_cycles,9143
+dcw_top_f1100,bench_hit_descriptors_per_cycle,4
+dcw_top_f1100,bench_hit_latency_cycles,11
+dcw_top_f1100,bench_idle_end_ns,6846.7
+dcw_top_f1100,bench_idle_start_ns,4844.7
+dcw_top_f1100,cell_area_um2,3041.46
+dcw_top_f1100,core_area_um2,116528
+dcw_top_f1100,die_area_um2,118098
+dcw_top_f1100,excepted_endpoints,320
+dcw_top_f1100,exceptions,13
+dcw_top_f1100,hold_slack_ns,0.016077
+dcw_top_f1100,max_delays_ns,0.909
+dcw_top_f1100,period_ns,0.909
+dcw_top_f1100,power_mw,177.004
+dcw_top_f1100,setup_slack_ns,0.013786
+dcw_top_f1100,synth_cells,8293
+dcw_top_f1100,timed_endpoints,15554
+dcw_top_f1100,wire_length_um,832448
 dcw_top_meco,bench_busy_end_ns,9037.9
 dcw_top_meco,bench_busy_start_ns,7517.9
 dcw_top_meco,bench_cycles,9097
@@ -137,3 +176,22 @@ dcw_walker,setup_slack_ns,0.016005
 dcw_walker,synth_cells,8875
 dcw_walker,timed_endpoints,12896
 dcw_walker,wire_length_um,75755.6
+dcw_walker_f1100,bench_busy_end_ns,8266.3
+dcw_walker_f1100,bench_busy_start_ns,6883.1
+dcw_walker_f1100,bench_cycles,9143
+dcw_walker_f1100,bench_hit_descriptors_per_cycle,4
+dcw_walker_f1100,bench_hit_latency_cycles,11
+dcw_walker_f1100,bench_idle_end_ns,6846.7
+dcw_walker_f1100,bench_idle_start_ns,4844.7
+dcw_walker_f1100,cell_area_um2,1955.94
+dcw_walker_f1100,core_area_um2,4199.04
+dcw_walker_f1100,die_area_um2,4489.67
+dcw_walker_f1100,excepted_endpoints,0
+dcw_walker_f1100,exceptions,2
+dcw_walker_f1100,hold_slack_ns,0.011133
+dcw_walker_f1100,period_ns,0.909
+dcw_walker_f1100,power_mw,12.99
+dcw_walker_f1100,setup_slack_ns,0.010471
+dcw_walker_f1100,synth_cells,8835
+dcw_walker_f1100,timed_endpoints,12896
+dcw_walker_f1100,wire_length_um,76979.3
