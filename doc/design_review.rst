@@ -344,17 +344,17 @@ result.
 |      | port take 45% of their periods.        |          |                                    |                              |
 +------+----------------------------------------+----------+------------------------------------+------------------------------+
 | G2   | At the grade's power the released bank | medium   | Not as proposed. The grade's bank  | ir check of the              |
-|      | drops 1.55% on VDD, over the 1.5% per  |          | was built at a 4.32 um M5 and M6   | dcw_bank_f1100 sign-off run  |
-|      | level, and 1.496% on VSS, only 0.03 mV |          | strap pitch without centred tag    | of 2026-12-24. Drop-sum      |
-|      | under it. The plan handles this with   |          | SRAM straps, and sign-off read     | check with the top's         |
-|      | an M5 strap of each rail centred on    |          | 0.95% on VDD and 1.30% on VSS      | sign-off figure (run record  |
-|      | every tag SRAM. Its 6.5 mV for a       |          | against 1.5%. Section 13.5 gives   | dcw_top_f1100-grt-1).        |
-|      | centred strap is a VSS figure, and the |          | the derivation as an estimate and  |                              |
-|      | nearest VDD strap (0.31 um) gave 7.76  |          | says that the per-level limit      |                              |
-|      | mV, 1.22% at grade power. The plan     |          | bounds each sum to 3%.             |                              |
-|      | also moves the core pitch to 4.32 um,  |          |                                    |                              |
-|      | which adds a quarter more M5 straps on |          |                                    |                              |
-|      | a bank with its S8 loop at -41.5 ps,   |          |                                    |                              |
+|      | drops 1.55% on VDD, over the 1.5% per  |          | was built at a 4.32 um M5 and M6   | dcw_bank_f1100 sign-off run: |
+|      | level, and 1.496% on VSS, only 0.03 mV |          | strap pitch without centred tag    | 0.95% VDD, 1.30% VSS. Drop   |
+|      | under it. The plan handles this with   |          | SRAM straps, and sign-off read     | sums with the top: 2.00% and |
+|      | an M5 strap of each rail centred on    |          | 0.95% on VDD and 1.30% on VSS      | 2.46% (make checks-          |
+|      | every tag SRAM. Its 6.5 mV for a       |          | against 1.5%. Section 13.5 gives   | ir-f1100). The top's drc     |
+|      | centred strap is a VSS figure, and the |          | the derivation as an estimate and  | found 22 M4.S.2 markers      |
+|      | nearest VDD strap (0.31 um) gave 7.76  |          | says that the per-level limit      | inside u_bank0 over a tag    |
+|      | mV, 1.22% at grade power. The plan     |          | bounds each sum to 3%.             | SRAM, probably from the 4.32 |
+|      | also moves the core pitch to 4.32 um,  |          |                                    | um pitch, which stay open    |
+|      | which adds a quarter more M5 straps on |          |                                    | (run record                  |
+|      | a bank with its S8 loop at -41.5 ps,   |          |                                    | dcw_top_f1100-grt-1).        |
 |      | while the logic drops only 2.3 mV      |          |                                    |                              |
 |      | (0.33%) at 5.4 um. The sum needs no    |          |                                    |                              |
 |      | check of its own, because 1.5% per     |          |                                    |                              |

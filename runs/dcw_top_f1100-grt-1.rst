@@ -169,4 +169,9 @@ The markers lie inside u_bank0 over a tag SRAM. The bank's own sign-off ran
 its deck on 36 of its 121 windows and passed, so the grade's bank probably
 carries them too, most likely from the 4.32 um strap pitch over the SRAM's
 M4 pins. The cause was not confirmed and the markers stand in the pending
-list. The top's drop check had not ended, so the drop sums were not read.
+list. The run ended with SIGNOFF FAIL on drc and levels. The top's drop
+read 1.05% on VDD and 1.15% on VSS, and make checks-ir-f1100 gave sums of
+2.00% and 2.46% with the bank (at most 3%). The levels check failed because
+the grade walker's GDS had been streamed again at 15:32 (its route stage
+reran when the partition route repair hook changed) after the walker's
+sign-off run of 15:16, so no walker run had judged that file.

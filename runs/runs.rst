@@ -15,7 +15,8 @@ commit that holds the last of a series of settings tried in turn, each of
 them built and judged before the next, and its record gives each step.
 The f1100 rows are runs of the 1.1 GHz speed grade's levels, whose run
 records are dcw_bank_f1100 final-1 (both partitions) and dcw_top_f1100 grt-1
-(the top, with each step). The clean-1, clean-5, clean-6 and clean-7 rows give the sign-off command's own
+(the top, with each step); the f1100-G rows give the sign-off command's own
+slack and DRC count of the grade's levels. The clean-1, clean-5, clean-6 and clean-7 rows give the sign-off command's own
 slack of each level in the clean make signoff (signoff-clean-1.rst,
 signoff-clean-5.rst, signoff-clean-6.rst, signoff-clean-7.rst), and its DRC
 count.
@@ -613,3 +614,33 @@ count.
      - 0
      - 0
      - 3052.9
+   * - f1100-3
+     - c21a413
+     - dcw_top_f1100
+     - routed, GDS (step 5c)
+     - +12.5
+     - 0
+     - +16.7
+     - 0
+     - 0
+     - 3041.5
+   * - f1100-G
+     - 7387571
+     - dcw_bank_f1100
+     - sign-off PASS
+     - +9.7
+     - 0
+     - +10.0
+     - \-
+     - 0
+     - 2807.6
+   * - f1100-G
+     - c21a413
+     - dcw_top_f1100
+     - sign-off FAIL (drc, levels)
+     - +13.8
+     - 0
+     - +16.1
+     - \-
+     - 22
+     - 3041.5
