@@ -175,3 +175,6 @@ read 1.05% on VDD and 1.15% on VSS, and make checks-ir-f1100 gave sums of
 the grade walker's GDS had been streamed again at 15:32 (its route stage
 reran when the partition route repair hook changed) after the walker's
 sign-off run of 15:16, so no walker run had judged that file.
+The walker's sign-off was run again on its current GDS after the top's run
+(18:10) and gave SIGNOFF PASS. The top's levels check has not been run
+again since.
