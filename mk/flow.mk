@@ -71,7 +71,7 @@ place_inputs = $(BUILD)/$(1)/floorplan.stamp \
                $(addprefix $(FLOW_SCRIPTS)/, scan_common.tcl scan_stitch.tcl spare_cells.tcl eco_room.tcl \
                  place_repair.tcl path_util.tcl place_report.tcl place_check.tcl macro_util.tcl \
                  layout_image.tcl) \
-               $(if $(filter dcw_top_$(GRADE),$(1)),$(FLOW_SCRIPTS)/bus_plan_top.tcl)
+               $(if $(filter dcw_top_$(GRADE),$(1)),$(FLOW_SCRIPTS)/bus_plan_top.tcl $(FLOW_SCRIPTS)/channel_clear_top.tcl)
 
 cts_inputs   = $(BUILD)/$(1)/place.stamp \
                $(addprefix $(FLOW_SCRIPTS)/, cts_prepare.tcl cts_repair.tcl stage_report.tcl \
@@ -79,7 +79,8 @@ cts_inputs   = $(BUILD)/$(1)/place.stamp \
 grt_inputs   = $(BUILD)/$(1)/cts.stamp $(FLOW_SCRIPTS)/grt_report.tcl \
                $(if $(filter dcw_walker,$(call module_of,$(1))),$(FLOW_SCRIPTS)/grt_prepare_walker.tcl)
 route_inputs = $(BUILD)/$(1)/grt.stamp $(FLOW_SCRIPTS)/route_check.tcl $(ROOT)/tools/hooks/route_repair.tcl
-final_inputs = $(BUILD)/$(1)/route.stamp $(FLOW_SCRIPTS)/final_summary.tcl
+final_inputs = $(BUILD)/$(1)/route.stamp $(FLOW_SCRIPTS)/final_summary.tcl \
+               $(if $(filter dcw_bank_$(GRADE),$(1)),$(FLOW_SCRIPTS)/macro_via_clear.tcl)
 
 # Placed abstracts let the top start before the partitions are routed. The
 # views that the top is closed with come from the routed database.

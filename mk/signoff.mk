@@ -3,15 +3,16 @@
 # ============================================================================
 # The sign-off runs go in two steps. The three partition runs go first, side
 # by side, since a top's run reads each partition's own verdict and power
-# (its levels check). Both tops then go one after the other in one stream,
+# (its levels check). The tops then go one after the other in one stream,
 # since a top's run needs some 25 GB, and the project's checks run beside
 # them. Each run has a fixed thread count, so that its figures repeat. A
 # miss leaves make failing, and every level and check still runs. The
-# 1.1 GHz speed grade's levels join the same two steps.
+# 1.1 GHz speed grade's levels join the same two steps, its top first, since
+# its closure is the newest and the likeliest to miss.
 SIGNOFF_LEVELS          := dcw_bank dcw_walker dcw_top dcw_bank_eco dcw_top_eco dcw_bank_meco dcw_top_meco \
                            dcw_bank_f1100 dcw_walker_f1100 dcw_top_f1100
 SIGNOFF_PARTITIONS      := dcw_bank dcw_walker dcw_bank_eco dcw_bank_meco dcw_bank_f1100 dcw_walker_f1100
-SIGNOFF_TOPS            := dcw_top dcw_top_eco dcw_top_meco dcw_top_f1100
+SIGNOFF_TOPS            := dcw_top_f1100 dcw_top dcw_top_eco dcw_top_meco
 SIGNOFF_PARTITION_THREADS ?= 4
 SIGNOFF_TOP_THREADS       ?= 8
 
@@ -45,7 +46,7 @@ signoff_stream = failed=0; \
 signoff-partitions: ## sign-off of the bank, the walker, both ECO banks and the 1.1 GHz partitions, side by side
 	@$(MAKE) --no-print-directory -j 4 --output-sync=line $(addprefix signoff-,$(SIGNOFF_PARTITIONS))
 
-signoff-tops: ## sign-off of the base, the ECO, the metal ECO and the 1.1 GHz top, one after the other
+signoff-tops: ## sign-off of the 1.1 GHz, the base, the ECO and the metal ECO top, one after the other
 	@$(call signoff_stream,$(addprefix signoff-,$(SIGNOFF_TOPS)))
 
 signoff-checks:

@@ -178,3 +178,46 @@ sign-off run of 15:16, so no walker run had judged that file.
 The walker's sign-off was run again on its current GDS after the top's run
 (18:10) and gave SIGNOFF PASS. The top's levels check has not been run
 again since.
+
+6 Step 6: new walker, bank GDS and channel clearing
+====================================================
+
+Three changes came after the sign-off of step 5c, with the top's settings
+of step 5c otherwise unchanged:
+
+* the grade walker's tree with every buffer below the second level moved up
+  (run record dcw_walker_f1100 root-1), which changed its views;
+* the grade bank's grid vias beside the tag SRAMs' signal pins taken out
+  before its final files (run record dcw_bank_f1100 drc-1); its views came
+  out byte for byte equal, so only its GDS changed;
+* on the first layout with the new walker (global route not recorded,
+  routed +21.2 ps setup at SS and +15.9 ps hold at FF in the flow) the
+  project's floorplan check failed: legalisation had put three fill data
+  registers into the channel between banks 2 and 3, at x 351.3 um and y 147
+  to 154 um, where global placement had left them overlapping bank 2. A
+  step before detailed placement (flow/scripts/channel_clear_top.tcl) now
+  moves every cell other than a repeater out of the channels to below the
+  strip under the bank row; its log reads "Cells other than repeaters moved
+  out of the channels: 3.". The sign-off run started on the first layout
+  was stopped, since the layout was to change.
+
+The layout with all three, at 8 threads in the checkout:
+
+==============================  ==============
+Figure                          step 6
+==============================  ==============
+setup at SS, global route       +2.6
+setup at SS, routed (flow)      +19.3
+hold at FF, routed (flow)       +16.9
+router markers                  0
+standard cells                  25,052
+flat timing, func SS setup      +12.0
+flat timing, func SS hold       +35.9
+flat timing, func FF hold       +12.2
+channel contents                0 cells other than repeaters
+u_walker root gate to port regs 86.6 ps at SS (budget 100)
+==============================  ==============
+
+The flat timing and clock port figures are from make checks-f1100 on these
+layouts. The sign-off of this layout is that of the clean make signoff of
+the release commit.

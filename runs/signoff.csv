@@ -183,15 +183,15 @@ dcw_walker_f1100,bench_hit_descriptors_per_cycle,4
 dcw_walker_f1100,bench_hit_latency_cycles,11
 dcw_walker_f1100,bench_idle_end_ns,6846.7
 dcw_walker_f1100,bench_idle_start_ns,4844.7
-dcw_walker_f1100,cell_area_um2,1955.94
+dcw_walker_f1100,cell_area_um2,1936.11
 dcw_walker_f1100,core_area_um2,4199.04
 dcw_walker_f1100,die_area_um2,4489.67
 dcw_walker_f1100,excepted_endpoints,0
 dcw_walker_f1100,exceptions,2
-dcw_walker_f1100,hold_slack_ns,0.011133
+dcw_walker_f1100,hold_slack_ns,0.010904
 dcw_walker_f1100,period_ns,0.909
-dcw_walker_f1100,power_mw,12.99
-dcw_walker_f1100,setup_slack_ns,0.010471
+dcw_walker_f1100,power_mw,12.9826
+dcw_walker_f1100,setup_slack_ns,0.01368
 dcw_walker_f1100,synth_cells,8835
 dcw_walker_f1100,timed_endpoints,12896
-dcw_walker_f1100,wire_length_um,76979.3
+dcw_walker_f1100,wire_length_um,75482.8

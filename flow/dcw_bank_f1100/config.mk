@@ -85,4 +85,9 @@ export ROUTE_SETUP_MARGIN    = 10
 export FILL_CELLS            = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
 
 # ---------------------------------------------------------------- finish
+# The 4.32 um strap pitch puts a strap pair just inside the left edge of two
+# tag SRAMs, whose grid vias there stood 38 nm from the signal pins (22
+# M4.S.2 markers in the top's sign-off). Those vias are taken out before the
+# final files are written.
+export PRE_FINAL_REPORT_TCL  = $(DESIGN_DIR)/../scripts/macro_via_clear.tcl
 export POST_FINAL_REPORT_TCL = $(DESIGN_DIR)/../scripts/final_summary.tcl

@@ -80,6 +80,10 @@ export PLACE_DENSITY         = 0.45
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/../scripts/scan_stitch.tcl
 # The grade plans the L2 wires across the bank row before the repair.
 export POST_RESIZE_TCL       = $(DESIGN_DIR)/../scripts/bus_plan_top.tcl
+# Legalisation put three fill data registers into the channel beside bank 3
+# on the layout with the walker of run record dcw_walker_f1100 root-1; cells
+# other than repeaters are moved out of the channels before it.
+export PRE_DETAIL_PLACE_TCL  = $(DESIGN_DIR)/../scripts/channel_clear_top.tcl
 export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/../scripts/place_report.tcl
 
 # ---------------------------------------------------------------- clock tree

@@ -144,5 +144,72 @@ foreach buffer $second_level {
 }
 utl::info FLW 918 "Root level: $moved pass-through buffers moved up to the first level's nets."
 
+# ---------------------------------------------------------------- second level
+# On some placements the builder puts more levels under its root buffer:
+# branch buffers that drive only leaf buffers, and leaf buffers that drive
+# further leaf buffers beside their clock gates (at the 1.1 GHz grade, 4 of
+# its 10 loads were branches, and 207 registers stood three buffers below
+# the gate). Each such level puts the port registers behind it one buffer
+# delay later, past the root gate's budget. With CTS_ROOT_BRANCHES =
+# collapse, every buffer that a second-level buffer drives is moved up to
+# the first level's net, until no second-level buffer drives a buffer, and
+# a branch left without loads is taken out.
+if {[info exists ::env(CTS_ROOT_BRANCHES)] && $::env(CTS_ROOT_BRANCHES) eq "collapse"} {
+  set leaves 0
+  set branches 0
+  set again 1
+  while {$again} {
+    set again 0
+    set first_nets {}
+    foreach iterm [$root_net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+        lappend first_nets [[output_iterm $inst] getNet]
+      }
+    }
+    foreach first_net $first_nets {
+      set second_level {}
+      foreach iterm [$first_net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+          lappend second_level $inst
+        }
+      }
+      foreach buffer $second_level {
+        set output [[output_iterm $buffer] getNet]
+        set below {}
+        foreach iterm [$output getITerms] {
+          if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+            lappend below $iterm
+          }
+        }
+        foreach iterm $below {
+          $iterm disconnect
+          $iterm connect $first_net
+          incr leaves
+          set again 1
+        }
+        set loads 0
+        foreach iterm [$output getITerms] {
+          if {[$iterm isInputSignal]} {
+            incr loads
+          }
+        }
+        if {!$loads} {
+          foreach iterm [$buffer getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+              $iterm disconnect
+            }
+          }
+          odb::dbInst_destroy $buffer
+          odb::dbNet_destroy $output
+          incr branches
+        }
+      }
+    }
+  }
+  utl::info FLW 919 "Root level: $leaves buffers moved up to the first level's nets, $branches branch buffers taken out."
+}
+
 global_connect
 detailed_placement
