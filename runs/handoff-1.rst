@@ -189,3 +189,21 @@ alone, with the project's constraints, so they differ from the sign-off
 reports, which time the level with its own extraction flow. The manifests
 mark the commit dirty, because the sign-off runs in that clone write
 runs/signoff.csv and the checks write signoff/pending there.
+
+1.1 GHz grade folder
+====================
+
+make handoff-f1100 ran in the checkout at commit bad716b (clean tree) on
+the grade's layouts of run record dcw_top_f1100 grt-1, step 6, at 20:01 UTC
+for about one minute, and passed with 50 files (1,558.9 MB). Each plain
+file was read back with no error and no unmatched object, and its worst
+slack equals that of the project's constraints in the same session. The
+func figures, in ps:
+
+================  ==================  ==================  ==================
+Level             SS setup / hold     TT setup / hold     FF setup / hold
+================  ==================  ==================  ==================
+dcw_top_f1100     22.3850 / 43.8663   102.9321 / 26.0941  135.5441 / 16.9027
+dcw_bank_f1100    10.1130 / 32.4522   58.1901 / 17.3338   84.3237 / 11.5312
+dcw_walker_f1100  9.3988 / 33.4657    78.6131 / 18.8891   113.4211 / 10.8920
+================  ==================  ==================  ==================
