@@ -344,20 +344,20 @@ result.
 |      | port take 45% of their periods.        |          |                                    |                              |
 +------+----------------------------------------+----------+------------------------------------+------------------------------+
 | G2   | At the grade's power the released bank | medium   | Not as proposed. The grade's bank  | ir check of the              |
-|      | drops 1.55% on VDD, over the 1.5% per  |          | was built at a 4.32 um M5 and M6   | dcw_bank_f1100 sign-off run: |
-|      | level, and 1.496% on VSS, only 0.03 mV |          | strap pitch without centred tag    | 0.95% VDD, 1.30% VSS. Drop   |
-|      | under it. The plan handles this with   |          | SRAM straps, and sign-off read     | sums with the top: 2.00% and |
-|      | an M5 strap of each rail centred on    |          | 0.95% on VDD and 1.30% on VSS      | 2.46% (make checks-          |
-|      | every tag SRAM. Its 6.5 mV for a       |          | against 1.5%. Section 13.5 gives   | ir-f1100). The top's drc     |
-|      | centred strap is a VSS figure, and the |          | the derivation as an estimate and  | found 22 M4.S.2 markers      |
-|      | nearest VDD strap (0.31 um) gave 7.76  |          | says that the per-level limit      | inside u_bank0 over a tag    |
-|      | mV, 1.22% at grade power. The plan     |          | bounds each sum to 3%.             | SRAM, probably from the 4.32 |
-|      | also moves the core pitch to 4.32 um,  |          |                                    | um pitch, which stay open    |
-|      | which adds a quarter more M5 straps on |          |                                    | (run record                  |
-|      | a bank with its S8 loop at -41.5 ps,   |          |                                    | dcw_top_f1100-grt-1).        |
-|      | while the logic drops only 2.3 mV      |          |                                    |                              |
-|      | (0.33%) at 5.4 um. The sum needs no    |          |                                    |                              |
-|      | check of its own, because 1.5% per     |          |                                    |                              |
+|      | drops 1.55% on VDD, over the 1.5% per  |          | was built at a 4.32 um M5 and M6   | dcw_bank_f1100 sign-off run  |
+|      | level, and 1.496% on VSS, only 0.03 mV |          | strap pitch without centred tag    | on the layout of commit      |
+|      | under it. The plan handles this with   |          | SRAM straps, and its first         | bad716b: 1.27% VDD, 1.30%    |
+|      | an M5 strap of each rail centred on    |          | sign-off read 0.95% on VDD and     | VSS (run record              |
+|      | every tag SRAM. Its 6.5 mV for a       |          | 1.30% on VSS against 1.5%. At that | dcw_bank_f1100-drc-1). The   |
+|      | centred strap is a VSS figure, and the |          | pitch strap 13 stood inside the    | top's drc and the drop sums: |
+|      | nearest VDD strap (0.31 um) gave 7.76  |          | pin edge of tag ways 2 and 3, and  | the clean make signoff, in   |
+|      | mV, 1.22% at grade power. The plan     |          | the top's drc found 22 M4.S.2      | the README.                  |
+|      | also moves the core pitch to 4.32 um,  |          | markers at its grid vias. The      |                              |
+|      | which adds a quarter more M5 straps on |          | bank's final stage takes those 24  |                              |
+|      | a bank with its S8 loop at -41.5 ps,   |          | vias out. Section 13.5 gives the   |                              |
+|      | while the logic drops only 2.3 mV      |          | derivation as an estimate and says |                              |
+|      | (0.33%) at 5.4 um. The sum needs no    |          | that the per-level limit bounds    |                              |
+|      | check of its own, because 1.5% per     |          | each sum to 3%.                    |                              |
 |      | level bounds a top and a partition to  |          |                                    |                              |
 |      | 3%.                                    |          |                                    |                              |
 +------+----------------------------------------+----------+------------------------------------+------------------------------+
@@ -467,15 +467,15 @@ result.
 | G9   | Section 13.4 keeps 100 ps of insertion | medium   | Not changed. The insertion budget  | Sign-off clock gating check  |
 |      | in the walker's root-gate budget and   |          | stays 100 ps at SS, and section    | of dcw_walker_f1100 (PASS).  |
 |      | says that a tree past 100 ps takes the |          | 13.4 counts the margin from it,    | Clock port check of          |
-|      | difference off the +15.0 ps. That      |          | +4.4 ps (estimate), with the       | dcw_walker_f1100 (pending,   |
-|      | +15.0 ps was measured with 89.4 ps     |          | gate's setup and derate at about   | 122.3 ps).                   |
-|      | below the gate, so every ps above 89.4 |          | 97 ps. The grade's walker passed   |                              |
-|      | comes off it. A tree at the 100 ps     |          | sign-off's gating check. Its clock |                              |
-|      | budget leaves +4.4 ps, and the         |          | port check reads 122.3 ps and      |                              |
-|      | four-buffer tree of section 9.4 (129   |          | stands pending.                    |                              |
-|      | ps) gives -24.6 ps. With 89.4 ps of    |          |                                    |                              |
-|      | insertion the gate's setup and derate  |          |                                    |                              |
-|      | take about 97 ps, not the 50 ps        |          |                                    |                              |
+|      | difference off the +15.0 ps. That      |          | +4.4 ps (estimate), with the       | dcw_walker_f1100 on the      |
+|      | +15.0 ps was measured with 89.4 ps     |          | gate's setup and derate at about   | layouts of commit bad716b:   |
+|      | below the gate, so every ps above 89.4 |          | 97 ps. The grade's walker passed   | 86.6 ps at SS, 60.3 ps at FF |
+|      | comes off it. A tree at the 100 ps     |          | sign-off's gating check. Its first | (pass).                      |
+|      | budget leaves +4.4 ps, and the         |          | tree read 122.3 ps in the clock    |                              |
+|      | four-buffer tree of section 9.4 (129   |          | port check; with its root level    |                              |
+|      | ps) gives -24.6 ps. With 89.4 ps of    |          | collapsed to two buffers (run      |                              |
+|      | insertion the gate's setup and derate  |          | record dcw_walker_f1100-root-1) it |                              |
+|      | take about 97 ps, not the 50 ps        |          | reads 86.6 ps.                     |                              |
 |      | allowed.                               |          |                                    |                              |
 +------+----------------------------------------+----------+------------------------------------+------------------------------+
 | G10  | Section 9.4 gives the bank's gating    | low      | Section 13.4 names the layout and  | Sign-off clock gating check  |

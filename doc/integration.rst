@@ -501,19 +501,18 @@ Maximum delays        1.0 ns                              0.909 ns
 Partition budgets     section 2.2                         the same fractions of 0.909 ns,
                                                           sequencer and MMU ports as at 1.0
                                                           GHz (450, 500 and 600 ps)
-Mean clock arrival    top registers 374.2 ps at SS (the   396.8 ps at SS (the same report),
-                      flow's final report)                port registers spread 32.8 ps
-Root gate, walker     89.4 ps at SS                       122.3 ps at SS, over the 100 ps of
-                                                          the plan (open item)
+Mean clock arrival    top registers 374.2 ps at SS (the   332.9 ps at SS (the same report),
+                      flow's final report)                port registers spread 42.6 ps
+Root gate, walker     89.4 ps at SS                       86.6 ps at SS, the walker's root
+                                                          level collapsed to two buffers
 Workload power        172.4 mW                            see section 9.2
 Bank straps           M5 and M6 every 5.4 um              every 4.32 um
-Bank drop             1.41% VDD, 1.36% VSS                0.95% VDD, 1.30% VSS
+Bank drop             1.41% VDD, 1.36% VSS                1.27% VDD, 1.30% VSS
 Walker drop           0.52% VDD, 0.55% VSS                0.57% VDD, 0.60% VSS
 ===================== =================================== ===================================
 
-The fill register of the grade's top takes the clock about 30 ps after the
-top's other port registers, through two delay buffers ahead of its clock
-gates. Its flops are port registers of the L2 fill inputs, and the hold
+The fill register of the grade's top takes the clock later than the top's
+other port registers, through two delay buffers ahead of its clock gates. Its flops are port registers of the L2 fill inputs, and the hold
 budget of l2_fill_* (minimum input delay 0) counts from the mean arrival.
 
 8 Hand-off folder

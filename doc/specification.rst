@@ -1591,9 +1591,14 @@ and derate take about 97 ps, not the 50 ps allowed. Counted from the budget,
 the margin is +4.4 ps (estimate), because a tree at the full 100 ps takes
 10.6 ps more than the released one. Every ps of insertion above 100 ps comes
 off that margin as well. The grade's walker passed sign-off, its clock gating
-check included. The project's clock port check reads 122.3 ps at SS from the
-grade walker's root gate to its port registers, which stands pending against
-the 100 ps budget.
+check included. On its first layout the project's clock port check read
+122.3 ps at SS from the grade walker's root gate to its port registers,
+because the tree builder had put a branch level and leaves behind leaves
+under its root buffer. The root level script of section 9.4 now takes a
+setting (CTS_ROOT_BRANCHES = collapse, in the grade walker's configuration
+only) that moves every buffer below the second level up to the first
+level's nets, and the check reads 86.6 ps at SS and 60.3 ps at FF (run
+record dcw_walker_f1100 root-1).
 
 The bank's gating check times the whole insertion below its gate against the
 wake budget. Its figures at SS are given in the following table with the
@@ -1649,6 +1654,15 @@ setting of its layout) without those straps. Its sign-off read 0.95% on VDD
 and 1.30% on VSS (static drop, the sign-off ir check in the dcw_bank_f1100
 sign-off run of 2026-12-24), against 1.5%, so the centred straps were not
 needed.
+
+At the 4.32 um pitch with the 1.0 GHz offset, the VDD strap 13 stands just
+inside the pin edge of tag ways 2 and 3, and its grid vias to the SRAMs' M4
+rails stood 38 nm from the signal pins on the same rows, against the deck's
+40 nm end-to-end spacing (22 markers in the top's sign-off). The bank's
+final stage takes out each grid via within 48 nm of an SRAM signal pin, 24
+vias, and each rail keeps the via of strap 14 (run record dcw_bank_f1100
+drc-1). The bank's sign-off then read 1.27% on VDD and 1.30% on VSS, the
+worst VDD node now between the pin edge and strap 14 of way 3.
 
 The released walker drops 0.52% on VDD and 0.55% on VSS. At the grade's
 power that is about 0.61% (estimate), so its 5.4 um pitch stays. The
@@ -1758,6 +1772,9 @@ dcw_bank_f1100, first      flow     +2.1
 dcw_bank_f1100, first      sign-off -0.55                lookup_valid to lookup_busy
 dcw_bank_f1100, margin     flow     +10.4                S8 loop +86.0 ps
 dcw_bank_f1100, margin     sign-off pass                 run record dcw_bank_f1100-final-1
+dcw_walker_f1100, root     flow     +9.4       +12.1     run record dcw_walker_f1100-root-1
+dcw_walker_f1100, root     sign-off +13.7      +10.9     PASS, root gate to port registers 86.6 ps
+dcw_bank_f1100, vias       sign-off +9.7       +10.0     PASS, run record dcw_bank_f1100-drc-1
 ========================== ======== ========== ========= ========================================
 
 Sign-off's extraction read the first routed bank 2.6 ps worse than the
@@ -1791,6 +1808,9 @@ none    no plan of the L2 nets                                           -103.4
                                                                          route gate
 4       l2_fill_valid's enable tree planned, with three delay buffers    -9.5, routed +10.8
 5       as 4 with two delay buffers, for the port registers' skew        -15.6, routed +12.5
+6       as 5 on the walker with its collapsed root level and the bank    +2.6, routed +19.3
+        with its grid vias cleared; cells other than repeaters moved
+        out of the channels before detailed placement
 ======= ================================================================ ==========================
 
 The first run failed from l2_fill_valid to the enables of the 86 fill clock
@@ -1812,8 +1832,17 @@ fill register's flops are port registers, which must take the edge within
 5% of the period (45.5 ps) of the mean arrival, and the three buffers put
 them 54.7 ps after it. Attempt 5 keeps two delay buffers. Its routed top has
 +12.5 ps of setup at SS and +16.7 ps of hold at FF, and the port registers
-spread 32.8 ps at SS. The sign-off result is in the run record
-dcw_top_f1100-grt-1.
+spread 32.8 ps at SS. Its sign-off failed drc on the bank's grid vias
+(section 13.5).
+
+Attempt 6 takes the new walker and bank. Its first layout put three fill
+data registers into the channel between banks 2 and 3: global placement
+had left them overlapping bank 2, and legalisation moved them to the
+nearest free sites. The grade's top now moves each cell other than a
+repeater out of the channels before detailed placement. Its routed top has
++19.3 ps of setup at SS and +16.9 ps of hold at FF in the flow, and flat
+timing reads +12.0 ps of setup at SS and +12.2 ps of hold at FF. The
+sign-off result is in the run record dcw_top_f1100-grt-1.
 
 13.10 Classes that do not close
 -------------------------------
