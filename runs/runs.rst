@@ -16,9 +16,13 @@ them built and judged before the next, and its record gives each step.
 The f1100 rows are runs of the 1.1 GHz speed grade's levels, whose run
 records are dcw_bank_f1100 final-1 (both partitions) and dcw_top_f1100 grt-1
 (the top, with each step); the f1100-G rows give the sign-off command's own
-slack and DRC count of the grade's levels. The clean-1, clean-5, clean-6 and clean-7 rows give the sign-off command's own
+slack and DRC count of the grade's levels; the f1100-4 rows are the layouts
+of run records dcw_walker_f1100 root-1, dcw_bank_f1100 drc-1 and
+dcw_top_f1100 grt-1 (step 6). The clean-1, clean-5, clean-6, clean-7 and
+clean-8 rows give the sign-off command's own
 slack of each level in the clean make signoff (signoff-clean-1.rst,
-signoff-clean-5.rst, signoff-clean-6.rst, signoff-clean-7.rst), and its DRC
+signoff-clean-5.rst, signoff-clean-6.rst, signoff-clean-7.rst,
+signoff-clean-8.rst), and its DRC
 count.
 
 .. list-table::
@@ -644,3 +648,53 @@ count.
      - \-
      - 22
      - 3041.5
+   * - f1100-4
+     - bad716b
+     - dcw_walker_f1100
+     - routed, views (root level collapsed)
+     - +9.4
+     - 0
+     - +12.1
+     - 4 edges over the adjusted capacity, with free tracks
+     - 0
+     - 1935.8
+   * - f1100-4
+     - bad716b
+     - dcw_bank_f1100
+     - final files (grid vias cleared)
+     - +10.4
+     - 0
+     - +12.0
+     - \-
+     - 0
+     - 2806.9
+   * - f1100-4
+     - bad716b
+     - dcw_top_f1100
+     - routed, GDS (step 6)
+     - +19.3
+     - 0
+     - +16.9
+     - 9 edges over the adjusted capacity, with free tracks
+     - 0
+     - 2926.8
+   * - clean-8
+     - bad716b
+     - dcw_bank_f1100
+     - sign-off PASS
+     - +9.7
+     - 0
+     - +10.0
+     - \-
+     - 0
+     - 2807.6
+   * - clean-8
+     - bad716b
+     - dcw_walker_f1100
+     - sign-off PASS
+     - +13.7
+     - 0
+     - +10.9
+     - \-
+     - 0
+     - 1936.1
