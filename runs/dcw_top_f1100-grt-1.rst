@@ -221,3 +221,15 @@ u_walker root gate to port regs 86.6 ps at SS (budget 100)
 The flat timing and clock port figures are from make checks-f1100 on these
 layouts. The sign-off of this layout is that of the clean make signoff of
 the release commit.
+
+7 Sign-off of step 6
+====================
+
+The layout of step 6 was signed off in a clean clone (run record
+signoff-clean-8): SIGNOFF PASS dcw_top_f1100 on commit 2dd3402, with setup
++13.5 ps at SS, hold +16.5 ps, drop 1.05% on VDD and 1.15% on VSS, and the
+port registers of clk within 44.0 ps of their mean at SS against 45.5. Its
+drc found no marker on the 245 windows that it drew, and its levels check
+read PASS from both grade partitions. The run before it, on bad716b, failed
+only on the two rows that the pending list then still held for drc and
+levels.

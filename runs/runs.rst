@@ -698,3 +698,13 @@ count.
      - \-
      - 0
      - 1936.1
+   * - clean-8
+     - 2dd3402
+     - dcw_top_f1100
+     - sign-off PASS (run again after the stop)
+     - +13.5
+     - 0
+     - +16.5
+     - \-
+     - 0
+     - 2929.3

@@ -90,3 +90,30 @@ idle power        1.82%           1.82%           1.82%           2.21%
 
 The drop sums (make checks-ir and the like) run after the tops in make
 signoff and did not run.
+
+After the stop
+==============
+
+The grade top's sign-off was run again in the same clone with ``make
+signoff-dcw_top_f1100`` (8 threads) from 21:51 to 22:50. It gave SIGNOFF
+FAIL, with every check's own items passing and only the two pending rows
+that signoff/pending then held for the grade top's drc and levels failing
+("nothing fails under the pending row dcw_top_f1100:drc: remove the row",
+and the same for levels). Those rows were taken out (commit 2dd3402, which
+changes no layout input), the clone was brought to that commit, and the run
+was made once more from 22:50 to 23:50:
+
+.. code-block:: text
+
+   SIGNOFF PASS dcw_top_f1100: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Its figures: setup +13.5 ps at SS, hold +16.5 ps, 189.4 mW at TT, drop
+1.05% on VDD and 1.15% on VSS, port registers of clk within 44.0 ps of
+their mean at SS (at most 45.5). The deck ran on 245 of the die's 1,225
+windows. make checks-ir-f1100 in the clone then gave sums of 2.32% on VDD
+and 2.46% on VSS (at most 3%). Verdict lines and these items are in
+runs/excerpts/dcw_top_f1100-signoff.txt.
+
+This makes each of the grade's three levels signed off in a clean clone,
+but not in one make signoff of one commit, and the three release 1.2 tops
+were not signed off again in this run.
