@@ -124,19 +124,19 @@ dcw_top_f1100,bench_hit_descriptors_per_cycle,4
 dcw_top_f1100,bench_hit_latency_cycles,11
 dcw_top_f1100,bench_idle_end_ns,6846.7
 dcw_top_f1100,bench_idle_start_ns,4844.7
-dcw_top_f1100,cell_area_um2,3041.46
+dcw_top_f1100,cell_area_um2,2929.33
 dcw_top_f1100,core_area_um2,116528
 dcw_top_f1100,die_area_um2,118098
 dcw_top_f1100,excepted_endpoints,320
 dcw_top_f1100,exceptions,13
-dcw_top_f1100,hold_slack_ns,0.016077
+dcw_top_f1100,hold_slack_ns,0.016519
 dcw_top_f1100,max_delays_ns,0.909
 dcw_top_f1100,period_ns,0.909
-dcw_top_f1100,power_mw,177.004
-dcw_top_f1100,setup_slack_ns,0.013786
+dcw_top_f1100,power_mw,189.402
+dcw_top_f1100,setup_slack_ns,0.013522
 dcw_top_f1100,synth_cells,8293
 dcw_top_f1100,timed_endpoints,15554
-dcw_top_f1100,wire_length_um,832448
+dcw_top_f1100,wire_length_um,832536
 dcw_top_meco,bench_busy_end_ns,9037.9
 dcw_top_meco,bench_busy_start_ns,7517.9
 dcw_top_meco,bench_cycles,9097
