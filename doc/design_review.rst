@@ -349,11 +349,11 @@ result.
 |      | under it. The plan handles this with   |          | SRAM straps, and its first         | bad716b: 1.27% VDD, 1.30%    |
 |      | an M5 strap of each rail centred on    |          | sign-off read 0.95% on VDD and     | VSS (run record              |
 |      | every tag SRAM. Its 6.5 mV for a       |          | 1.30% on VSS against 1.5%. At that | dcw_bank_f1100-drc-1). The   |
-|      | centred strap is a VSS figure, and the |          | pitch strap 13 stood inside the    | top's drc and the drop sums: |
-|      | nearest VDD strap (0.31 um) gave 7.76  |          | pin edge of tag ways 2 and 3, and  | the clean make signoff, in   |
-|      | mV, 1.22% at grade power. The plan     |          | the top's drc found 22 M4.S.2      | the README.                  |
-|      | also moves the core pitch to 4.32 um,  |          | markers at its grid vias. The      |                              |
-|      | which adds a quarter more M5 straps on |          | bank's final stage takes those 24  |                              |
+|      | centred strap is a VSS figure, and the |          | pitch strap 13 stood inside the    | top's drc passed on the 245  |
+|      | nearest VDD strap (0.31 um) gave 7.76  |          | pin edge of tag ways 2 and 3, and  | windows that it drew, and    |
+|      | mV, 1.22% at grade power. The plan     |          | the top's drc found 22 M4.S.2      | the drop sums are 2.32% and  |
+|      | also moves the core pitch to 4.32 um,  |          | markers at its grid vias. The      | 2.46% (run record            |
+|      | which adds a quarter more M5 straps on |          | bank's final stage takes those 24  | signoff-clean-8).            |
 |      | a bank with its S8 loop at -41.5 ps,   |          | vias out. Section 13.5 gives the   |                              |
 |      | while the logic drops only 2.3 mV      |          | derivation as an estimate and says |                              |
 |      | (0.33%) at 5.4 um. The sum needs no    |          | that the per-level limit bounds    |                              |
@@ -378,17 +378,17 @@ result.
 |      | database, frozen tree and grid, at     |          |                                    |                              |
 |      | most 200 cells).                       |          |                                    |                              |
 +------+----------------------------------------+----------+------------------------------------+------------------------------+
-| G4   | At 0.909 ns the S10 grant has -24.8    | high     | The spare cycle is not taken in    | Sign-off setup of            |
-|      | ps, the S10 data -0.5 ps and S5 -0.0   |          | release 1.3. A class short after   | dcw_top_f1100 with the       |
-|      | ps, and the locked testbench rules out |          | three attempts stands pending with | grade's partition views (run |
-|      | the spare cycle. Section 13 says so,   |          | its best figure, and the spare     | record dcw_top_f1100-grt-1). |
-|      | but section 13.8 makes the spare cycle |          | cycle is the step after this       | Flat timing of the grade.    |
-|      | the next step after three attempts,    |          | release, as a change of the        |                              |
-|      | and a cycle-exact patch on a crossing  |          | interface (section 13.10). The     |                              |
+| G4   | At 0.909 ns the S10 grant has -24.8    | high     | The spare cycle is not taken in    | Sign-off of dcw_top_f1100 on |
+|      | ps, the S10 data -0.5 ps and S5 -0.0   |          | release 1.3. A class short after   | the layouts of bad716b:      |
+|      | ps, and the locked testbench rules out |          | three attempts stands pending with | SIGNOFF PASS, setup +13.5 ps |
+|      | the spare cycle. Section 13 says so,   |          | its best figure, and the spare     | (run record                  |
+|      | but section 13.8 makes the spare cycle |          | cycle is the step after this       | signoff-clean-8). Flat       |
+|      | the next step after three attempts,    |          | release, as a change of the        | timing of the grade: +12.0   |
+|      | and a cycle-exact patch on a crossing  |          | interface (section 13.10). The     | ps.                          |
 |      | would move logic across pins that the  |          | return crossbar stands beside the  |                              |
 |      | grade keeps. The figures run end to    |          | walker, as section 6.3 places it.  |                              |
 |      | end through the 1.0 GHz views and      |          | The top closed in the flow on its  |                              |
-|      | borrow the partitions' margins         |          | fourth attempt, +10.8 ps at SS     |                              |
+|      | borrow the partitions' margins         |          | sixth attempt, +19.3 ps at SS      |                              |
 |      | (ret_lane +31.4, ret_grant -3.9, lane  |          | routed (section 13.9).             |                              |
 |      | outputs +39.5, lookup inputs -6.4 ps). |          |                                    |                              |
 |      | The top's own part of the S10 grant is |          |                                    |                              |
@@ -400,12 +400,12 @@ result.
 +------+----------------------------------------+----------+------------------------------------+------------------------------+
 | G5   | Section 13.3 says that the top used 77 | high     | The walker gets no extra time and  | Sign-off port budgets and    |
 |      | of its 100 ps on the MMU input and     |          | keeps 450, 500 and 600 ps. The     | skew at port registers of    |
-|      | 22.5 of its 50 ps on the sequencer     |          | arrival difference is not measured | dcw_top_f1100 (run record    |
-|      | input, so the walker could take 20 and |          | apart. The top's clock tree is     | dcw_top_f1100-grt-1). Flat   |
-|      | 25 ps more. The end-to-end figures of  |          | built of SLVT buffers (section     | timing of the grade.         |
-|      | section 13.2 disagree. The MMU input   |          | 13.9), the walker passed sign-off  |                              |
-|      | is -78.6 ps at the top against -64.3   |          | at its budgets and the routed top  |                              |
-|      | ps in the walker, and the sequencer    |          | has +10.8 ps at SS in the flow.    |                              |
+|      | 22.5 of its 50 ps on the sequencer     |          | arrival difference is not measured | dcw_top_f1100, PASS with     |
+|      | input, so the walker could take 20 and |          | apart. The top's clock tree is     | 44.0 ps of 45.5 (run record  |
+|      | 25 ps more. The end-to-end figures of  |          | built of SLVT buffers (section     | signoff-clean-8). Flat       |
+|      | section 13.2 disagree. The MMU input   |          | 13.9), the walker passed sign-off  | timing of the grade: +12.0   |
+|      | is -78.6 ps at the top against -64.3   |          | at its budgets and the routed top  | ps.                          |
+|      | ps in the walker, and the sequencer    |          | has +19.3 ps at SS in the flow.    |                              |
 |      | input -8.8 ps against -0.1 ps, so the  |          |                                    |                              |
 |      | top's part runs 14.3 and 8.7 ps over   |          |                                    |                              |
 |      | its share instead of 23 and 27.5 ps    |          |                                    |                              |
@@ -419,13 +419,13 @@ result.
 |      | with 20 ps more.                       |          |                                    |                              |
 +------+----------------------------------------+----------+------------------------------------+------------------------------+
 | G6   | Several closures of section 13.2 rest  | high     | The closures are sized from their  | Sign-off setup of            |
-|      | on placement, but the wire column      |          | cells and win the S8, address and  | dcw_walker_f1100 (+10.5 ps)  |
-|      | bounds what placement can give. The    |          | MMU paths in their logic.          | and dcw_bank_f1100 (run      |
-|      | walker MMU input (-64.3 ps) has 9.8 ps |          | lookup_busy gets no placement of   | record                       |
-|      | of wire, the walker address path       |          | its own and the lane registers     | dcw_bank_f1100-final-1), and |
-|      | (-71.6 ps) 2.5 ps and the S8 path from |          | stay where the lane outputs need   | of dcw_top_f1100 (S5).       |
+|      | on placement, but the wire column      |          | cells and win the S8, address and  | dcw_walker_f1100 (+13.7 ps)  |
+|      | bounds what placement can give. The    |          | MMU paths in their logic.          | and dcw_bank_f1100 (+9.7 ps) |
+|      | walker MMU input (-64.3 ps) has 9.8 ps |          | lookup_busy gets no placement of   | in run record                |
+|      | of wire, the walker address path       |          | its own and the lane registers     | signoff-clean-8, and of      |
+|      | (-71.6 ps) 2.5 ps and the S8 path from |          | stay where the lane outputs need   | dcw_top_f1100 (S5, PASS).    |
 |      | the lookup word (-41.5 ps) 8.8 ps.     |          | them (section 13.8). The walker    |                              |
-|      | Their cells must then give 21% of      |          | routed at +7.5 ps and the bank at  |                              |
+|      | Their cells must then give 21% of      |          | routed at +9.4 ps and the bank at  |                              |
 |      | 255.5 ps, 8.4% of 823.0 ps and 4.1% of |          | +10.4 ps in the flow, and both     |                              |
 |      | 791.0 ps (7.9% for the 30 ps of G3).   |          | passed sign-off.                   |                              |
 |      | The plan also places lookup_busy both  |          |                                    |                              |
@@ -437,19 +437,20 @@ result.
 +------+----------------------------------------+----------+------------------------------------+------------------------------+
 | G7   | The top's L2 fill in has -63.5 ps with | high     | The fill clock gates are SLVT and  | Sign-off setup, gating and   |
 |      | 61.2 ps of wire, and moving the fill   |          | take the clock edge through two    | port skew checks of          |
-|      | register only trades slack with the    |          | delay buffers, so that it arrives  | dcw_top_f1100 (run record    |
-|      | fill distribution, ending near -43 ps  |          | closer to that of their registers. | dcw_top_f1100-grt-1). Clock  |
-|      | (section 13.2). Gates at the L2 pins   |          | Three buffers met setup but put    | port check of dcw_top_f1100, |
-|      | and l2_fill_valid on M7 remove at most |          | the fill register 54.7 ps after    | which now runs and misses on |
-|      | the wire and leave -2.3 ps. From its   |          | the mean arrival, over sign-off's  | the walker's root gate       |
-|      | launch of 949.2 ps and slack of -63.5  |          | port skew limit of 45.5 ps. The L2 | alone.                       |
+|      | register only trades slack with the    |          | delay buffers, so that it arrives  | dcw_top_f1100, PASS (run     |
+|      | fill distribution, ending near -43 ps  |          | closer to that of their registers. | record signoff-clean-8).     |
+|      | (section 13.2). Gates at the L2 pins   |          | Three buffers met setup but put    | Clock port check of          |
+|      | and l2_fill_valid on M7 remove at most |          | the fill register 54.7 ps after    | dcw_top_f1100, which passes  |
+|      | the wire and leave -2.3 ps. From its   |          | the mean arrival, over sign-off's  | with the walker's root gate  |
+|      | launch of 949.2 ps and slack of -63.5  |          | port skew limit of 45.5 ps. The L2 | at 86.6 ps.                  |
 |      | ps the gate's clock, less its setup,   |          | nets are planned straight over the |                              |
 |      | lies about 177 ps before the mean      |          | bank row, and the enable tree of   |                              |
 |      | register arrival, and no step of the   |          | l2_fill_valid as one drop buffer   |                              |
 |      | plan moves it.                         |          | and a branch buffer for each run   |                              |
 |      |                                        |          | of at most 20 loads. The first run |                              |
 |      |                                        |          | gave -103.4 ps and the routed top  |                              |
-|      |                                        |          | +12.5 ps at SS (section 13.9).     |                              |
+|      |                                        |          | of the sixth attempt +19.3 ps at   |                              |
+|      |                                        |          | SS (section 13.9).                 |                              |
 +------+----------------------------------------+----------+------------------------------------+------------------------------+
 | G8   | The walker MMU input replaces its hold | medium   | The hold buffer stays and the      | Sign-off hold at FF and skew |
 |      | buffer by skew on the paddr leaf. The  |          | paddr leaf stays balanced (section | at port registers of         |
@@ -516,9 +517,9 @@ result.
 |      | level.                                 |          |                                    |                              |
 +------+----------------------------------------+----------+------------------------------------+------------------------------+
 | G13  | The S5 budget of section 13.3 keeps 35 | low      | Section 13.3 takes 53 ps, 5% of    | Sign-off setup of            |
-|      | ps of OCV for about 700 ps of clock    |          | the released S5's 1,068 ps of      | dcw_top_f1100 (S5), run      |
-|      | and data. The released S5 at the grade |          | launch clock and data with no      | record dcw_top_f1100-grt-1.  |
-|      | has 549.3 ps of launch latency and     |          | credit for the common clock, as an | Routed top +10.8 ps at SS in |
+|      | ps of OCV for about 700 ps of clock    |          | the released S5's 1,068 ps of      | dcw_top_f1100 (S5), PASS in  |
+|      | and data. The released S5 at the grade |          | launch clock and data with no      | run record signoff-clean-8.  |
+|      | has 549.3 ps of launch latency and     |          | credit for the common clock, as an | Routed top +19.3 ps at SS in |
 |      | 518.2 ps of cells and wire. Unless     |          | estimate, which leaves 224 ps for  | the flow.                    |
 |      | most of that latency is common with    |          | logic.                             |                              |
 |      | the capture clock, 5% of the launch    |          |                                    |                              |
