@@ -83,14 +83,18 @@ returns, unless a core reset intervenes.
 
 Lane l is used when seq_req_mask[l] is 1 and then takes its index from
 seq_req_index[16l+15:16l]. All lanes of a request use the same bind point, set
-and binding. A request with mask 0 is accepted and returns nothing.
+and binding. A request with mask 0 is accepted and returns nothing. It leaves
+the pipeline after S4 and never holds the lane register.
+
+An accepted request goes into S1 when S1 is empty or moves on in that cycle,
+and into the request skid register otherwise. S1 holds in a stall and in a
+cycle that a register access takes from the layout SRAM (specification,
+section 3.2).
 
 seq_req_ready is 0 in the following cases:
 
 * in every cycle in which the walker is in reset (section 7.1),
-* while the request skid register holds a request, which it takes when a
-  request is accepted while S1 holds, in a stall or in a cycle that a
-  register access takes from the layout SRAM (specification, section 3.2),
+* while the request skid register holds a request,
 * from the cycle after the start of a drain for a generation wrap or a CTRL
   clear until the cycle after its flush_req (specification, section 4.6),
 * for one cycle after each ans_late pulse (section 6.12).
@@ -269,7 +273,8 @@ A fill is one cycle with l2_fill_valid at 1, the id of an outstanding request
 and the whole 64-byte line. The block takes every fill. Fills may come back to
 back and in any order, to the same bank or to different banks. A fill whose id
 names no outstanding request is a protocol error. During a core reset, fills
-and credits are ignored, and L2 resets with the block.
+and credits are ignored, and L2 resets with the block and drops the requests
+given in section 7.1.
 
 A fill on l2_fill in cycle f holds the lookup input of its bank as given in
 section 2.4. The first lookup that waits for it can return at desc_ret in
@@ -475,9 +480,9 @@ its own copy.
 6.6 A generation wrap against lanes in flight
 ---------------------------------------------
 
-When the MMU answers a rebind that takes gen from 15 to 0, seq_req_ready falls
-and stays 0 until the commit, which comes in the cycle of the clear after the
-drain. Every
+Once the MMU has answered a rebind that takes gen from 15 to 0 and no marked
+request is left, the drain starts, and seq_req_ready is 0 from the next cycle
+until the commit, which comes in the cycle of the clear after the drain. Every
 lane accepted before this returns its descriptor under the old binding. The
 clear comes after the last of those lanes has passed S8, so no line that they
 install survives it. Entries still waiting for L2 at the clear answer their
@@ -547,12 +552,14 @@ the lane register, so every later request waits as well.
 ----------------------------------------
 
 An answer on lane l is granted only in a cycle in which no lane-l lookup or
-error was granted five cycles earlier, so it never competes with a hit or
-error of its lane, and a lane whose lookup missed is left free in that cycle
-as well. An answer that is still waiting 17 cycles after it was loaded, and
-again after every further 16 cycles, makes the walker hold seq_req_ready at 0
-for one cycle. That leaves a free slot on every lane 11 cycles later, or later
-if the pipeline is stalled. An answer therefore never waits without bound.
+error was granted five cycles earlier, so it never competes with a hit or error
+of its lane, and a lane whose lookup missed is left free in that cycle as well.
+An answer that is still waiting 17 cycles after it was loaded, and again after
+every further 16 cycles, makes the walker hold seq_req_ready at 0 for one
+cycle. For an answer that entered the answer register in cycle X, that cycle is
+X + 19, and each further one is 16 cycles later. That leaves a free slot on
+every lane 11 cycles later, or later if the pipeline is stalled. An answer
+therefore never waits without bound.
 
 7 Resets
 ========
@@ -583,6 +590,11 @@ when the reset takes effect are never returned. Translations and L2 requests
 in flight are dropped, and the credit count returns to 8. All pointers become
 empty, every valid bit is cleared, and the layout SRAMs keep their contents. A
 core reset alone leaves the clk_reg side as it is.
+
+The top can still show a request on l2_req at the edge at which rst_n is first
+sampled low and at the two edges after it, and the walker on mmu_req up to the
+third edge after it, also where rst_n is sampled high again at one of them.
+The block drops these requests, so L2 and the MMU must drop them too.
 
 seq_req_ready and mmu_rsp_ready are 0 in every cycle in which the walker is
 in reset and 1 from the first cycle after it, which is the cycle after the

@@ -219,8 +219,9 @@ given in the following table. A fill takes the lowest-numbered invalid way of
 its set, and the way that the bits point to when all four are valid. The way
 is chosen in the cycle of the tag write. Every hit in S8 and every tag write
 of a fill makes the bits point away from the way used. When both fall on one
-set in the same cycle, the hit is applied first and the fill second. The bits
-reset to 0, and a flash clear leaves them as they are.
+set in the same cycle, the hit is applied first and the fill second. The fill
+chooses its way from the bits as they stand at the start of the cycle. The
+bits reset to 0, and a flash clear leaves them as they are.
 
 === ========================= =========================
 Bit Value 0                   Value 1
@@ -294,10 +295,10 @@ A request that leaves S4 while the lane register still holds lanes waits in a
 one-entry lane skid register, and S1 to S4 stall together from the next cycle
 until the lane register is released. Empty stages stall as well, so a gap
 between two requests does not absorb the stall. The stall is taken from the
-skid flag, a flop, so lane_grant reaches only the lane register. A request
-that is accepted while S1 holds waits in the request skid register, and
-seq_req_ready is 0 while that register is full. A stalled S2 reads its layout
-word again in every cycle.
+skid flag, a flop, so lane_grant reaches only the lane register. An accepted
+request goes into S1 when S1 is empty or moves on in that cycle, and into the
+request skid register otherwise. seq_req_ready is 0 while that register is
+full. A stalled S2 reads its layout word again in every cycle.
 
 A register access takes the layout SRAM for one cycle in which S2 needs no
 read, which is a cycle in which S1 to S4 move or S2 is empty. In the first
@@ -337,7 +338,8 @@ them.
 In S8 a lookup that misses in the tags is compared with every fill-buffer
 entry that is matchable and not marked. A match needs the same line address,
 owner and gen. On a match the lookup joins the waiting list of the entry (a
-merge). Otherwise a free entry is allocated, and it raises one miss request.
+merge). Otherwise the lowest-numbered free entry is allocated, and it raises
+one miss request.
 The compare and the allocation finish within S8, from the registered tag reads
 to the fill-buffer flops, because the next lookup to the same line can be one
 cycle behind and must already see the entry. This loop is the critical path of
@@ -430,13 +432,15 @@ happened since it failed, an event in the cycle of the failure included:
 * an entry finishes its second data write,
 * a flash clear.
 
-The lookup at the head of the queue is issued, one at a time. It is issued
-only in a cycle in which the answer register is empty and no entry is
-answering, and never into an S6 cycle that a fill has freed for itself. No
-answer is loaded while it passes S6 to S9. A replayed lookup that misses again
-goes to the back of the queue. One that hits returns through the answer
-register, so it never meets a fixed-latency hit of another bank on its return
-lane.
+The lookup at the head of the queue is issued in the first cycle in which it
+may run again, the answer register is empty at the start of the cycle, no entry
+is answering, and S6 is not one of the two cycles that a fill frees for itself.
+The next one is issued only after the last has left S8, or S9 if it hit, and
+lookup_ready is 1 again from the cycle after the last queued lookup is issued.
+No answer is loaded while a replayed lookup passes S6 to S9. A replayed lookup
+that misses again goes to the back of the queue. One that hits returns through
+the answer register, so it never meets a fixed-latency hit of another bank on
+its return lane.
 
 4.5 L2 requests and credits
 ---------------------------
