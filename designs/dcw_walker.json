@@ -75,8 +75,8 @@
       "+test=wrap",
       "+test=errors",
       "+test=credits",
-      "+test=regport",
-      "+test=core_reset",
+      "+test=regport +layout_order",
+      "+test=core_reset +reset_regport",
       "+test=reg_reset",
       "+test=idle_wake",
       "+test=random +seed=7"

@@ -298,8 +298,9 @@ The register port is a four-phase handshake on clk_reg.
    raises reg_req again only after it has seen reg_ack at 0.
 
 An access has no fixed latency. Request and acknowledge each pass two
-synchronizer stages, a pointer write waits for the MMU, and a CTRL clear or a
-wrap waits for the drain. reg_rdata keeps its value until the next access is
+synchronizer stages, a pointer write waits for the MMU, a write of half 1 of a
+layout word waits for older requests to read it, and a CTRL clear or a wrap
+waits for the drain. reg_rdata keeps its value until the next access is
 acknowledged, and it is 0 after a write.
 
 5.2 Register map
@@ -515,6 +516,10 @@ entry, so L2 can see two requests for one line.
 A register read or write of a layout word takes one SRAM cycle in which no
 request reads the SRAM. A request that reads the same word sees either the
 whole old word or the whole new one, and may be delayed by that cycle. A
+write of half 1 takes its cycle only after every request accepted before the
+write reached the walker has read the word, so those requests see the old
+word (section 5.6). It waits while such a request is held ahead of pointer
+select, so a stall can delay it. A
 register read returns the word as last stored.
 
 6.9 L2 credits exhausted
@@ -581,7 +586,9 @@ desc_ret_id, desc_ret_status, desc_ret_data not reset, meaningful only with desc
 mmu_req_valid                               0
 mmu_rsp_ready                               0
 l2_req_valid                                0
-reg_ack                                     not raised for an access that starts or is in progress
+reg_ack                                     held at 1 once risen. Otherwise it can rise only in the
+                                            first three clk_reg cycles, for an access that the core
+                                            side finished just before the reset
 reg_rdata                                   unchanged
 =========================================== ======================================================
 
@@ -600,13 +607,47 @@ seq_req_ready and mmu_rsp_ready are 0 in every cycle in which the walker is
 in reset and 1 from the first cycle after it, which is the cycle after the
 third rising edge of clk at which rst_n is 1. A request presented in that
 cycle is accepted as usual. Because every pointer is empty, all its used
-lanes return status 3 in cycle 11.
+lanes return status 3 in cycle 11, or one cycle later when a register access
+that waited across the reset takes the layout SRAM from it.
 
-A register access that starts or waits while the core is in reset is
-performed when the reset ends. So is an access that was in progress when the
-reset began, and one that the core side had finished but whose acknowledge
-had not reached the bus side yet, which is then performed a second time. A
-repeated write of a high half stores a low half of 0, because a core reset
+Both ends of the register handshake are reset by rst_reg_n alone. The core
+side finishes an access when the walker acknowledges it, and a core reset
+does not clear that state. A core reset performs again exactly the following
+accesses, each once, after it ends:
+
+* an access that starts or waits while the core is in reset,
+* the access that the core side had not finished when the reset reached the
+  top's logic.
+
+An access that the core side had finished by then is not performed again. Its
+acknowledge is held back while the core is in reset, unless it had already
+left for the bus side, and reg_ack then rises after the reset ends, with the
+read data of a read. reg_ack that has risen stays 1 until reg_req falls, as
+in section 5.1.
+
+At the ports, an access is not performed again if reg_ack rose before rst_n
+was first sampled low. For the two accesses in the following table, when they
+meet no wait, the outcome is given exactly by the rising edge of clk at which
+rst_n is first sampled low. Meeting no wait means no marked request at the
+write's decode or at the MMU answer, S2 not stalled, and no drain. Cycle a is
+the cycle at whose end the MMU answer of a PTR_HI write is accepted
+(mmu_rsp_valid and mmu_rsp_ready at 1). Cycle r is the first clk cycle that
+begins after the clk_reg edge at which the block samples reg_req at 1. For
+every other access, and for these when they wait, either outcome is allowed
+until reg_ack rises.
+
+================================ ================== ============== ==============
+Access                           Performed again if Either outcome Not performed
+                                 sampled low at the                again
+                                 end of
+================================ ================== ============== ==============
+PTR_HI write                     cycle a or earlier                cycle a + 1 or
+                                                                   later
+write of half 1 of a layout word cycle r + 2 or     cycle r + 3    cycle r + 4 or
+                                 earlier                           later
+================================ ================== ============== ==============
+
+A repeated write of a high half stores a low half of 0, because a core reset
 clears the staging registers. Software therefore writes both halves of every
 pointer and layout word again after a core reset.
 
@@ -629,8 +670,16 @@ section 5.3).
 7.3 Both resets
 ---------------
 
-At power-up both resets are asserted. The outcome is that of each reset above,
-and the layout SRAMs hold undefined data until software writes them.
+At power-up both resets are asserted, and rst_n must stay low until rst_reg_n
+has been low for three clk_reg cycles, so that the core side of the register
+handshake is reset before the core leaves reset. The outcome is that of each
+reset above, and the layout SRAMs hold undefined data until software writes
+them.
+
+When rst_reg_n abandons an access that a core reset also cuts short, in either
+order, the access is performed or dropped, depending on whether its request
+still stands at the core side when the core reset ends. Software writes such an
+access again.
 
 8 Internal interfaces
 =====================

@@ -154,7 +154,9 @@ mark moves with the request and is dropped when the request passes pointer
 select. The commit and a fault both wait until no marked request is left, so
 every request accepted before the write reached the walker sees the old
 binding. A commit that takes gen from 15 to 0 first drains the block and
-clears the cache (section 4.6).
+clears the cache (section 4.6). A write of half 1 of a layout word marks the
+requests in the same way, and its SRAM write waits until no marked request is
+left (section 3.2).
 
 2.3 Binding-layout words
 ------------------------
@@ -302,7 +304,11 @@ full. A stalled S2 reads its layout word again in every cycle.
 
 A register access takes the layout SRAM for one cycle in which S2 needs no
 read, which is a cycle in which S1 to S4 move or S2 is empty. In the first
-case the request in S1 stays there one cycle longer.
+case the request in S1 stays there one cycle longer. A write of half 1 asks
+for that cycle only once no marked request is left (section 2.2). Every
+request that was ahead of pointer select when the write reached the walker
+has then read the old word, and the request that the write holds in S1 was
+accepted after it.
 
 Lanes with an error status need no bank. They are granted in their first cycle
 and pass a five-stage error pipe in the top, which brings them to desc_ret in
@@ -530,20 +536,25 @@ Reset     Domain  Clears
 ========= ======= =============================================================
 rst_n     clk     set pointers, valid bits, fill buffers, replay queues, answer
                   registers, pipeline valids, staging registers, L2 credits (to
-                  8), outstanding MMU and L2 transactions, core side of the
-                  register port, fill ages of the ECO revision (section 12)
+                  8), outstanding MMU and L2 transactions, the access in
+                  progress on the core side of the register port, fill ages of
+                  the ECO revision (section 12)
 rst_reg_n clk_reg bus side of the register port, reg_ack, reg_rdata (to 0), the
-                  synchronizer of the core acknowledge
+                  synchronizer of the core acknowledge, and on clk the
+                  synchronizer of the bus request and the core acknowledge
 ========= ======= =============================================================
 
 rst_n is the core reset of the shader array and is shared by the sequencer,
 the MMU and L2. It is asserted asynchronously, passes a two-stage synchronizer
 in the top and is registered once more in each partition, so the rst_n port of
 a partition is synchronous. rst_reg_n passes a two-stage synchronizer on
-clk_reg. A core reset alone drops every request and transaction in flight and
-every binding. It leaves the layout SRAMs and the bus side of the register
-port as they are, and the register port gives no acknowledge while the core is
-in reset.
+clk_reg, and its output passes a second one on clk, which resets the handshake
+flops of the core side once the bus side's request has been cleared. A core
+reset alone drops every request and transaction in flight and every binding.
+It leaves the layout SRAMs and both ends of the register handshake as they
+are. An access that the core side has finished is therefore acknowledged once,
+after the reset, and one that the reset cut short is started again (interface
+specification, section 7.1).
 
 rst_reg_n can be asserted alone. It drops reg_ack and abandons the handshake
 in progress, while bindings and cache contents stay. The core side finishes an
@@ -1076,6 +1087,12 @@ landing, and a change to rtl/ needs a reason from a sign-off report, a review
 row or a failing test, which its commit message gives. The ECO revision is
 not an RTL change of the base design. It stands as a patch applied to a copy
 (section 12).
+
+The walker's and the top's RTL changed once after the freeze, for the wait of
+a layout store (section 2.2) and the reset of the register handshake (section
+5.3). The reason is the runs layout_order and reset_regport, which fail on
+the RTL of the freeze. The coverage in the table above was measured at the
+freeze.
 
 12 ECO
 ======

@@ -2,7 +2,7 @@ ECO revision testbench: directed test eco_arb for the port arbitration against w
 
 --- a/tb/dcw_tb.sv
 +++ b/tb/dcw_tb.sv
-@@ -1236,7 +1236,8 @@
+@@ -1285,7 +1285,8 @@
  
    // A lone miss of bank 1 waits for its fill across a register clear. The
    // clear comes in the last cycle with seq_req_ready at 0 in the drain, and
@@ -12,7 +12,7 @@ ECO revision testbench: directed test eco_arb for the port arbitration against w
    // released from the fall of seq_req_ready, or for the earliest offset from
    // reg_req with the latency of the previous clear. A lookup of the line
    // waits at the drain and must allocate a new entry, which the freed one
-@@ -1280,8 +1281,9 @@
+@@ -1329,8 +1330,9 @@
              rise = cycle;
            end
            if (released < 0 &&
@@ -24,7 +24,7 @@ ECO revision testbench: directed test eco_arb for the port arbitration against w
              u_l2.fill_release[fill_id] = 1'b1;
              released = cycle;
            end
-@@ -1301,7 +1303,7 @@
+@@ -1350,7 +1352,7 @@
      end else begin
        latency = int'(fall - reg_request_cycle);
        if (first_fill >= 0) begin
@@ -33,7 +33,7 @@ ECO revision testbench: directed test eco_arb for the port arbitration against w
        end
      end
      if (u_l2.requests_for(line) != fetched + 2) begin
-@@ -1674,6 +1676,18 @@
+@@ -1723,6 +1725,18 @@
      end
    endtask
  
@@ -52,7 +52,7 @@ ECO revision testbench: directed test eco_arb for the port arbitration against w
    // Each bank sends its misses to L2 in allocation order. With no credit
    // left, the entries of one bank are freed one at a time and allocated
    // again, so that the allocation order differs from the entry numbers.
-@@ -2417,6 +2431,595 @@
+@@ -2886,6 +2900,595 @@
    endtask
  
    // ==========================================================================
@@ -648,18 +648,19 @@ ECO revision testbench: directed test eco_arb for the port arbitration against w
    // Run
    // ==========================================================================
    initial begin
-@@ -2428,13 +3031,20 @@
- 
+@@ -2898,7 +3501,7 @@
      power_on_reset();
      if (!(test_name inside {"workload", "conflicts", "fills", "rebind", "wrap", "errors", "credits",
--                            "regport", "core_reset", "reg_reset", "idle_wake", "random"})) begin
-+                            "regport", "core_reset", "reg_reset", "idle_wake", "random", "eco_arb"})) begin
+                             "regport", "core_reset", "reg_reset", "idle_wake", "random", "layout_order",
+-                            "reset_regport"})) begin
++                            "reset_regport", "eco_arb"})) begin
        fail($sformatf("unknown test '%s'", test_name));
        finish_run();
      end
-     test_started = 1'b1;
-     wait (test_finished);
-     drain();
+@@ -2916,6 +3519,13 @@
+       test_reset_regport();
+       drain();
+     end
 +
 +    // The bench has room for no run of its own for the port arbitration
 +    // checks, so +eco_arb adds them to the end of another test.
@@ -670,7 +671,7 @@ ECO revision testbench: directed test eco_arb for the port arbitration against w
      finish_run();
    end
  
-@@ -2534,6 +3144,14 @@
+@@ -3031,6 +3641,14 @@
        test_finished = 1'b1;
      end
    end

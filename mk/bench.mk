@@ -22,7 +22,7 @@ BENCH_TB      := tb/dcw_tb_pkg.sv \
                  tb/dcw_tb.sv
 BENCH_DATA    := tests/cases/walk_vectors.hex
 BENCH_TESTS   := workload conflicts fills rebind wrap errors credits regport \
-                 core_reset reg_reset idle_wake random
+                 core_reset reg_reset idle_wake random layout_order reset_regport
 
 # ------------------------------------------------------------ build
 $(BENCH_BIN): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB)

@@ -65,6 +65,7 @@ module dcw_top
   // ==========================================================================
   logic core_rst_n;
   logic reg_rst_n;
+  logic port_rst_n;
   logic core_clk;
   logic core_enable;
 
@@ -78,6 +79,15 @@ module dcw_top
     .clk       (clk_reg),
     .rst_in_n  (rst_reg_n),
     .rst_out_n (reg_rst_n)
+  );
+
+  // The core side of the register handshake is reset with the bus side, so
+  // that a core reset alone cannot forget an access that it has finished. It
+  // follows the bus side's reset, which then always clears the request first.
+  dcw_reset_sync u_port_reset_sync (
+    .clk       (clk),
+    .rst_in_n  (reg_rst_n),
+    .rst_out_n (port_rst_n)
   );
 
   // Root gate of the top's core logic. The reset synchronizers, the register
@@ -438,7 +448,7 @@ module dcw_top
 
   dcw_sync u_request_sync (
     .clk   (clk),
-    .rst_n (core_rst_n),
+    .rst_n (port_rst_n),
     .d     (bus_request),
     .q     (core_request)
   );
@@ -453,6 +463,7 @@ module dcw_top
   dcw_top_reg_core u_reg_core (
     .clk         (core_clk),
     .rst_n       (core_rst_n),
+    .port_rst_n  (port_rst_n),
     .request     (core_request),
     .bus_we      (bus_we),
     .bus_addr    (bus_addr),

@@ -54,9 +54,13 @@ module dcw_top_reg_bus
   end
 
   // ------------------------------------------------------------ acknowledge and read data
+  // Once raised, reg_ack stays until reg_req falls, also where a core reset
+  // holds back the acknowledge of the core side.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reg_ack <= 1'b0;
+    end else if (reg_ack) begin
+      reg_ack <= reg_req;
     end else begin
       reg_ack <= done;
     end

@@ -6,6 +6,7 @@ module dcw_top_reg_core
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  port_rst_n,
 
   // from the bus side, request synchronized, the rest held
   input  logic                  request,
@@ -31,11 +32,12 @@ module dcw_top_reg_core
 
   logic active;
   logic abandoned;
+  logic finished;
   logic start;
 
   // ------------------------------------------------------------ start
   // The walker wakes in the cycle before cfg_req.
-  assign start = request & ~active & ~acknowledge;
+  assign start = request & ~active & ~finished;
   assign wake  = start;
 
   always_ff @(posedge clk) begin
@@ -75,14 +77,17 @@ module dcw_top_reg_core
     end
   end
 
-  // ------------------------------------------------------------ acknowledge
+  // ------------------------------------------------------------ finished access
+  // A core reset leaves this flag as it is. An access that has finished here
+  // is then acknowledged once and never started again, while one that the
+  // reset cut short finds no flag and starts again.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      acknowledge <= 1'b0;
+    if (!port_rst_n) begin
+      finished <= 1'b0;
     end else if (active && cfg_ack) begin
-      acknowledge <= request & ~abandoned;
+      finished <= request & ~abandoned;
     end else if (!request) begin
-      acknowledge <= 1'b0;
+      finished <= 1'b0;
     end
   end
 
@@ -92,6 +97,18 @@ module dcw_top_reg_core
     end
   end
 
-  assign busy = request | active | acknowledge | cfg_req;
+  // ------------------------------------------------------------ acknowledge
+  // The acknowledge is held back while the core is in reset, so that no
+  // access completes at the port then. It comes from a flop of its own,
+  // since it crosses to clk_reg.
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      acknowledge <= 1'b0;
+    end else begin
+      acknowledge <= finished & rst_n;
+    end
+  end
+
+  assign busy = request | active | finished | acknowledge | cfg_req;
 
 endmodule

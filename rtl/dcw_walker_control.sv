@@ -81,6 +81,7 @@ module dcw_walker_control
   logic                    is_layout;
   logic                    pointer_high;
   logic                    layout_high;
+  logic                    layout_store;
   logic                    quiet;
   logic                    wrap;
   logic [LAYOUT_W-1:0]     word;
@@ -227,14 +228,17 @@ module dcw_walker_control
   // ------------------------------------------------------------ pointer updates
   assign pointer_rebind       = state == DECODE && is_pointer && pointer_high && command_write;
   assign pointer_rebind_vbase = {command_data[VBASE_W-OFFSET_BITS-1:0], staged_vbase};
-  assign mark_set             = pointer_rebind;
+  assign layout_store         = state == DECODE && is_layout && layout_high && command_write;
+  assign mark_set             = pointer_rebind | layout_store;
   assign translate_start      = pointer_rebind;
 
   assign pointer_commit = (state == COMMIT && !marks_pending && !translate_fault && !wrap) || (state == FLUSH && is_pointer);
   assign pointer_fault  = state == COMMIT && !marks_pending && translate_fault;
 
   // ------------------------------------------------------------ layout access
-  assign layout_request = state == LAYOUT_ACCESS;
+  // A store waits until every request that was ahead of pointer select at its
+  // decode has read the word, so that those requests still see the old word.
+  assign layout_request = state == LAYOUT_ACCESS && !(command_write && marks_pending);
   assign layout_write   = command_write;
   assign layout_wdata   = {command_data, staged_layout};
 

@@ -24,7 +24,7 @@ module dcw_walker_request
   input  logic                     ans_late,
   output logic                     skid_valid,
 
-  // requests older than a pointer write
+  // requests older than a pointer write or a layout store
   input  logic                     mark_set,
   output logic                     marks_pending,
 
@@ -78,7 +78,8 @@ module dcw_walker_request
 
   // ------------------------------------------------------------ marks
   // A mark follows every request that was waiting ahead of pointer select
-  // when a pointer write arrived. The commit waits until no mark is left.
+  // when a pointer write or a layout store arrived. The commit and the store
+  // wait until no mark is left.
   assign request_mark_next = request_valid_next & (mark_set | (request_free ? (skid_valid & skid_mark) : request_mark));
   assign skid_mark_next    = skid_valid_next & (mark_set | skid_mark);
   assign marks_pending     = request_mark | skid_mark;

@@ -227,6 +227,11 @@ scheme = "synchroniser"
 from   = ["u_reg_bus.request", "u_reg_core.acknowledge"]
 reason = "four-phase request and acknowledge between clk_reg and clk"
 
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_reset_sync.sync_stage2"]
+reason = "the bus side's synchronized reset, passed to clk for the core side of the register handshake"
+
 # ------------------------------------------------------------ scan
 [[inserted]]
 hold   = { scan_en = 0 }

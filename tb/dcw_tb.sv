@@ -279,6 +279,55 @@ module dcw_tb;
     end
   end
 
+  // A clk edge is named by the value of cycle just after it.
+  longint clk_edge_ps        = 0;
+  longint clk_period_ps      = 1000;
+  longint reg_edge_ps        = 0;
+  longint reg_period_ps      = 20000;
+  longint ready_cycles       = 0;
+  longint reg_sample_cycle   = -1;
+  longint ack_rise_cycle     = -1;
+  longint ack_fall_cycle     = -1;
+  longint reset_edge         = -1;
+  longint reset_release      = -1;
+  logic   reg_req_sampled    = 1'b0;
+
+  always @(negedge clk) begin
+    if (seq_req_ready) begin
+      ready_cycles++;
+    end
+  end
+
+  always @(posedge clk) begin
+    clk_period_ps = u_score.now_ps() - clk_edge_ps;
+    clk_edge_ps   = u_score.now_ps();
+  end
+
+  always @(posedge clk_reg) begin
+    reg_period_ps = u_score.now_ps() - reg_edge_ps;
+    reg_edge_ps   = u_score.now_ps();
+    if (reg_req && !reg_req_sampled) begin
+      reg_sample_cycle = cycle;
+    end
+    reg_req_sampled = reg_req;
+  end
+
+  always @(posedge reg_ack) begin
+    ack_rise_cycle = cycle;
+  end
+
+  always @(negedge reg_ack) begin
+    ack_fall_cycle = cycle;
+  end
+
+  always @(negedge rst_n) begin
+    reset_edge = cycle + 1;
+  end
+
+  always @(posedge rst_n) begin
+    reset_release = cycle + 1;
+  end
+
   // ==========================================================================
   // Common steps
   // ==========================================================================
@@ -2417,6 +2466,426 @@ module dcw_tb;
   endtask
 
   // ==========================================================================
+  // 13  Layout stores against requests held ahead of pointer select
+  // ==========================================================================
+  localparam logic [63:0] ORDER_WORD = {TYPE_DESCRIPTOR, 12'd4095, 16'd64, 32'd0};
+  localparam int          ORDER_HOLD = 300;   // cycles of stall after reg_req of the high half rises
+  localparam int          ORDER_WAIT = 1000;  // release to the acknowledge of the high half, at most
+
+  // Four misses of bank 0 take its fill-buffer entries while L2 holds every
+  // fill, and a fifth waits for replay, so bank 0 takes no lookup. A request
+  // of pointer 0 for bank 0 then stays in the lane register, and six requests
+  // of pointer 2 behind it fill S1 to S4 and both skid registers. One layout
+  // word of set 2 is rewritten while seq_req_ready stays 0, and the fills are
+  // released long after the high half could have reached the walker. The
+  // scoreboard judges every return by the time of its acceptance against
+  // reg_req and reg_ack of the high half.
+  task automatic layout_store_against_stall(int step, int bind_point, logic [63:0] word, string what);
+    int          indices [6];
+    logic [31:0] value;
+    logic        done;
+    longint      accepted_before;
+    longint      ready_before;
+    longint      released;
+    longint      acknowledged;
+
+    indices = '{3, 5, 6, 'h0A, 'h13, 'h17};
+    write_layout(0, 2, 0, ORDER_WORD);
+    settle_l2();
+    u_l2.fill_hold  = 1'b1;
+    accepted_before = u_seq.accepted;
+
+    // bank 0 stops taking lookups
+    for (int entry = 0; entry < 5; entry++) begin
+      send(request(0, 0, 4'b0001, desc_index(step, 16 + entry, 0, 0)));
+    end
+    wait_accepted(accepted_before + 5);
+    step_core(13);
+
+    // lane register, S1 to S4 and both skid registers
+    send(request(0, 0, 4'b0001, desc_index(step, 21, 0, 0)));
+    foreach (indices[entry]) begin
+      send(request(2, 0, 4'b0001, indices[entry]), 0, 1300 + 10 * step + entry);
+    end
+    wait_accepted(accepted_before + 12, 200);
+    step_core(4);
+    ready_before = ready_cycles;
+
+    // both halves while the pipeline stalls
+    reg_write(layout_addr(bind_point, 2, 0, 0), word[31:0]);
+    released     = -1;
+    acknowledged = -1;
+    fork
+      begin
+        step_reg(1);
+        reg_access(1'b1, layout_addr(bind_point, 2, 0, 1), word[63:32], value, done, 1'b1);
+        acknowledged = cycle;
+        if (!done) begin
+          incomplete_writes++;
+        end
+      end
+      begin
+        @(posedge reg_req);
+        step_core(ORDER_HOLD);
+        if (ready_cycles != ready_before || u_seq.accepted != accepted_before + 12) begin
+          fail($sformatf("%s: seq_req_ready rose in %0d cycles of the stall, so the skid register did not hold",
+                         what, ready_cycles - ready_before));
+        end
+        released       = cycle;
+        u_l2.fill_hold = 1'b0;
+
+        // accepted between reg_req and reg_ack, either word
+        foreach (indices[entry]) begin
+          send(request(2, 0, 4'b0001, indices[entry]));
+        end
+      end
+    join
+    drain();
+
+    if (acknowledged < released) begin
+      fail($sformatf("%s: the high half was acknowledged in cycle %0d, before the stall ended in cycle %0d",
+                     what, acknowledged, released));
+    end else if (acknowledged > released + ORDER_WAIT) begin
+      fail($sformatf("%s: the high half was acknowledged %0d cycles after the stall ended", what,
+                     acknowledged - released));
+    end
+    foreach (indices[entry]) begin
+      if (u_score.lane_return(1300 + 10 * step + entry, 0) < 0) begin
+        fail($sformatf("%s: the request with index 0x%02h did not return", what, indices[entry]));
+      end
+    end
+    reg_check(layout_addr(bind_point, 2, 0, 0), word[31:0]);
+    reg_check(layout_addr(bind_point, 2, 0, 1), word[63:32]);
+
+    // after reg_ack, the new word
+    foreach (indices[entry]) begin
+      send(request(2, 0, 4'b0001, indices[entry]));
+    end
+    drain();
+    $display("%s: stall ended in cycle %0d, high half acknowledged %0d cycles later", what, released,
+             acknowledged - released);
+  endtask
+
+  task automatic test_layout_order();
+    u_l2.fill_delay_min = 8;
+    u_l2.fill_delay_max = 40;
+    bind_pointer(0, base_of(0, 0));
+    bind_pointer(2, base_of(2, 0));
+    write_layout(0, 0, 0, DESC_WORD);
+    write_layout(1, 2, 0, DESC_WORD);
+
+    // the word becomes unbound
+    layout_store_against_stall(4, 0, {4'd0, 12'd4095, 16'd64, 32'd0}, "type to 0");
+
+    // the word moves to another offset
+    layout_store_against_stall(5, 0, {TYPE_DESCRIPTOR, 12'd4095, 16'd64, 32'h0000_4000}, "new offset");
+
+    // the word of the other bind point, which no held request reads
+    layout_store_against_stall(6, 1, {TYPE_DESCRIPTOR, 12'd77, 16'd96, 32'h0000_0040}, "other bind point");
+  endtask
+
+  // ==========================================================================
+  // 14  Core reset at each phase of a register write
+  // ==========================================================================
+  // The core side finishes a write at the edge at which its acknowledge
+  // rises. A reset that reaches the top after that edge leaves the write
+  // done, and one that reaches it earlier makes the core side perform the
+  // write again once the reset ends. At the ports the boundary is the number
+  // of clk edges from the MMU answer of a PTR_HI write, or from the clk_reg
+  // edge that samples reg_req of a layout high half, to the first edge that
+  // samples rst_n low. The latter crosses clk domains, and the request
+  // synchronizer can take one edge more than in simulation, so either
+  // outcome is accepted at the boundary itself.
+  localparam int          POINTER_FINISH = 1;    // MMU answer to the low sample that keeps the write
+  localparam int          LAYOUT_FINISH  = 5;    // clk_reg sample of reg_req to the same
+  localparam int          RESET_POINTER  = 5;
+  localparam int          SWEEP_FIRST    = -30;  // low sample against the clk_reg sample of reg_req
+  localparam int          SWEEP_LAST     = 300;
+  localparam int          SWEEP_TAIL     = 25;   // clk cycles past the fall of reg_ack
+  localparam int          SWEEP_ATTEMPTS = 3;
+  localparam int          RESET_SPAN     = 100;  // longer than the acknowledge's crossing to clk_reg
+  localparam int          RESET_HELD     = 300;  // long enough for an access to start in it
+  localparam logic [43:0] SWEEP_VBASE    = 44'h0A5_1234_5678;
+  localparam logic [63:0] SWEEP_WORD     = 64'h2345_6789_ABCD_EF01;
+  localparam logic [31:0] SWEEP_STAGED   = 32'h1357_9BDF;
+  localparam logic [31:0] SWEEP_HIGH     = 32'h1040_0020;
+  localparam logic [31:0] SWEEP_OTHER    = 32'h2080_0040;
+
+  int                     sweep_points   = 0;
+
+  // The MMU still takes transfers at the two edges after rst_n is first
+  // sampled low, which the walker's reset then drops.
+  function automatic int translations_after(longint first_low, output logic [3:0] id, output logic [43:0] vaddr);
+    int count;
+    count = 0;
+    id    = '0;
+    vaddr = '0;
+    foreach (u_mmu.request_edge[entry]) begin
+      if (u_mmu.request_edge[entry] > first_low + 2) begin
+        count++;
+        id    = u_mmu.request_id[entry];
+        vaddr = u_mmu.request_vaddr[entry];
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic longint answer_before(longint first_low);
+    longint answer;
+    answer = -1;
+    foreach (u_mmu.answer_edge[entry]) begin
+      if (u_mmu.answer_edge[entry] <= first_low + 2) begin
+        answer = u_mmu.answer_edge[entry];
+      end
+    end
+    return answer;
+  endfunction
+
+  // One point of a sweep. reg_req of the write rises two clk_reg cycles
+  // after an aligned clk_reg edge and is sampled at the third, whose clk
+  // cycle follows from the periods of both clocks. rst_n is placed to be
+  // first sampled low place edges after that one. sample is the edge seen
+  // against the clk_reg edge that sampled reg_req, offset the same against
+  // the edge that decides. The high half of the layout word alternates, so
+  // a lost write shows.
+  task automatic reset_point(logic layout, int place, int length, output int sample, output int offset,
+                             output logic repeated, output longint past_ack);
+    logic [31:0] value;
+    logic        done;
+    logic [31:0] low;
+    logic [31:0] high;
+    longint      write_rise;
+    longint      write_sample;
+    longint      write_ack_fall;
+    longint      answer;
+    int          translations;
+    logic [3:0]  id;
+    logic [43:0] vaddr;
+    logic [31:0] written;
+    logic        finished;
+    logic        either;
+    string       kind;
+    string       anchor_text;
+    string       seen;
+    string       expected;
+
+    // known state
+    sweep_points++;
+    written = (sweep_points % 2 == 0) ? SWEEP_HIGH : SWEEP_OTHER;
+    if (layout) begin
+      reg_write(layout_addr(1, 5, 9, 0), SWEEP_STAGED);
+    end else begin
+      reg_write(ptr_lo_addr(RESET_POINTER), {SWEEP_VBASE[26:0], 5'd0});
+    end
+    u_mmu.clear_log();
+    step_reg(1);
+
+    // the write and the reset
+    fork
+      begin
+        step_reg(2);
+        reg_access(1'b1, layout ? layout_addr(1, 5, 9, 1) : ptr_hi_addr(RESET_POINTER),
+                   layout ? written : {15'd0, SWEEP_VBASE[43:27]}, value, done, 1'b1);
+        write_rise     = reg_request_cycle;
+        write_sample   = reg_sample_cycle;
+        write_ack_fall = ack_fall_cycle;
+        if (!done) begin
+          incomplete_writes++;
+        end
+      end
+      begin
+        longint sample_ps;
+        longint sample_cycle;
+        sample_ps    = reg_edge_ps + 3 * reg_period_ps;
+        sample_cycle = cycle + (sample_ps - clk_edge_ps) / clk_period_ps;
+        step_core(int'(sample_cycle + place - 2 - cycle));
+        core_reset(length);
+      end
+    join
+    step_core(20);
+    sample   = int'(reset_edge - write_sample);
+    past_ack = reset_edge - write_ack_fall;
+
+    // outcome
+    kind        = layout ? "layout" : "PTR_HI";
+    anchor_text = layout ? "the clk_reg edge that sampled reg_req" : "the MMU answer";
+    if (layout) begin
+      offset   = sample;
+      finished = offset >= LAYOUT_FINISH;
+      either   = offset == LAYOUT_FINISH;
+      reg_read(layout_addr(1, 5, 9, 0), low);
+      reg_read(layout_addr(1, 5, 9, 1), high);
+      repeated = low == 32'd0;
+      if (high != written || (low != 32'd0 && low != SWEEP_STAGED)) begin
+        fail($sformatf("layout write, reset of %0d cycles %0d cycles after reg_req was sampled: the word reads 0x%08h_%08h",
+                       length, offset, high, low));
+      end
+    end else begin
+      answer       = answer_before(reset_edge);
+      offset       = (answer < 0) ? -1000 : int'(reset_edge - answer);
+      finished     = offset >= POINTER_FINISH;
+      either       = 1'b0;
+      translations = translations_after(reset_edge, id, vaddr);
+      reg_read(ptr_hi_addr(RESET_POINTER), high);
+      repeated = translations != 0;
+      if (translations > 1 || (repeated && (id != 4'(RESET_POINTER) || vaddr != {SWEEP_VBASE[43:27], 27'd0}))) begin
+        fail($sformatf("PTR_HI write, reset of %0d cycles: %0d MMU requests after the reset, the last for pointer %0d with 0x%013h",
+                       length, translations, id, {vaddr, 5'd0}));
+      end
+      if (high != (repeated ? pointer_hi_value(PTR_BOUND, 4'd1, {SWEEP_VBASE[43:27], 27'd0}) : 32'd0)) begin
+        fail($sformatf("PTR_HI write, reset of %0d cycles: PTR_HI reads 0x%08h after %0d MMU requests",
+                       length, high, translations));
+      end
+    end
+    seen     = repeated ? "performed again" : "not performed again";
+    expected = finished ? "not performed again" : "performed again";
+    if (u_score.trace) begin
+      $display("trace %0d %s write, reset of %0d cycles, first low sample %0d cycles after reg_req rose, %0d after it was sampled, %0d after %s, %0d after the fall of reg_ack: %s",
+               cycle, kind, length, reset_edge - write_rise, sample, offset, anchor_text, past_ack, seen);
+    end
+    if (!either && repeated == finished) begin
+      fail($sformatf("%s write, reset of %0d cycles %0d cycles after %s: %s, expected %s",
+                     kind, length, offset, anchor_text, seen, expected));
+    end
+  endtask
+
+  // The reset moves one clk cycle at a time against the clk_reg edge that
+  // samples reg_req, from before reg_req rises to past the fall of reg_ack.
+  // A clk edge at the time of that clk_reg edge can be counted on either
+  // side of it, so a point that misses its cycle is run again.
+  task automatic reset_sweep(logic layout, int length);
+    int     sample;
+    int     offset;
+    logic   repeated;
+    longint past_ack;
+    int     adjust;
+    int     target;
+    int     last_repeated;
+    int     first_finished;
+    int     points;
+    bit     covered [int];
+    string  kind;
+    string  anchor_text;
+
+    adjust         = 0;
+    target         = SWEEP_FIRST;
+    last_repeated  = -10000;
+    first_finished = 10000;
+    points         = 0;
+    do begin
+      for (int attempt = 0; attempt < SWEEP_ATTEMPTS && !covered.exists(target); attempt++) begin
+        reset_point(layout, target + adjust, length, sample, offset, repeated, past_ack);
+        points++;
+        covered[sample] = 1'b1;
+        adjust          = (sample == target + adjust) ? 0 : adjust + target - sample;
+        if (repeated && offset > last_repeated) begin
+          last_repeated = offset;
+        end
+        if (!repeated && offset < first_finished) begin
+          first_finished = offset;
+        end
+      end
+      if (!covered.exists(target)) begin
+        fail($sformatf("no point of the sweep sampled rst_n low %0d cycles after reg_req was sampled", target));
+      end
+      target++;
+    end while (past_ack < SWEEP_TAIL && target < SWEEP_LAST);
+    if (past_ack < SWEEP_TAIL) begin
+      fail($sformatf("the sweep ended %0d cycles after the fall of reg_ack", past_ack));
+    end
+
+    kind        = layout ? "layout" : "PTR_HI";
+    anchor_text = layout ? "the clk_reg edge that sampled reg_req" : "the MMU answer";
+    $display("%s write, reset of %0d cycles, %0d points from %0d to %0d cycles after reg_req was sampled: performed again up to %0d cycles, not from %0d cycles after %s",
+             kind, length, points, SWEEP_FIRST, target - 1, last_repeated, first_finished, anchor_text);
+  endtask
+
+  task automatic test_reset_regport();
+    logic [31:0] value;
+    logic [43:0] vbase;
+    logic [3:0]  id;
+    logic [43:0] vaddr;
+    int          translations;
+
+    u_mmu.delay_min = 4;
+    u_mmu.delay_max = 4;
+    write_layout(1, 5, 9, SWEEP_WORD);
+
+    // every phase of both writes, shortest reset and a longer one
+    reset_sweep(1'b0, 2);
+    reset_sweep(1'b0, RESET_SPAN);
+    reset_sweep(1'b1, 2);
+    reset_sweep(1'b1, RESET_SPAN);
+
+    // A low half acknowledged before a reset is cleared by it, so the high
+    // half alone stores a low half of 0.
+    vbase = 44'h3C0_F0F0_1234;
+    reg_write(ptr_lo_addr(RESET_POINTER), {vbase[26:0], 5'd0});
+    reg_write(layout_addr(1, 5, 9, 0), SWEEP_STAGED);
+    step_reg(2);
+    u_mmu.clear_log();
+    core_reset(12);
+    step_core(10);
+    reg_write(ptr_hi_addr(RESET_POINTER), {15'd0, vbase[43:27]});
+    reg_write(layout_addr(1, 5, 9, 1), SWEEP_HIGH);
+    translations = translations_after(reset_edge, id, vaddr);
+    if (translations != 1 || vaddr != {vbase[43:27], 27'd0}) begin
+      fail($sformatf("PTR_HI after a reset: %0d MMU requests, the last with 0x%013h", translations, {vaddr, 5'd0}));
+    end
+    reg_check(ptr_hi_addr(RESET_POINTER), pointer_hi_value(PTR_BOUND, 4'd1, {vbase[43:27], 27'd0}));
+    reg_check(ptr_lo_addr(RESET_POINTER), 32'd0);
+    reg_check(layout_addr(1, 5, 9, 0), 32'd0);
+    reg_check(layout_addr(1, 5, 9, 1), SWEEP_HIGH);
+
+    // accesses that start while rst_n is low wait for the reset to end and
+    // are performed once
+    vbase = 44'h2B4_8765_4320;
+    reg_write(ptr_lo_addr(RESET_POINTER), {vbase[26:0], 5'd0});
+    step_reg(2);
+    u_mmu.clear_log();
+    fork
+      core_reset(RESET_HELD);
+      begin
+        step_core(20);
+        reg_write(ptr_hi_addr(RESET_POINTER), {15'd0, vbase[43:27]});
+      end
+    join
+    if (ack_rise_cycle < reset_release) begin
+      fail($sformatf("PTR_HI written in a reset was acknowledged in cycle %0d, before the reset ended in cycle %0d",
+                     ack_rise_cycle, reset_release));
+    end
+    translations = translations_after(reset_edge, id, vaddr);
+    if (translations != 1 || vaddr != {vbase[43:27], 27'd0}) begin
+      fail($sformatf("PTR_HI written in a reset: %0d MMU requests after it, the last with 0x%013h",
+                     translations, {vaddr, 5'd0}));
+    end
+    reg_check(ptr_hi_addr(RESET_POINTER), pointer_hi_value(PTR_BOUND, 4'd1, {vbase[43:27], 27'd0}));
+
+    fork
+      core_reset(RESET_HELD);
+      begin
+        step_core(20);
+        reg_write(layout_addr(1, 5, 9, 0), 32'h0246_8ACE);
+      end
+    join
+    reg_write(layout_addr(1, 5, 9, 1), SWEEP_HIGH);
+    reg_check(layout_addr(1, 5, 9, 0), 32'h0246_8ACE);
+    reg_check(layout_addr(1, 5, 9, 1), SWEEP_HIGH);
+
+    // a read that starts in a reset returns the state after it
+    fork
+      core_reset(RESET_HELD);
+      begin
+        step_core(20);
+        reg_read(ptr_hi_addr(RESET_POINTER), value);
+        if (value != 32'd0) begin
+          fail($sformatf("PTR_HI read in a reset returned 0x%08h", value));
+        end
+      end
+    join
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
   initial begin
@@ -2428,13 +2897,25 @@ module dcw_tb;
 
     power_on_reset();
     if (!(test_name inside {"workload", "conflicts", "fills", "rebind", "wrap", "errors", "credits",
-                            "regport", "core_reset", "reg_reset", "idle_wake", "random"})) begin
+                            "regport", "core_reset", "reg_reset", "idle_wake", "random", "layout_order",
+                            "reset_regport"})) begin
       fail($sformatf("unknown test '%s'", test_name));
       finish_run();
     end
     test_started = 1'b1;
     wait (test_finished);
     drain();
+
+    // The sign-off bench has room for twelve runs, so +layout_order and
+    // +reset_regport add these two tests to the end of another one.
+    if (test_name != "layout_order" && $test$plusargs("layout_order")) begin
+      test_layout_order();
+      drain();
+    end
+    if (test_name != "reset_regport" && $test$plusargs("reset_regport")) begin
+      test_reset_regport();
+      drain();
+    end
     finish_run();
   end
 
@@ -2536,8 +3017,26 @@ module dcw_tb;
   end
 
   initial begin
+    wait (test_started);
+    if (test_name == "layout_order") begin
+      test_layout_order();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "reset_regport") begin
+      test_reset_regport();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
     int limit_us;
-    limit_us = 400;
+
+    // The reset sweep alone runs for about 400 us.
+    limit_us = ($test$plusargs("test=reset_regport") || $test$plusargs("reset_regport")) ? 1000 : 400;
     void'($value$plusargs("watchdog_us=%d", limit_us));
     #(1000.0 * limit_us);
     fail($sformatf("watchdog: test %s still running after %0d us", test_name, limit_us));

@@ -51,6 +51,13 @@ module dcw_tb_mmu
   longint      requests   = 0;
   longint      answered   = 0;
   longint      strays     = 0;
+  logic [2:0]  reset_seen = '0;
+
+  // transfers that the tests look at, by the value of cycle after their edge
+  longint      request_edge[$];
+  logic [3:0]  request_id[$];
+  logic [43:0] request_vaddr[$];
+  longint      answer_edge[$];
 
   initial begin
     mmu_req_ready = 1'b0;
@@ -74,6 +81,13 @@ module dcw_tb_mmu
     return responses.size() + (presenting ? 1 : 0);
   endfunction
 
+  function automatic void clear_log();
+    request_edge.delete();
+    request_id.delete();
+    request_vaddr.delete();
+    answer_edge.delete();
+  endfunction
+
   function automatic response_t translate(logic [3:0] id, logic [43:0] vbase);
     response_t response;
     response.id = id;
@@ -92,11 +106,21 @@ module dcw_tb_mmu
   endfunction
 
   // ------------------------------------------------------------ responder
+  // rst_n passes two register stages in the model, as it does in the block.
+  // The model therefore still answers at the edge that first samples rst_n
+  // low and at the two after it, and takes no request at the two edges after
+  // rst_n is first sampled high, at which the walker may still present one
+  // from before its own reset.
   always begin
+    logic in_reset;
+
     @(posedge clk);
     #(drive_delay);
 
-    if (!rst_n) begin
+    in_reset   = reset_seen[2];
+    reset_seen = {reset_seen[1:0], !rst_n};
+
+    if (in_reset) begin
       responses.delete();
       presenting    = 1'b0;
       mmu_req_ready = 1'b0;
@@ -108,6 +132,9 @@ module dcw_tb_mmu
       if (mmu_req_valid && mmu_req_ready) begin
         responses.push_back(translate(mmu_req_id, mmu_req_vaddr));
         requests = requests + 1;
+        request_edge.push_back(cycle + 1);
+        request_id.push_back(mmu_req_id);
+        request_vaddr.push_back(mmu_req_vaddr);
       end
 
       // response side, oldest due first
@@ -134,6 +161,7 @@ module dcw_tb_mmu
         if (mmu_rsp_ready) begin
           presenting = 1'b0;
           answered   = answered + 1;
+          answer_edge.push_back(cycle + 1);
         end
       end else if (stray_on) begin
         mmu_rsp_valid = 1'b1;

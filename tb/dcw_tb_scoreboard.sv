@@ -94,6 +94,7 @@ module dcw_tb_scoreboard
     logic        requested;
     logic        responded;
     logic        wrap;
+    logic        redo;
     longint      start_ps;
     longint      response_ps;
     logic [43:0] vbase;
@@ -107,12 +108,18 @@ module dcw_tb_scoreboard
   logic        layout_known [256];
   logic [26:0] pointer_stage  = '0;
   logic [31:0] layout_stage   = '0;
+  logic        pointer_stage_cut = 1'b0;
+  logic        layout_stage_cut  = 1'b0;
 
   logic        layout_pending    = 1'b0;
   logic        layout_abandoned  = 1'b0;
   logic [7:0]  layout_pending_index = '0;
   logic [63:0] layout_pending_word  = '0;
   longint      layout_pending_ps    = 0;
+  logic        layout_redo          = 1'b0;
+  logic [63:0] layout_redo_word     = '0;
+  logic        layout_either [256];
+  logic [63:0] layout_other  [256];
 
   // cache knowledge: entries that can exist, and entries known to be present
   bit          possible [longint];
@@ -165,6 +172,7 @@ module dcw_tb_scoreboard
   longint      request_rise_ps = 0;
   logic        request_seen   = 1'b0;
   logic        ack_seen       = 1'b0;
+  logic        access_cut     = 1'b0;
 
   initial begin
     trace   = $test$plusargs("trace");
@@ -177,8 +185,10 @@ module dcw_tb_scoreboard
       pending_write[p] = '0;
     end
     for (int word = 0; word < 256; word++) begin
-      layout[word]       = '0;
-      layout_known[word] = 1'b0;
+      layout[word]        = '0;
+      layout_known[word]  = 1'b0;
+      layout_either[word] = 1'b0;
+      layout_other[word]  = '0;
     end
     for (int slot = 0; slot < 128; slot++) begin
       possible_count[slot] = 0;
@@ -191,8 +201,12 @@ module dcw_tb_scoreboard
   // ==========================================================================
   // Common functions
   // ==========================================================================
+  // $realtime passes through a variable, because the simulator takes it in
+  // whole ns inside an expression.
   function automatic longint now_ps();
-    return longint'($realtime * 1000.0);
+    real now;
+    now = $realtime;
+    return longint'(now * 1000.0);
   endfunction
 
   function automatic longint half_ps();
@@ -288,6 +302,29 @@ module dcw_tb_scoreboard
     closed_end    = -1000;
     stated_end    = -1000;
     last_reset_ps = now_ps();
+    pointer_stage = '0;
+    layout_stage  = '0;
+
+    // access in progress
+    // The core side has either finished it before the reset or performs it
+    // again from its start, with the staging registers cleared. Which one
+    // shows when it is acknowledged, by the MMU request or by a read.
+    if (access_active) begin
+      access_cut = 1'b1;
+      if (access_write && access_addr >= REG_PTR_BASE && access_addr < REG_PTR_BASE + 12'd32 &&
+          access_addr[0]) begin
+        int pointer;
+        pointer = int'(access_addr - REG_PTR_BASE) >> 1;
+        pending_write[pointer].valid    = 1'b1;
+        pending_write[pointer].redo     = 1'b1;
+        pending_write[pointer].start_ps = request_rise_ps;
+        pending_write[pointer].vbase    = {access_wdata[16:0], 27'd0};
+      end
+      if (access_write && access_addr >= REG_LAYOUT && access_addr < REG_LAYOUT + 12'h200 && access_addr[0]) begin
+        layout_redo      = 1'b1;
+        layout_redo_word = {access_wdata, 32'd0};
+      end
+    end
   endfunction
 
   // ==========================================================================
@@ -378,6 +415,10 @@ module dcw_tb_scoreboard
         entry.accept_ps > layout_pending_ps) begin
       word_choice[1] = layout_pending_word;
       word_choices   = 2;
+    end
+    if (layout_either[entry.word_index] && seq_req_mask != 4'd0) begin
+      fail($sformatf("bench sent a request to pointer %0d binding %0d, whose layout word a core reset left unsettled",
+                     pointer, seq_req_binding));
     end
     if (!layout_known[entry.word_index] && pointer_choice[0].state == PTR_BOUND && seq_req_mask != 4'd0) begin
       fail($sformatf("bench sent a request to pointer %0d binding %0d, whose layout word was never written",
@@ -775,15 +816,22 @@ module dcw_tb_scoreboard
   endfunction
 
   // ------------------------------------------------------------ core side
+  // A reset shorter than the settling time is modelled in the cycle after
+  // rst_n rises, once the transfers that the design still makes at the
+  // edges after rst_n falls have been taken.
   always @(negedge clk) begin
+    logic reset_now;
+
+    reset_now = 1'b0;
     if (!rst_n) begin
       core_low++;
       if (core_low == CORE_RESET_SETTLE) begin
-        core_reset_model();
+        reset_now  = 1'b1;
         judge_core = 1'b1;
       end
     end else begin
-      core_low = 0;
+      reset_now = judge_core && core_low > 0 && core_low < CORE_RESET_SETTLE;
+      core_low  = 0;
     end
 
     if (judge_core) begin
@@ -813,6 +861,9 @@ module dcw_tb_scoreboard
       if (l2_fill_valid) begin
         last_fill_cycle = cycle;
       end
+    end
+    if (reset_now) begin
+      core_reset_model();
     end
   end
 
@@ -875,11 +926,30 @@ module dcw_tb_scoreboard
     end
   endfunction
 
+  // A layout write that a core reset cut leaves one of two words, which the
+  // first read that tells them apart settles.
+  function automatic void settle_layout(logic [11:0] addr);
+    logic [31:0] first;
+    logic [31:0] second;
+    first  = addr[0] ? layout[addr[8:1]][63:32] : layout[addr[8:1]][31:0];
+    second = addr[0] ? layout_other[addr[8:1]][63:32] : layout_other[addr[8:1]][31:0];
+    if (reg_rdata != first && reg_rdata != second) begin
+      fail($sformatf("read of 0x%03h returned 0x%08h, expected 0x%08h or 0x%08h after a core reset cut its write",
+                     addr, reg_rdata, first, second));
+    end else if (first != second) begin
+      if (reg_rdata == second) begin
+        layout[addr[8:1]] = layout_other[addr[8:1]];
+      end
+      layout_either[addr[8:1]] = 1'b0;
+    end
+  endfunction
+
   function automatic void start_access();
     if (trace) begin
       $display("trace %0d register %s 0x%03h 0x%08h", cycle, reg_we ? "write" : "read", reg_addr, reg_wdata);
     end
     access_active   = 1'b1;
+    access_cut      = 1'b0;
     access_write    = reg_we;
     access_addr     = reg_addr;
     access_wdata    = reg_wdata;
@@ -895,6 +965,9 @@ module dcw_tb_scoreboard
       if (pending_write[pointer].valid) begin
         fail($sformatf("bench wrote pointer %0d while its previous write is unsettled", pointer));
       end
+      if (pointer_stage_cut) begin
+        fail($sformatf("bench wrote the high half of pointer %0d after a core reset cut its low half", pointer));
+      end
       pending_write[pointer]          = '0;
       pending_write[pointer].valid    = 1'b1;
       pending_write[pointer].start_ps = request_rise_ps;
@@ -905,7 +978,11 @@ module dcw_tb_scoreboard
       end
     end
     if (reg_addr >= REG_LAYOUT && reg_addr < REG_LAYOUT + 12'h200 && reg_addr[0]) begin
+      if (layout_stage_cut) begin
+        fail($sformatf("bench wrote the high half of layout word 0x%03h after a core reset cut its low half", reg_addr));
+      end
       layout_pending       = 1'b1;
+      layout_redo          = 1'b0;
       layout_abandoned     = 1'b0;
       layout_pending_index = reg_addr[8:1];
       layout_pending_word  = {reg_wdata, layout_stage};
@@ -925,7 +1002,10 @@ module dcw_tb_scoreboard
         int pointer;
         pointer = int'(access_addr - REG_PTR_BASE) >> 1;
         if (!access_addr[0]) begin
-          pointer_stage = access_wdata[31:5];
+          pointer_stage     = access_wdata[31:5];
+          pointer_stage_cut = access_cut;
+        end else if (pending_write[pointer].redo && !pending_write[pointer].requested) begin
+          pending_write[pointer] = '0;
         end else if (!pending_write[pointer].responded) begin
           fail($sformatf("write of pointer %0d acknowledged before its translation returned", pointer));
           if (pending_write[pointer].wrap) begin
@@ -937,16 +1017,25 @@ module dcw_tb_scoreboard
         end
       end else if (access_addr >= REG_LAYOUT && access_addr < REG_LAYOUT + 12'h200) begin
         if (!access_addr[0]) begin
-          layout_stage = access_wdata;
+          layout_stage     = access_wdata;
+          layout_stage_cut = access_cut;
         end else begin
-          layout[layout_pending_index]       = layout_pending_word;
-          layout_known[layout_pending_index] = 1'b1;
+          layout[layout_pending_index]        = layout_pending_word;
+          layout_known[layout_pending_index]  = 1'b1;
+          layout_either[layout_pending_index] = layout_redo && layout_redo_word != layout_pending_word;
+          layout_other[layout_pending_index]  = layout_redo_word;
           layout_pending = 1'b0;
+          layout_redo    = 1'b0;
         end
       end
+    end else if (access_cut) begin
+      // a read that a core reset cut returns the value from before or after it
     end else if (access_addr >= REG_LAYOUT && access_addr < REG_LAYOUT + 12'h200 &&
                  !layout_known[access_addr[8:1]]) begin
       // a layout word never written since power-on holds whatever the SRAM held
+    end else if (access_addr >= REG_LAYOUT && access_addr < REG_LAYOUT + 12'h200 &&
+                 layout_either[access_addr[8:1]]) begin
+      settle_layout(access_addr);
     end else begin
       logic [31:0] expected;
       expected = register_value(access_addr);

@@ -7,8 +7,8 @@ source $::env(DESIGN_DIR)/../scripts/flow.sdc
 # ---------------------------------------------------------------- resets
 # The placement gate wants a clocked delay on every input. Both resets reach
 # only their synchronizers, and the bound that the constraints give them
-# with set_max_delay still wins over this delay for setup. Their hold check
-# stays, as in shift mode, so the flow repairs it like any input.
+# with set_max_delay still wins over this delay for setup. The constraints cut
+# their hold check, and shift mode holds both at 1, so no mode checks it.
 set_input_delay {*}[at_mean_arrival clk] 0 [get_ports rst_n]
 set_input_delay {*}[at_mean_arrival clk_reg] 0 [get_ports rst_reg_n]
 
