@@ -46,6 +46,14 @@ column of the G rows gives the plan as it was then built, and their last
 column the sign-off or project check and the run record that give each
 result.
 
+Rows P1 to P8 come from a review of the change to the register port (layout
+stores that wait for older requests, and a register handshake that only
+rst_reg_n resets), by one reviewer who read only the requirements and the
+changed sections of the specification and the interface specification and
+worked cases by reading. It was held after the change's first RTL had passed
+the testbench and before any layout of it was signed off. The fix column
+gives the design as committed.
+
 +------+----------------------------------------+----------+------------------------------------+------------------------------+
 | Row  | Failing case                           | Severity | Fix                                | Covered by                   |
 +======+========================================+==========+====================================+==============================+
@@ -525,4 +533,59 @@ result.
 |      | the capture clock, 5% of the launch    |          |                                    |                              |
 |      | side is 53 ps, and the 242 ps left for |          |                                    |                              |
 |      | logic is at least 18 ps too high.      |          |                                    |                              |
++------+----------------------------------------+----------+------------------------------------+------------------------------+
+| P1   | A core reset while a write of half 1   | high     | Interface 7.1 gives exact bounds   | +test=reset_regport sweeps   |
+|      | of a layout word waits for marked      |          | only for an access that meets no   | both writes with no wait. A  |
+|      | requests, or while a PTR_HI write that |          | wait. Otherwise either outcome is  | write that waits is not      |
+|      | wraps the generation drains. Bounds    |          | allowed until reg_ack rises, and   | swept.                       |
+|      | counted from the write's request or    |          | none after it.                     |                              |
+|      | the MMU answer said that the access    |          |                                    |                              |
+|      | was not performed again, and the list  |          |                                    |                              |
+|      | above them said it was.                |          |                                    |                              |
++------+----------------------------------------+----------+------------------------------------+------------------------------+
+| P2   | rst_reg_n and rst_n overlap, in either | medium   | Interface 7.3 states that such an  | Not covered: no run overlaps |
+|      | order, during an access that the core  |          | access is performed or dropped,    | the two resets during an     |
+|      | side has not finished. The text said   |          | and that software writes it again. | access.                      |
+|      | that the write takes effect, but       |          |                                    |                              |
+|      | nothing is left to perform it.         |          |                                    |                              |
++------+----------------------------------------+----------+------------------------------------+------------------------------+
+| P3   | PTR_LO writes, writes of half 0 and    | medium   | Interface 7.1 allows either        | +test=reset_regport (a       |
+|      | reads had no bound, though a repeat    |          | outcome for them until reg_ack     | PTR_LO write acknowledged    |
+|      | shows at the ports (the next rebind's  |          | rises, and none after it.          | before a reset, then PTR_HI  |
+|      | low address bits, a read value).       |          |                                    | alone). A reset inside a     |
+|      |                                        |          |                                    | low-half write is not swept. |
++------+----------------------------------------+----------+------------------------------------+------------------------------+
+| P4   | A read that the core side has finished | medium   | The core side holds its            | Not covered: the scoreboard  |
+|      | is acknowledged inside the core reset, |          | acknowledge back while the core is | does not judge a read that a |
+|      | while the reset table gave reg_rdata   |          | in reset, and rst_n does not clear | core reset cuts.             |
+|      | as unchanged.                          |          | its read data, so reg_ack rises    |                              |
+|      |                                        |          | after the reset with the data.     |                              |
++------+----------------------------------------+----------+------------------------------------+------------------------------+
+| P5   | A write that the core side has         | medium   | The acknowledge to clk_reg comes   | +test=reset_regport, and the |
+|      | finished completes its handshake while |          | from a flop that is 0 while the    | reg_ack protocol check in    |
+|      | the core is in reset, so the port      |          | core is in reset, and reg_ack,     | every run.                   |
+|      | completes a transfer while the logic   |          | once raised, stays 1 until reg_req |                              |
+|      | behind it is in reset.                 |          | falls. An acknowledge that has     |                              |
+|      |                                        |          | left before the reset still        |                              |
+|      |                                        |          | arrives in its first three clk_reg |                              |
+|      |                                        |          | cycles (interface 7.1).            |                              |
++------+----------------------------------------+----------+------------------------------------+------------------------------+
+| P6   | rst_reg_n falls just after the bus     | low      | The clk-side reset is the bus      | +test=reg_reset runs the     |
+|      | side takes a request. A clk-side reset |          | side's synchronized reset passed   | register reset. The          |
+|      | taken from rst_reg_n itself clears the |          | to clk, so the bus side's request  | two-cycle window itself is   |
+|      | request synchronizer before the core   |          | is always cleared first.           | not reached.                 |
+|      | side sees the request, so the          |          |                                    |                              |
+|      | abandoned write is lost.               |          |                                    |                              |
++------+----------------------------------------+----------+------------------------------------+------------------------------+
+| P7   | With the pipeline stalled and S2       | low      | Interface 6.8 says that the write  | +test=layout_order.          |
+|      | empty, specification 3.2 let a write   |          | waits while a request that it      |                              |
+|      | of half 1 go at once, while interface  |          | marked is held ahead of pointer    |                              |
+|      | 6.8 said that it waits for the stall.  |          | select.                            |                              |
++------+----------------------------------------+----------+------------------------------------+------------------------------+
+| P8   | An access held over a core reset       | low      | Interface 7.1 allows the one       | +test=reset_regport          |
+|      | reaches the walker in its first cycles |          | cycle. cfg_req comes from a flop,  | (accesses that start in the  |
+|      | out of reset. A layout read then takes |          | so it reaches the walker one edge  | reset, each performed once). |
+|      | the SRAM from the first request, which |          | after the walker leaves reset.     | The cycle-12 case is not     |
+|      | returns status 3 in cycle 12 instead   |          |                                    | run.                         |
+|      | of 11.                                 |          |                                    |                              |
 +------+----------------------------------------+----------+------------------------------------+------------------------------+
