@@ -56,6 +56,10 @@ export POST_CTS_TCL          = $(DESIGN_DIR)/../scripts/cts_repair_walker.tcl
 export CTS_ARGS              = -sink_clustering_enable -repair_clock_nets -max_slew 50 \
                                -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
                                -sink_clustering_buffer BUFx16f_ASAP7_75t_SL
+# Every buffer below the second level is moved up to the first level's nets,
+# so that each register is at most two buffers below the root gate whatever
+# tree the builder gives (run record regport-1).
+export CTS_ROOT_BRANCHES     = collapse
 export GATE_SLACK_MARGIN     = 20
 # Hold keeps 10 ps in hand, since sign-off times each corner alone on its
 # own extraction.
