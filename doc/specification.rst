@@ -955,9 +955,10 @@ The tree builder's first levels below the walker's root gate vary with the
 walker's placement, and with the spare cells in, its tree put the port
 registers four buffers below the gate, 129 ps at SS. The layout flow
 therefore replaces the buffers behind the gate with four, one for each
-quarter round it, and moves up every buffer that drives only buffers below
-the second level, so that the port registers sit three buffers below the
-gate whatever the builder chooses there.
+quarter round it, and moves every buffer below the second level up to the
+first level's nets (CTS_ROOT_BRANCHES = collapse), so that the port
+registers sit three buffers below the gate whatever the builder chooses
+there.
 
 10 Idle power
 =============
@@ -1616,10 +1617,10 @@ check included. On its first layout the project's clock port check read
 122.3 ps at SS from the grade walker's root gate to its port registers,
 because the tree builder had put a branch level and leaves behind leaves
 under its root buffer. The root level script of section 9.4 now takes a
-setting (CTS_ROOT_BRANCHES = collapse, in the grade walker's configuration
-only) that moves every buffer below the second level up to the first
-level's nets, and the check reads 86.6 ps at SS and 60.3 ps at FF (run
-record dcw_walker_f1100 root-1).
+setting (CTS_ROOT_BRANCHES = collapse, now in both walkers' configurations)
+that moves every buffer below the second level up to the first level's
+nets, and the check reads 86.6 ps at SS and 60.3 ps at FF (run record
+dcw_walker_f1100 root-1).
 
 The bank's gating check times the whole insertion below its gate against the
 wake budget. Its figures at SS are given in the following table with the

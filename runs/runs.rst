@@ -23,7 +23,10 @@ clean-8 rows give the sign-off command's own
 slack of each level in the clean make signoff (signoff-clean-1.rst,
 signoff-clean-5.rst, signoff-clean-6.rst, signoff-clean-7.rst,
 signoff-clean-8.rst), and its DRC
-count.
+count. The regport-1 rows are the walker and top layouts of the register
+port change (run record regport-1), built in a clone, with the 1.0 GHz
+walker and top built again at 4b20d67 with the walker's root level
+collapsed.
 
 .. list-table::
    :header-rows: 1
@@ -708,3 +711,63 @@ count.
      - \-
      - 0
      - 2929.3
+   * - regport-1
+     - 0cfe432
+     - dcw_walker
+     - routed, views
+     - +10.9
+     - 0
+     - +10.8
+     - \-
+     - 0
+     - \-
+   * - regport-1
+     - 0cfe432
+     - dcw_top
+     - routed, GDS
+     - +16.9
+     - 0
+     - +16.3
+     - \-
+     - 0
+     - \-
+   * - regport-1
+     - 0cfe432
+     - dcw_walker_f1100
+     - routed, views
+     - +7.2
+     - 0
+     - +13.3
+     - 4 edges over the adjusted capacity, with free tracks
+     - 0
+     - 1949.4
+   * - regport-1
+     - 0cfe432
+     - dcw_top_f1100
+     - routed, GDS
+     - +19.4
+     - 0
+     - +16.0
+     - 5 edges over the adjusted capacity, with free tracks
+     - 0
+     - 3209.8
+   * - regport-1
+     - 4b20d67
+     - dcw_walker
+     - routed, views (root level collapsed)
+     - +10.7
+     - 0
+     - +13.0
+     - 1 edge over the adjusted capacity, with free tracks
+     - 0
+     - 1923.4
+   * - regport-1
+     - 4b20d67
+     - dcw_top
+     - routed, GDS
+     - +23.3
+     - 0
+     - +16.3
+     - 11 edges over the adjusted capacity, with free tracks
+     - 0
+     - 2927.1
