@@ -23,9 +23,11 @@ export TYP_LIB_FILES         = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # ---------------------------------------------------------------- floorplan
 # The outline is the one fixed at RTL freeze, 54% of the first netlist's
-# cells, so that the gating of synthesis can change without moving it.
+# cells, so that the gating of synthesis can change without moving it. The
+# core ends five rows below the north edge's 1.08 um margin, which keeps the
+# netlist of the register port change (2,221 um2 of cells) at 54%.
 export DIE_AREA              = 0 0 67.005 67.005
-export CORE_AREA             = 1.08 1.08 65.88 65.88
+export CORE_AREA             = 1.08 1.08 65.88 64.53
 export FOOTPRINT_TCL         = $(DESIGN_DIR)/../scripts/pins_dcw_walker.tcl
 export MACRO_PLACEMENT_TCL   = $(DESIGN_DIR)/../scripts/floorplan_dcw_walker.tcl
 # Rows stop 2.16 um short of the SRAM edges, which leaves room for the wires
