@@ -663,6 +663,11 @@ Core at 54%    5,735      3,097 / 0.54, a square of 75.7 um
 Outline        5,776      76 x 76 um
 ============== ========== =========================================
 
+The outline was fixed at RTL freeze at 67.005 um square, with the core 1.08
+um inside it, from the synthesized netlist. The core's north edge is now at
+64.53 um, five rows lower, so that the netlist of the current RTL starts at
+54% (2,221 of 4,112 um² with the SRAMs).
+
 The layout SRAMs sit beside the request register with their pins facing the
 address datapath. The walker has 491 signal pins. The sequencer request enters
 on its south edge, the MMU port leaves on its west edge, and the lanes, grants

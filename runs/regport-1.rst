@@ -112,6 +112,16 @@ too. Its root level then moved 12 buffers up, and the check reads 84.5 ps at
 SS and 62.2 ps at FF. That walker reports +10.7 ps setup and +13.0 ps hold,
 and the top built on it +23.3 ps and +16.3 ps.
 
+The floorplan check then read the walker's starting utilization at 52.9%
+(2,221 of 4,199 um2) against 54 +- 1.0, since synthesis maps the new RTL
+into 125 fewer cells (8,750, with 504 fewer LVT and 226 more RVT cells) than
+the release RTL (8,875, 53.2%). The outline and pins stay as fixed at RTL
+freeze, and commit a3a4763 moves the core's north edge five rows down, from
+65.88 to 64.53 um, which gives 54.0% (2,221 of 4,112 um2). That walker
+reports +17.0 ps setup and +11.9 ps hold at 64.7% placed utilization, with
+the same root level (84.5 ps at SS), and the top built on it +21.9 ps and
++17.1 ps.
+
 Sign-off
 ========
 
@@ -124,19 +134,26 @@ Layout                     Verdict      Setup   Hold   Drop  Mutants
 ========================== ============ ======= ====== ===== ========
 dcw_walker, first          SIGNOFF PASS +13.9   +9.3   0.55% 90%
 dcw_walker, 4b20d67        SIGNOFF PASS +13.2   +12.8  0.55% 90%
+dcw_walker, a3a4763        SIGNOFF FAIL +24.4   +10.2  0.55% 90%
 dcw_walker_f1100           SIGNOFF PASS +10.9   +12.9  0.60% 90%
 ========================== ============ ======= ====== ===== ========
+
+The run on the walker of a3a4763 failed on one item of its record check
+alone, which compares each figure with runs/signoff.csv when a run does not
+write it: "fail core_area_um2: 4111.6, recorded as 4199 (within 84)". The
+recorded core is that of the release, so the item fails on the intended
+change of the core. Every other check passed (27 of 28). The runs of make
+signoff write the record with --record, so the next one records the new
+core.
 
 The project's checks ran in the same clone without the drop sums, which
 need the tops' sign-off. make checks-f1100 passed in full: flat timing,
 scan through all 13 chains, SLVT 7.2%, root gates (grade walker 87.2 ps at
 SS), idle power 2.11%, reset four-state simulation and floorplan. On the
-second 1.0 GHz layout make checks passed but for one floorplan target: the
-walker's starting utilization reads 52.9% (2221 of 4199 um2) against 54 +-
-1.0, since synthesis maps the new RTL into 125 fewer cells (8,750, with 504
-fewer LVT and 226 more RVT) than the release RTL (8,875, 53.2%). The outline
-was fixed at RTL freeze, so the miss stands in signoff/pending. The idle
-power reads 1.65% and the top's port registers spread 40.8 ps at SS.
+1.0 GHz layouts of a3a4763 make checks passed in full: utilization 54.0%,
+flat timing +17.0 ps setup at SS and +11.9 ps hold at FF, SLVT 8.9%, root
+gates (walker 84.5 ps at SS), idle power 1.71%, and the top's port
+registers spread 17.2 ps at SS.
 
 Not run or not checked
 ======================
