@@ -153,7 +153,20 @@ SS), idle power 2.11%, reset four-state simulation and floorplan. On the
 1.0 GHz layouts of a3a4763 make checks passed in full: utilization 54.0%,
 flat timing +17.0 ps setup at SS and +11.9 ps hold at FF, SLVT 8.9%, root
 gates (walker 84.5 ps at SS), idle power 1.71%, and the top's port
-registers spread 17.2 ps at SS.
+registers spread 17.2 ps at SS. The ECO and metal ECO layouts built on them
+(make eco-layout eco-views gds-dcw_top_eco meco-layout meco-views
+gds-dcw_top_meco) passed make checks-eco and checks-meco in full: flat setup
++9.7 and +11.4 ps at SS, hold +11.9 ps at FF, idle power 1.71%, both tops'
+DEF and bank LEF equal to the base's, and no cell added or moved by the
+metal ECO.
+
+The base top of a3a4763 also ran the sign-off command's design, structure,
+equiv, bench and crossings checks alone (--only), which all passed; the
+crossings check took the new entry for the clk-side synchronizer of the bus
+side's reset. A second such run of its rtl, coverage, mutants and gatesim
+checks passed too: lines 99.5% and branches 99.5%, mutants 90% of all and
+85% of control ones, as on d88e847. The top's layout checks, timing, power,
+drop and drc were not run.
 
 Not run or not checked
 ======================
