@@ -18,11 +18,11 @@ records are dcw_bank_f1100 final-1 (both partitions) and dcw_top_f1100 grt-1
 (the top, with each step); the f1100-G rows give the sign-off command's own
 slack and DRC count of the grade's levels; the f1100-4 rows are the layouts
 of run records dcw_walker_f1100 root-1, dcw_bank_f1100 drc-1 and
-dcw_top_f1100 grt-1 (step 6). The clean-1, clean-5, clean-6, clean-7 and
-clean-8 rows give the sign-off command's own
+dcw_top_f1100 grt-1 (step 6). The clean-1, clean-5, clean-6, clean-7,
+clean-8 and clean-9 rows give the sign-off command's own
 slack of each level in the clean make signoff (signoff-clean-1.rst,
 signoff-clean-5.rst, signoff-clean-6.rst, signoff-clean-7.rst,
-signoff-clean-8.rst), and its DRC
+signoff-clean-8.rst, signoff-clean-9.rst), and its DRC
 count. The regport-1 rows are the walker and top layouts of the register
 port change (run record regport-1), built in a clone, with the 1.0 GHz
 walker and top built again at 4b20d67 with the walker's root level
@@ -771,3 +771,83 @@ collapsed.
      - 11 edges over the adjusted capacity, with free tracks
      - 0
      - 2927.1
+   * - clean-9
+     - d88e847
+     - dcw_bank
+     - sign-off PASS
+     - +16.4
+     - 0
+     - +13.2
+     - \-
+     - 0
+     - 2797.4
+   * - clean-9
+     - d88e847
+     - dcw_walker
+     - sign-off PASS
+     - +16.0
+     - 0
+     - +13.2
+     - \-
+     - 0
+     - 1916.4
+   * - clean-9
+     - d88e847
+     - dcw_bank_eco
+     - sign-off PASS
+     - +16.3
+     - 0
+     - +13.1
+     - \-
+     - 0
+     - 2802.9
+   * - clean-9
+     - d88e847
+     - dcw_bank_meco
+     - sign-off PASS
+     - +16.3
+     - 0
+     - +13.1
+     - \-
+     - 0
+     - 2802.9
+   * - clean-9
+     - d88e847
+     - dcw_bank_f1100
+     - sign-off PASS
+     - +9.7
+     - 0
+     - +10.0
+     - \-
+     - 0
+     - 2807.6
+   * - clean-9
+     - d88e847
+     - dcw_walker_f1100
+     - sign-off PASS
+     - +13.7
+     - 0
+     - +10.9
+     - \-
+     - 0
+     - 1936.1
+   * - clean-9
+     - d88e847
+     - dcw_top_f1100
+     - sign-off PASS
+     - +13.5
+     - 0
+     - +16.5
+     - \-
+     - 0
+     - 2929.3
+   * - clean-9
+     - d88e847
+     - dcw_top
+     - sign-off PASS
+     - +12.4
+     - 0
+     - +16.4
+     - \-
+     - 0
+     - 2848.4
