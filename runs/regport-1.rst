@@ -168,6 +168,27 @@ checks passed too: lines 99.5% and branches 99.5%, mutants 90% of all and
 85% of control ones, as on d88e847. The top's layout checks, timing, power,
 drop and drc were not run.
 
+The grade's bank (unchanged) and top of 0cfe432 then ran the sign-off
+command in the same clone, 4 and 8 threads side by side. dcw_bank_f1100
+gave SIGNOFF PASS. The grade top failed its clocks check on port skew:
+
+.. code-block:: text
+
+   FAIL  clocks       15 of 16 items passed, 5147 s
+           fail port_skew/func/SS/clk: 0.048838 ns (at most 0.04545),
+           u_fill.fill_data[12]$_DFFE_PP_/CLK at 0.3697, mean 0.3208;
+           6 of 1634 port registers over
+
+Size, structure, design, equiv, rtl, bench, coverage, crossings, gatesim,
+placement, mutants, lvs, power, slack, parasitics, electrical, corners,
+constrained, exceptions and sdc had passed by then. The run was stopped at
+the end of the session, before its grid, ir, macros, drc, routing and
+levels checks had ended. On d88e847 the same figure was 44.0 ps, with 1.5
+ps of margin. The fill-data port registers at the top now sit 49 ps behind
+the mean, on the layout whose repair after global routing added 5,625
+buffers, so the grade top needs its port registers balanced again (the
+skew step of its tree stage) before the clean run.
+
 Not run or not checked
 ======================
 
