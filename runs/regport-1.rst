@@ -181,9 +181,9 @@ gave SIGNOFF PASS. The grade top failed its clocks check on port skew:
 
 Size, structure, design, equiv, rtl, bench, coverage, crossings, gatesim,
 placement, mutants, lvs, power, slack, parasitics, electrical, corners,
-constrained, exceptions and sdc had passed by then. The run was stopped at
-the end of the session, before its grid, ir, macros, drc, routing and
-levels checks had ended. On d88e847 the same figure was 44.0 ps, with 1.5
+constrained, exceptions and sdc had passed by then. The run was stopped by
+hand at that point, before its grid, ir, macros, drc, routing and levels
+checks had ended. On d88e847 the same figure was 44.0 ps, with 1.5
 ps of margin. The fill-data port registers at the top now sit 49 ps behind
 the mean, on the layout whose repair after global routing added 5,625
 buffers, so the grade top needs its port registers balanced again (the
