@@ -189,6 +189,11 @@ the mean, on the layout whose repair after global routing added 5,625
 buffers, so the grade top needs its port registers balanced again (the
 skew step of its tree stage) before the clean run.
 
+The routed pictures of the walker, the top and the grade's walker and top
+in doc/images are of these layouts, and runs/excerpts/regport-1-final.txt
+and runs/excerpts/regport-1-signoff.txt hold the heads of their final
+timing reports and the verdict lines of the sign-off runs above.
+
 Not run or not checked
 ======================
 

@@ -851,3 +851,63 @@ collapsed.
      - \-
      - 0
      - 2848.4
+   * - regport-1
+     - a3a4763
+     - dcw_walker
+     - routed, views (core five rows shorter)
+     - +17.0
+     - 0
+     - +11.9
+     - \-
+     - 0
+     - \-
+   * - regport-1
+     - a3a4763
+     - dcw_top
+     - routed, GDS
+     - +21.9
+     - 0
+     - +17.1
+     - \-
+     - 0
+     - \-
+   * - regport-1
+     - a3a4763
+     - dcw_walker
+     - sign-off FAIL (record item only)
+     - +24.4
+     - 0
+     - +10.2
+     - \-
+     - 0
+     - 1911.2
+   * - regport-1
+     - 0cfe432
+     - dcw_walker_f1100
+     - sign-off PASS
+     - +10.9
+     - 0
+     - +12.9
+     - \-
+     - 0
+     - 1949.7
+   * - regport-1
+     - 0cfe432
+     - dcw_bank_f1100
+     - sign-off PASS
+     - +9.7
+     - 0
+     - +10.0
+     - \-
+     - 0
+     - 2807.6
+   * - regport-1
+     - 0cfe432
+     - dcw_top_f1100
+     - sign-off FAIL (port skew 48.8 ps), stopped
+     - \-
+     - 0
+     - \-
+     - \-
+     - \-
+     - \-
