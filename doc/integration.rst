@@ -512,8 +512,11 @@ Walker drop           0.52% VDD, 0.55% VSS                0.57% VDD, 0.60% VSS
 ===================== =================================== ===================================
 
 The fill register of the grade's top takes the clock later than the top's
-other port registers, through two delay buffers ahead of its clock gates. Its flops are port registers of the L2 fill inputs, and the hold
-budget of l2_fill_* (minimum input delay 0) counts from the mean arrival.
+other port registers, through one or two delay buffers ahead of each of its
+clock gates: as many as keep the gate's latest register within 36 ps of the
+port registers' mean arrival at SS. Its flops are port registers of the L2
+fill inputs, and the hold budget of l2_fill_* (minimum input delay 0)
+counts from the mean arrival.
 
 8 Hand-off folder
 =================

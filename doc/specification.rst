@@ -1838,6 +1838,9 @@ none    no plan of the L2 nets                                           -103.4
 6       as 5 on the walker with its collapsed root level and the bank    +2.6, routed +19.3
         with its grid vias cleared; cells other than repeaters moved
         out of the channels before detailed placement
+7       as 6 after the register port change, each fill clock gate with   -9.7, routed +19.6
+        two delay buffers less those that put its latest register more
+        than 36 ps after the port registers' mean
 ======= ================================================================ ==========================
 
 The first run failed from l2_fill_valid to the enables of the 86 fill clock
@@ -1870,6 +1873,19 @@ repeater out of the channels before detailed placement. Its routed top has
 +19.3 ps of setup at SS and +16.9 ps of hold at FF in the flow, and flat
 timing reads +12.0 ps of setup at SS and +12.2 ps of hold at FF. The
 sign-off result is in the run record dcw_top_f1100-grt-1.
+
+Attempt 7 follows the register port change (sections 2.2 and 5.3). With
+attempt 6's settings, sign-off's port skew check read the registers of one
+fill clock gate 48.8 ps after the port registers' mean arrival at SS, over
+its 45.5 ps (run record regport-1). The tree reaches the 86 fill clock gates up
+to 18 ps apart, so two buffers on every gate put the registers of the
+latest gates over the limit. Each gate now takes two buffers and gives up
+the one next to it, round by round, while its latest register lies more
+than 36 ps after the mean by the placement estimate: 17 gates keep one
+buffer and 69 keep two. The routed top has +19.6 ps of setup at SS and
++15.7 ps of hold at FF in the flow's report, and the project's clock port
+check reads its port registers 35.9 ps after the mean at most at SS (run
+record dcw_top_f1100-skew-1).
 
 13.10 Classes that do not close
 -------------------------------
