@@ -444,20 +444,25 @@ gives the design as committed.
 |      | holds S5 at 0.0 ps.                    |          |                                    |                              |
 +------+----------------------------------------+----------+------------------------------------+------------------------------+
 | G7   | The top's L2 fill in has -63.5 ps with | high     | The fill clock gates are SLVT and  | Sign-off setup, gating and   |
-|      | 61.2 ps of wire, and moving the fill   |          | take the clock edge through two    | port skew checks of          |
-|      | register only trades slack with the    |          | delay buffers, so that it arrives  | dcw_top_f1100, PASS (run     |
-|      | fill distribution, ending near -43 ps  |          | closer to that of their registers. | record signoff-clean-8).     |
-|      | (section 13.2). Gates at the L2 pins   |          | Three buffers met setup but put    | Clock port check of          |
-|      | and l2_fill_valid on M7 remove at most |          | the fill register 54.7 ps after    | dcw_top_f1100, which passes  |
-|      | the wire and leave -2.3 ps. From its   |          | the mean arrival, over sign-off's  | with the walker's root gate  |
-|      | launch of 949.2 ps and slack of -63.5  |          | port skew limit of 45.5 ps. The L2 | at 86.6 ps.                  |
-|      | ps the gate's clock, less its setup,   |          | nets are planned straight over the |                              |
-|      | lies about 177 ps before the mean      |          | bank row, and the enable tree of   |                              |
-|      | register arrival, and no step of the   |          | l2_fill_valid as one drop buffer   |                              |
-|      | plan moves it.                         |          | and a branch buffer for each run   |                              |
+|      | 61.2 ps of wire, and moving the fill   |          | take the clock edge through one or | port skew checks of          |
+|      | register only trades slack with the    |          | two delay buffers, so that it      | dcw_top_f1100: PASS on       |
+|      | fill distribution, ending near -43 ps  |          | arrives closer to that of their    | d88e847 (run record          |
+|      | (section 13.2). Gates at the L2 pins   |          | registers: a gate keeps two only   | signoff-clean-9); on 7b6c85d |
+|      | and l2_fill_valid on M7 remove at most |          | while its latest register lies     | the slack and clocks checks  |
+|      | the wire and leave -2.3 ps. From its   |          | within 36 ps of the port           | alone pass, port skew 40.5   |
+|      | launch of 949.2 ps and slack of -63.5  |          | registers' mean at SS, since       | ps (run record               |
+|      | ps the gate's clock, less its setup,   |          | sign-off's port skew limit is 45.5 | dcw_top_f1100-skew-1). Clock |
+|      | lies about 177 ps before the mean      |          | ps and three buffers on every gate | port check of dcw_top_f1100. |
+|      | register arrival, and no step of the   |          | put the fill register 54.7 ps      |                              |
+|      | plan moves it.                         |          | after the mean, two 48.8 ps on the |                              |
+|      |                                        |          | register port change. The L2 nets  |                              |
+|      |                                        |          | are planned straight over the bank |                              |
+|      |                                        |          | row, and the enable tree of        |                              |
+|      |                                        |          | l2_fill_valid as one drop buffer   |                              |
+|      |                                        |          | and a branch buffer for each run   |                              |
 |      |                                        |          | of at most 20 loads. The first run |                              |
 |      |                                        |          | gave -103.4 ps and the routed top  |                              |
-|      |                                        |          | of the sixth attempt +19.3 ps at   |                              |
+|      |                                        |          | of the seventh attempt +19.6 ps at |                              |
 |      |                                        |          | SS (section 13.9).                 |                              |
 +------+----------------------------------------+----------+------------------------------------+------------------------------+
 | G8   | The walker MMU input replaces its hold | medium   | The hold buffer stays and the      | Sign-off hold at FF and skew |

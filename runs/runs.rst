@@ -18,7 +18,10 @@ records are dcw_bank_f1100 final-1 (both partitions) and dcw_top_f1100 grt-1
 (the top, with each step); the f1100-G rows give the sign-off command's own
 slack and DRC count of the grade's levels; the f1100-4 rows are the layouts
 of run records dcw_walker_f1100 root-1, dcw_bank_f1100 drc-1 and
-dcw_top_f1100 grt-1 (step 6). The clean-1, clean-5, clean-6, clean-7,
+dcw_top_f1100 grt-1 (step 6); the skew-1 rows are the grade top of run
+record dcw_top_f1100-skew-1, built in the clone of the regport-1 rows with
+the fill clock gates' buffers chosen by the port registers' skew, and the
+sign-off command's slack from its timing and clock checks alone. The clean-1, clean-5, clean-6, clean-7,
 clean-8 and clean-9 rows give the sign-off command's own
 slack of each level in the clean make signoff (signoff-clean-1.rst,
 signoff-clean-5.rst, signoff-clean-6.rst, signoff-clean-7.rst,
@@ -908,6 +911,36 @@ collapsed.
      - \-
      - 0
      - \-
+     - \-
+     - \-
+     - \-
+   * - skew-1
+     - 7b6c85d
+     - dcw_top_f1100
+     - global route
+     - -9.7
+     - -47.5
+     - +15.0
+     - 11 edges over the adjusted capacity, with free tracks
+     - \-
+     - 2794.2
+   * - skew-1
+     - 7b6c85d
+     - dcw_top_f1100
+     - routed, GDS
+     - +19.6
+     - 0
+     - +15.7
+     - \-
+     - 0
+     - 2963.7
+   * - skew-1
+     - 7b6c85d
+     - dcw_top_f1100
+     - sign-off slack and clocks PASS (--only)
+     - +19.7
+     - 0
+     - +15.0
      - \-
      - \-
      - \-
