@@ -1,0 +1,68 @@
+.. ===========================================================================
+.. signoff-clean-10.rst : clean make signoff of commit 7b6c85d
+.. ===========================================================================
+
+=============================================================
+signoff clean-10: ten levels from a clean checkout of 7b6c85d
+=============================================================
+
+``make signoff FLOW_THREADS=8`` ran in a fresh clone of commit 7b6c85d
+(the register port change and the grade top's skew step, on release 1.2's
+levels and the 1.1 GHz grade) with an empty build folder, on the 15-core
+build machine with 47 GB of memory and 89 GB free on its work disk, with
+the sign-off command at version 1.6d. It started at 16:12 UTC. Beside it
+ran, at the lowest priority, the timing session and sign-off checks of run
+record dcw_top_f1100-skew-1 until 16:36 and one CI run from 16:37 to 17:06.
+
+=========================================  ==================  ==========
+Step                                       UTC                 Duration
+=========================================  ==================  ==========
+layouts of all ten levels                  16:12-16:35:32      23 min
+partition runs, four side by side, 4       16:35:32-17:39:36   64 min
+threads each
+tops, 8 threads each, one after the        from 17:39:36       under way
+other, and the project checks beside them
+=========================================  ==================  ==========
+
+Layouts
+=======
+
+The final timing reports of the walker, the top, the bank and the grade's
+three levels equal, line for line, those of the clone in which run records
+regport-1 and dcw_top_f1100-skew-1 built them.
+
+Partition sign-off
+==================
+
+Every partition run ended with SIGNOFF PASS. Its figures are given in the
+following table, setup at SS and hold at FF in ps, power at TT.
+
+=================  ========  ========  ========  =========
+Level              setup SS  hold      drop      power TT
+=================  ========  ========  ========  =========
+dcw_bank           +16.4     +13.2     1.41%     38.0 mW
+dcw_walker         +24.4     +10.2     0.55%     11.8 mW
+dcw_bank_eco       +16.3     +13.1     1.41%     38.1 mW
+dcw_bank_meco      +16.3     +13.1     1.41%     38.1 mW
+dcw_bank_f1100     +9.7      +10.0     1.30%     41.7 mW
+dcw_walker_f1100   +10.9     +12.9     0.60%     12.9 mW
+=================  ========  ========  ========  =========
+
+.. code-block:: text
+
+   SIGNOFF PASS dcw_walker: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS dcw_bank_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS dcw_bank_meco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS dcw_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS dcw_walker_f1100: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS dcw_bank_f1100: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The banks' figures equal those of run record signoff-clean-9, since the
+bank's RTL and layout did not change. The record check reads N/A in every
+run, since ``--record`` wrote the figures to the clone's runs/signoff.csv.
+Verdict lines of each partition are in runs/excerpts/LEVEL-signoff.txt.
+
+Top sign-off
+============
+
+The four top runs were under way when this record was written.
