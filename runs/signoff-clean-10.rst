@@ -65,4 +65,23 @@ Verdict lines of each partition are in runs/excerpts/LEVEL-signoff.txt.
 Top sign-off
 ============
 
-The four top runs were under way when this record was written.
+The tops run one after the other, the grade's first. The project checks
+beside them (make checks, checks-eco, checks-meco and checks-f1100 without
+the drop sums) ended at about 17:55, and every check passed.
+
+dcw_top_f1100 ran from 17:39:36 to about 19:24 (105 min) and ended with
+SIGNOFF PASS:
+
+.. code-block:: text
+
+   SIGNOFF PASS dcw_top_f1100: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+=================  ========  ========  ===============  =========  ==========
+Level              setup SS  hold      drop VDD / VSS   power TT   port skew
+=================  ========  ========  ===============  =========  ==========
+dcw_top_f1100      +19.7     +15.0     1.05% / 1.15%    189.6 mW   40.5 ps
+=================  ========  ========  ===============  =========  ==========
+
+Its figures equal those of the layout of run record dcw_top_f1100-skew-1
+for the checks that ran there (slack and clocks). The routing check took
+the last 35 minutes of the run alone, re-routing its tiles one at a time.
