@@ -83,5 +83,6 @@ dcw_top_f1100      +19.7     +15.0     1.05% / 1.15%    189.6 mW   40.5 ps
 =================  ========  ========  ===============  =========  ==========
 
 Its figures equal those of the layout of run record dcw_top_f1100-skew-1
-for the checks that ran there (slack and clocks). The routing check took
-the last 35 minutes of the run alone, re-routing its tiles one at a time.
+for the checks that ran there (slack and clocks). Its last checks ended
+at 4,823 s (macros), 5,824 s (ir), 5,886 s (drc) and 6,266 s (routing),
+while the machine's load stayed near 8 of its 15 cores.
