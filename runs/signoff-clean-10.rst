@@ -86,3 +86,27 @@ Its figures equal those of the layout of run record dcw_top_f1100-skew-1
 for the checks that ran there (slack and clocks). Its last checks ended
 at 4,823 s (macros), 5,824 s (ir), 5,886 s (drc) and 6,266 s (routing),
 while the machine's load stayed near 8 of its 15 cores.
+
+Time and memory of a top's run
+==============================
+
+The grade top's routing check ran the router's rule check over the routed
+database in twelve vertical strips, one after the other with 4 threads
+each, from 17:45 to 19:24 (99 min); the two strips over the walker, the
+band above it and banks 1 and 2 took 27 and 35 min. The check started with
+the run, so it sets the top's time of about 105 min, and a higher thread
+count for the run would not shorten it.
+
+To see whether two tops can run side by side, the ECO top of the same clone
+(signoff run signoff/dcw_top_eco.toml -j 8, its own output folder, no
+--record) was started at 19:35 beside the run's dcw_top, in a memory
+control group limited to 22 GB so that it could not take memory from the
+clean run. It passed size, structure, equiv, design, rtl, bench, coverage,
+gatesim, crossings and mutants, and at 20:08 the group's out-of-memory
+handler ended it: the sign-off command's own process held 20.7 GB. The
+machine's available memory was then 14.4 GB of 47 GB. The clean run's
+dcw_top went on. A top's run therefore needs more than 22 GB at its peak,
+two cannot run side by side on this machine, and the four tops take about
+7 h one after the other. With the layouts (23 min), the partition runs (64
+min) and the drop sums, make signoff needs about 8.5 h here, longer than a
+working session of 8 h.
