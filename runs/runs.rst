@@ -22,10 +22,10 @@ dcw_top_f1100 grt-1 (step 6); the skew-1 rows are the grade top of run
 record dcw_top_f1100-skew-1, built in the clone of the regport-1 rows with
 the fill clock gates' buffers chosen by the port registers' skew, and the
 sign-off command's slack from its timing and clock checks alone. The clean-1, clean-5, clean-6, clean-7,
-clean-8 and clean-9 rows give the sign-off command's own
+clean-8, clean-9 and clean-10 rows give the sign-off command's own
 slack of each level in the clean make signoff (signoff-clean-1.rst,
 signoff-clean-5.rst, signoff-clean-6.rst, signoff-clean-7.rst,
-signoff-clean-8.rst, signoff-clean-9.rst), and its DRC
+signoff-clean-8.rst, signoff-clean-9.rst, signoff-clean-10.rst), and its DRC
 count. The regport-1 rows are the walker and top layouts of the register
 port change (run record regport-1), built in a clone, with the 1.0 GHz
 walker and top built again at 4b20d67 with the walker's root level
@@ -944,3 +944,73 @@ collapsed.
      - \-
      - \-
      - \-
+   * - clean-10
+     - 7b6c85d
+     - dcw_bank
+     - sign-off PASS
+     - +16.4
+     - 0
+     - +13.2
+     - \-
+     - 0
+     - 2797.4
+   * - clean-10
+     - 7b6c85d
+     - dcw_walker
+     - sign-off PASS
+     - +24.4
+     - 0
+     - +10.2
+     - \-
+     - 0
+     - 1911.2
+   * - clean-10
+     - 7b6c85d
+     - dcw_bank_eco
+     - sign-off PASS
+     - +16.3
+     - 0
+     - +13.1
+     - \-
+     - 0
+     - 2802.9
+   * - clean-10
+     - 7b6c85d
+     - dcw_bank_meco
+     - sign-off PASS
+     - +16.3
+     - 0
+     - +13.1
+     - \-
+     - 0
+     - 2802.9
+   * - clean-10
+     - 7b6c85d
+     - dcw_bank_f1100
+     - sign-off PASS
+     - +9.7
+     - 0
+     - +10.0
+     - \-
+     - 0
+     - 2807.6
+   * - clean-10
+     - 7b6c85d
+     - dcw_walker_f1100
+     - sign-off PASS
+     - +10.9
+     - 0
+     - +12.9
+     - \-
+     - 0
+     - 1949.7
+   * - clean-10
+     - 7b6c85d
+     - dcw_top_f1100
+     - sign-off PASS
+     - +19.7
+     - 0
+     - +15.0
+     - \-
+     - 0
+     - 2966.2
