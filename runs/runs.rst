@@ -1014,3 +1014,13 @@ collapsed.
      - \-
      - 0
      - 2966.2
+   * - clean-10
+     - 7b6c85d
+     - dcw_top
+     - sign-off PASS
+     - +24.2
+     - 0
+     - +16.5
+     - \-
+     - 0
+     - 2772.2

@@ -20,8 +20,11 @@ Step                                       UTC                 Duration
 layouts of all ten levels                  16:12-16:35:32      23 min
 partition runs, four side by side, 4       16:35:32-17:39:36   64 min
 threads each
-tops, 8 threads each, one after the        from 17:39:36       under way
-other, and the project checks beside them
+project checks of the four revisions       17:39:36-17:55      ended, all
+                                                               passed
+dcw_top_f1100 run, 8 threads               17:39:36-19:24      105 min
+dcw_top run, 8 threads                     19:24-21:11         107 min
+dcw_top_eco run, 8 threads                 from 21:11          under way
 =========================================  ==================  ==========
 
 Layouts
@@ -82,10 +85,24 @@ Level              setup SS  hold      drop VDD / VSS   power TT   port skew
 dcw_top_f1100      +19.7     +15.0     1.05% / 1.15%    189.6 mW   40.5 ps
 =================  ========  ========  ===============  =========  ==========
 
-Its figures equal those of the layout of run record dcw_top_f1100-skew-1
-for the checks that ran there (slack and clocks). Its last checks ended
-at 4,823 s (macros), 5,824 s (ir), 5,886 s (drc) and 6,266 s (routing),
-while the machine's load stayed near 8 of its 15 cores.
+dcw_top ran from about 19:24 to 21:11 and ended with SIGNOFF PASS:
+
+.. code-block:: text
+
+   SIGNOFF PASS dcw_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+=================  ========  ========  ===============  =========  ==========
+Level              setup SS  hold      drop VDD / VSS   power TT   port skew
+=================  ========  ========  ===============  =========  ==========
+dcw_top            +24.2     +16.5     1.02% / 1.15%    172.0 mW   17.4 ps
+=================  ========  ========  ===============  =========  ==========
+
+The grade top's figures equal those of the layout of run record
+dcw_top_f1100-skew-1 for the checks that ran there (slack and clocks). Its
+last checks ended at 4,823 s (macros), 5,824 s (ir), 5,886 s (drc) and
+6,266 s (routing), while the machine's load stayed near 8 of its 15 cores.
+The base top's setup slack of +24.2 ps compares with +12.4 ps in release
+1.2; its layout is that of run record regport-1 (commit a3a4763).
 
 Time and memory of a top's run
 ==============================
@@ -110,3 +127,13 @@ two cannot run side by side on this machine, and the four tops take about
 7 h one after the other. With the layouts (23 min), the partition runs (64
 min) and the drop sums, make signoff needs about 8.5 h here, longer than a
 working session of 8 h.
+
+State at the time of writing
+============================
+
+The run went on with dcw_top_eco from 21:11; dcw_top_meco and the drop sums
+come after it. At about 105 min a top, they end after the session, so the
+ECO and metal ECO tops of 7b6c85d are not signed off by this run. The
+clone's runs/signoff.csv, which ``--record`` rewrote for the eight levels
+above, was copied into the project; only the walker's, the grade walker's,
+the grade top's and the top's rows changed.

@@ -84,19 +84,19 @@ dcw_top,bench_hit_descriptors_per_cycle,4
 dcw_top,bench_hit_latency_cycles,11
 dcw_top,bench_idle_end_ns,7447.9
 dcw_top,bench_idle_start_ns,5247.9
-dcw_top,cell_area_um2,2848.42
+dcw_top,cell_area_um2,2772.24
 dcw_top,core_area_um2,116528
 dcw_top,die_area_um2,118098
-dcw_top,excepted_endpoints,320
+dcw_top,excepted_endpoints,324
 dcw_top,exceptions,13
-dcw_top,hold_slack_ns,0.016444
+dcw_top,hold_slack_ns,0.016496
 dcw_top,max_delays_ns,1
 dcw_top,period_ns,1
-dcw_top,power_mw,172.437
-dcw_top,setup_slack_ns,0.012448
-dcw_top,synth_cells,7161
-dcw_top,timed_endpoints,15554
-dcw_top,wire_length_um,831132
+dcw_top,power_mw,171.953
+dcw_top,setup_slack_ns,0.024221
+dcw_top,synth_cells,7178
+dcw_top,timed_endpoints,15562
+dcw_top,wire_length_um,832352
 dcw_top_eco,bench_busy_end_ns,9019.9
 dcw_top_eco,bench_busy_start_ns,7499.9
 dcw_top_eco,bench_cycles,9079
@@ -124,19 +124,19 @@ dcw_top_f1100,bench_hit_descriptors_per_cycle,4
 dcw_top_f1100,bench_hit_latency_cycles,11
 dcw_top_f1100,bench_idle_end_ns,6846.7
 dcw_top_f1100,bench_idle_start_ns,4844.7
-dcw_top_f1100,cell_area_um2,2929.33
+dcw_top_f1100,cell_area_um2,2966.2
 dcw_top_f1100,core_area_um2,116528
 dcw_top_f1100,die_area_um2,118098
-dcw_top_f1100,excepted_endpoints,320
+dcw_top_f1100,excepted_endpoints,324
 dcw_top_f1100,exceptions,13
-dcw_top_f1100,hold_slack_ns,0.016519
+dcw_top_f1100,hold_slack_ns,0.015028
 dcw_top_f1100,max_delays_ns,0.909
 dcw_top_f1100,period_ns,0.909
-dcw_top_f1100,power_mw,189.402
-dcw_top_f1100,setup_slack_ns,0.013522
-dcw_top_f1100,synth_cells,8293
-dcw_top_f1100,timed_endpoints,15554
-dcw_top_f1100,wire_length_um,832536
+dcw_top_f1100,power_mw,189.59
+dcw_top_f1100,setup_slack_ns,0.019723
+dcw_top_f1100,synth_cells,8255
+dcw_top_f1100,timed_endpoints,15562
+dcw_top_f1100,wire_length_um,833535
 dcw_top_meco,bench_busy_end_ns,9037.9
 dcw_top_meco,bench_busy_start_ns,7517.9
 dcw_top_meco,bench_cycles,9097
@@ -164,18 +164,18 @@ dcw_walker,bench_hit_descriptors_per_cycle,4
 dcw_walker,bench_hit_latency_cycles,11
 dcw_walker,bench_idle_end_ns,7447.9
 dcw_walker,bench_idle_start_ns,5247.9
-dcw_walker,cell_area_um2,1916.4
-dcw_walker,core_area_um2,4199.04
+dcw_walker,cell_area_um2,1911.16
+dcw_walker,core_area_um2,4111.56
 dcw_walker,die_area_um2,4489.67
 dcw_walker,excepted_endpoints,0
 dcw_walker,exceptions,2
-dcw_walker,hold_slack_ns,0.013226
+dcw_walker,hold_slack_ns,0.010218
 dcw_walker,period_ns,1
-dcw_walker,power_mw,11.825
-dcw_walker,setup_slack_ns,0.016005
-dcw_walker,synth_cells,8875
+dcw_walker,power_mw,11.8397
+dcw_walker,setup_slack_ns,0.024369
+dcw_walker,synth_cells,8750
 dcw_walker,timed_endpoints,12896
-dcw_walker,wire_length_um,75755.6
+dcw_walker,wire_length_um,75112.6
 dcw_walker_f1100,bench_busy_end_ns,8266.3
 dcw_walker_f1100,bench_busy_start_ns,6883.1
 dcw_walker_f1100,bench_cycles,9143
@@ -183,15 +183,15 @@ dcw_walker_f1100,bench_hit_descriptors_per_cycle,4
 dcw_walker_f1100,bench_hit_latency_cycles,11
 dcw_walker_f1100,bench_idle_end_ns,6846.7
 dcw_walker_f1100,bench_idle_start_ns,4844.7
-dcw_walker_f1100,cell_area_um2,1936.11
+dcw_walker_f1100,cell_area_um2,1949.67
 dcw_walker_f1100,core_area_um2,4199.04
 dcw_walker_f1100,die_area_um2,4489.67
 dcw_walker_f1100,excepted_endpoints,0
 dcw_walker_f1100,exceptions,2
-dcw_walker_f1100,hold_slack_ns,0.010904
+dcw_walker_f1100,hold_slack_ns,0.01294
 dcw_walker_f1100,period_ns,0.909
-dcw_walker_f1100,power_mw,12.9826
-dcw_walker_f1100,setup_slack_ns,0.01368
-dcw_walker_f1100,synth_cells,8835
+dcw_walker_f1100,power_mw,12.9062
+dcw_walker_f1100,setup_slack_ns,0.010936
+dcw_walker_f1100,synth_cells,8838
 dcw_walker_f1100,timed_endpoints,12896
-dcw_walker_f1100,wire_length_um,75482.8
+dcw_walker_f1100,wire_length_um,76366.4
