@@ -446,13 +446,13 @@ gives the design as committed.
 | G7   | The top's L2 fill in has -63.5 ps with | high     | The fill clock gates are SLVT and  | Sign-off setup, gating and   |
 |      | 61.2 ps of wire, and moving the fill   |          | take the clock edge through one or | port skew checks of          |
 |      | register only trades slack with the    |          | two delay buffers, so that it      | dcw_top_f1100: PASS on       |
-|      | fill distribution, ending near -43 ps  |          | arrives closer to that of their    | d88e847 (run record          |
-|      | (section 13.2). Gates at the L2 pins   |          | registers: a gate keeps two only   | signoff-clean-9); on 7b6c85d |
-|      | and l2_fill_valid on M7 remove at most |          | while its latest register lies     | the slack and clocks checks  |
-|      | the wire and leave -2.3 ps. From its   |          | within 36 ps of the port           | alone pass, port skew 40.5   |
-|      | launch of 949.2 ps and slack of -63.5  |          | registers' mean at SS, since       | ps (run record               |
-|      | ps the gate's clock, less its setup,   |          | sign-off's port skew limit is 45.5 | dcw_top_f1100-skew-1). Clock |
-|      | lies about 177 ps before the mean      |          | ps and three buffers on every gate | port check of dcw_top_f1100. |
+|      | fill distribution, ending near -43 ps  |          | arrives closer to that of their    | 7b6c85d, port skew 40.5 ps   |
+|      | (section 13.2). Gates at the L2 pins   |          | registers: a gate keeps two only   | (run record                  |
+|      | and l2_fill_valid on M7 remove at most |          | while its latest register lies     | signoff-clean-10). Clock     |
+|      | the wire and leave -2.3 ps. From its   |          | within 36 ps of the port           | port check of dcw_top_f1100. |
+|      | launch of 949.2 ps and slack of -63.5  |          | registers' mean at SS, since       |                              |
+|      | ps the gate's clock, less its setup,   |          | sign-off's port skew limit is 45.5 |                              |
+|      | lies about 177 ps before the mean      |          | ps and three buffers on every gate |                              |
 |      | register arrival, and no step of the   |          | put the fill register 54.7 ps      |                              |
 |      | plan moves it.                         |          | after the mean, two 48.8 ps on the |                              |
 |      |                                        |          | register port change. The L2 nets  |                              |

@@ -1885,7 +1885,9 @@ than 36 ps after the mean by the placement estimate: 17 gates keep one
 buffer and 69 keep two. The routed top has +19.6 ps of setup at SS and
 +15.7 ps of hold at FF in the flow's report, and the project's clock port
 check reads its port registers 35.9 ps after the mean at most at SS (run
-record dcw_top_f1100-skew-1).
+record dcw_top_f1100-skew-1). The clean make signoff of 7b6c85d gave the
+grade top SIGNOFF PASS with a port skew of 40.5 ps at SS (run record
+signoff-clean-10).
 
 13.10 Classes that do not close
 -------------------------------
