@@ -24,7 +24,7 @@ project checks of the four revisions       17:39:36-17:55      ended, all
                                                                passed
 dcw_top_f1100 run, 8 threads               17:39:36-19:24      105 min
 dcw_top run, 8 threads                     19:24-21:11         107 min
-dcw_top_eco run, 8 threads                 from 21:11          under way
+dcw_top_eco run, 8 threads                 21:11-23:01         110 min
 =========================================  ==================  ==========
 
 Layouts
@@ -131,9 +131,16 @@ working session of 8 h.
 State at the time of writing
 ============================
 
-The run went on with dcw_top_eco from 21:11; dcw_top_meco and the drop sums
-come after it. At about 105 min a top, they end after the session, so the
-ECO and metal ECO tops of 7b6c85d are not signed off by this run. The
-clone's runs/signoff.csv, which ``--record`` rewrote for the eight levels
+dcw_top_eco ran from 21:11 to about 23:01 and ended with SIGNOFF PASS
+(setup +24.2 ps, hold +16.5 ps, drop 1.02% / 1.15%, power 172.0 mW, port
+skew 17.4 ps):
+
+.. code-block:: text
+
+   SIGNOFF PASS dcw_top_eco: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+dcw_top_meco and the drop sums come after it and end after the session, so
+the metal ECO top of 7b6c85d is not signed off by this run. The
+clone's runs/signoff.csv, which ``--record`` rewrote for the nine levels
 above, was copied into the project; only the walker's, the grade walker's,
-the grade top's and the top's rows changed.
+the grade top's, the top's and the ECO top's rows changed.

@@ -104,19 +104,19 @@ dcw_top_eco,bench_hit_descriptors_per_cycle,4
 dcw_top_eco,bench_hit_latency_cycles,11
 dcw_top_eco,bench_idle_end_ns,7459.9
 dcw_top_eco,bench_idle_start_ns,5259.9
-dcw_top_eco,cell_area_um2,2848.42
+dcw_top_eco,cell_area_um2,2772.24
 dcw_top_eco,core_area_um2,116528
 dcw_top_eco,die_area_um2,118098
-dcw_top_eco,excepted_endpoints,320
+dcw_top_eco,excepted_endpoints,324
 dcw_top_eco,exceptions,13
-dcw_top_eco,hold_slack_ns,0.016444
+dcw_top_eco,hold_slack_ns,0.016496
 dcw_top_eco,max_delays_ns,1
 dcw_top_eco,period_ns,1
-dcw_top_eco,power_mw,172.478
-dcw_top_eco,setup_slack_ns,0.012448
-dcw_top_eco,synth_cells,7161
-dcw_top_eco,timed_endpoints,15554
-dcw_top_eco,wire_length_um,831132
+dcw_top_eco,power_mw,171.994
+dcw_top_eco,setup_slack_ns,0.024221
+dcw_top_eco,synth_cells,7178
+dcw_top_eco,timed_endpoints,15562
+dcw_top_eco,wire_length_um,832352
 dcw_top_f1100,bench_busy_end_ns,8266.3
 dcw_top_f1100,bench_busy_start_ns,6883.1
 dcw_top_f1100,bench_cycles,9143
