@@ -409,11 +409,11 @@ gives the design as committed.
 | G5   | Section 13.3 says that the top used 77 | high     | The walker gets no extra time and  | Sign-off port budgets and    |
 |      | of its 100 ps on the MMU input and     |          | keeps 450, 500 and 600 ps. The     | skew at port registers of    |
 |      | 22.5 of its 50 ps on the sequencer     |          | arrival difference is not measured | dcw_top_f1100, PASS with     |
-|      | input, so the walker could take 20 and |          | apart. The top's clock tree is     | 44.0 ps of 45.5 (run record  |
-|      | 25 ps more. The end-to-end figures of  |          | built of SLVT buffers (section     | signoff-clean-8). Flat       |
-|      | section 13.2 disagree. The MMU input   |          | 13.9), the walker passed sign-off  | timing of the grade: +12.0   |
-|      | is -78.6 ps at the top against -64.3   |          | at its budgets and the routed top  | ps.                          |
-|      | ps in the walker, and the sequencer    |          | has +19.3 ps at SS in the flow.    |                              |
+|      | input, so the walker could take 20 and |          | apart. The top's clock tree is     | 40.5 ps of 45.5 on 7b6c85d   |
+|      | 25 ps more. The end-to-end figures of  |          | built of SLVT buffers (section     | (run record                  |
+|      | section 13.2 disagree. The MMU input   |          | 13.9), the walker passed sign-off  | signoff-clean-10). Flat      |
+|      | is -78.6 ps at the top against -64.3   |          | at its budgets and the routed top  | timing of the grade: +12.0   |
+|      | ps in the walker, and the sequencer    |          | has +19.3 ps at SS in the flow.    | ps.                          |
 |      | input -8.8 ps against -0.1 ps, so the  |          |                                    |                              |
 |      | top's part runs 14.3 and 8.7 ps over   |          |                                    |                              |
 |      | its share instead of 23 and 27.5 ps    |          |                                    |                              |
@@ -482,10 +482,10 @@ gives the design as committed.
 |      | in the walker's root-gate budget and   |          | stays 100 ps at SS, and section    | of dcw_walker_f1100 (PASS).  |
 |      | says that a tree past 100 ps takes the |          | 13.4 counts the margin from it,    | Clock port check of          |
 |      | difference off the +15.0 ps. That      |          | +4.4 ps (estimate), with the       | dcw_walker_f1100 on the      |
-|      | +15.0 ps was measured with 89.4 ps     |          | gate's setup and derate at about   | layouts of commit bad716b:   |
-|      | below the gate, so every ps above 89.4 |          | 97 ps. The grade's walker passed   | 86.6 ps at SS, 60.3 ps at FF |
-|      | comes off it. A tree at the 100 ps     |          | sign-off's gating check. Its first | (pass).                      |
-|      | budget leaves +4.4 ps, and the         |          | tree read 122.3 ps in the clock    |                              |
+|      | +15.0 ps was measured with 89.4 ps     |          | gate's setup and derate at about   | layouts of commit 7b6c85d:   |
+|      | below the gate, so every ps above 89.4 |          | 97 ps. The grade's walker passed   | 87.2 ps at SS, 61.2 ps at FF |
+|      | comes off it. A tree at the 100 ps     |          | sign-off's gating check. Its first | (pass; run record            |
+|      | budget leaves +4.4 ps, and the         |          | tree read 122.3 ps in the clock    | signoff-clean-10).           |
 |      | four-buffer tree of section 9.4 (129   |          | port check; with its root level    |                              |
 |      | ps) gives -24.6 ps. With 89.4 ps of    |          | collapsed to two buffers (run      |                              |
 |      | insertion the gate's setup and derate  |          | record dcw_walker_f1100-root-1) it |                              |
