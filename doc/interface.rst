@@ -632,9 +632,14 @@ rst_n is first sampled low. Meeting no wait means no marked request at the
 write's decode or at the MMU answer, S2 not stalled, and no drain. Cycle a is
 the cycle at whose end the MMU answer of a PTR_HI write is accepted
 (mmu_rsp_valid and mmu_rsp_ready at 1). Cycle r is the first clk cycle that
-begins after the clk_reg edge at which the block samples reg_req at 1. For
-every other access, and for these when they wait, either outcome is allowed
-until reg_ack rises.
+begins after the clk_reg edge at which the block takes the request. That is
+the first edge that samples reg_req at 1, counting from the earliest edge
+that can take it. Counted from the edge that sampled reg_req at 0 at the end
+of the previous access, the earliest is the third clk_reg edge when the
+clk_reg period is at least five clk periods, the fourth when it is three clk
+periods, and the third or the fourth, depending on the phase of the two
+clocks, in between. For every other access, and for these when they wait,
+either outcome is allowed until reg_ack rises.
 
 ================================ ================== ============== ==============
 Access                           Performed again if Either outcome Not performed
