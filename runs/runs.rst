@@ -1034,3 +1034,13 @@ collapsed.
      - \-
      - 0
      - 2772.2
+   * - clean-10
+     - 7b6c85d
+     - dcw_top_meco
+     - sign-off PASS
+     - +24.2
+     - 0
+     - +16.5
+     - \-
+     - 0
+     - 2772.2

@@ -128,8 +128,8 @@ two cannot run side by side on this machine, and the four tops take about
 min) and the drop sums, make signoff needs about 8.5 h here, longer than a
 working session of 8 h.
 
-State at the time of writing
-============================
+ECO tops
+========
 
 dcw_top_eco ran from 21:11 to about 23:01 and ended with SIGNOFF PASS
 (setup +24.2 ps, hold +16.5 ps, drop 1.02% / 1.15%, power 172.0 mW, port
@@ -139,8 +139,68 @@ skew 17.4 ps):
 
    SIGNOFF PASS dcw_top_eco: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
-dcw_top_meco and the drop sums come after it and end after the session, so
-the metal ECO top of 7b6c85d is not signed off by this run. The
-clone's runs/signoff.csv, which ``--record`` rewrote for the nine levels
-above, was copied into the project; only the walker's, the grade walker's,
-the grade top's, the top's and the ECO top's rows changed.
+dcw_top_meco started at 23:01 and was stopped with the session that ran
+the make signoff, before its verdict, so make signoff itself did not end
+and gave no exit status. The later run of it below emptied that partial
+output folder first.
+
+Completion in the same clone
+============================
+
+The clone and its build folder were kept, with no file changed in it other
+than the sign-off command's runs/signoff.csv and the pending list that the
+project checks remove when it is empty. In a later session, on 26 December,
+the remaining steps of make signoff ran there on the same layouts, each by
+its own make target, with no layout rebuilt:
+
+=========================================  ==================  ==========
+Step                                       UTC                 Duration
+=========================================  ==================  ==========
+make signoff-dcw_top_meco, 8 threads       00:29:33-02:43:23   134 min
+make handoff, beside it at low priority    00:30-00:47         17 min
+make signoff-ir                            02:44:40-02:44:42   2 s
+=========================================  ==================  ==========
+
+One CI run (a clean clone of 9a818a9) also ran beside the metal ECO top from
+01:00 to 01:21, which with make handoff explains the longer time of this
+top's run.
+
+dcw_top_meco ended with SIGNOFF PASS
+(runs/excerpts/dcw_top_meco-signoff.txt):
+
+.. code-block:: text
+
+   SIGNOFF PASS dcw_top_meco: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+=================  ========  ========  ===============  =========  ==========
+Level              setup SS  hold      drop VDD / VSS   power TT   port skew
+=================  ========  ========  ===============  =========  ==========
+dcw_top_meco       +24.2     +16.5     1.02% / 1.15%    172.0 mW   17.4 ps
+=================  ========  ========  ===============  =========  ==========
+
+make signoff-ir ran the four drop sums on the tops' and banks' sign-off
+reports and each passed:
+
+=========================  ===============  ===============
+Sum (top and bank)         VDD              VSS
+=========================  ===============  ===============
+dcw_top, dcw_bank          2.426%           2.506%
+dcw_top_eco, ECO bank      2.427%           2.507%
+dcw_top_meco, metal ECO    2.428%           2.508%
+dcw_top_f1100, grade bank  2.317%           2.456%
+=========================  ===============  ===============
+
+make handoff wrote the four hand-off folders (base, eco, meco and f1100),
+50 files each, with the plain constraints read back at every corner and
+mode as the project's constraints; the spare lists give 989 top, 275 bank
+(286 in the ECO banks, 280 of them free in the metal ECO bank) and 122
+walker spares. The manifests name commit 7b6c85d, marked dirty only because
+of runs/signoff.csv and the removed empty pending list. The FF extraction
+of each base level equals the final stage's own extraction byte for byte.
+
+So each of the ten levels of 7b6c85d reached SIGNOFF PASS in this clone on
+the layouts of its make signoff, and every project check passed, the drop
+sums among them. It was not one uninterrupted make signoff: the metal ECO
+top and the drop sums ran in a second session. The clone's
+runs/signoff.csv, which ``--record`` rewrote for all ten levels, was copied
+into the project; the metal ECO top's rows are the last to change.

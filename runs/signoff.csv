@@ -144,19 +144,19 @@ dcw_top_meco,bench_hit_descriptors_per_cycle,4
 dcw_top_meco,bench_hit_latency_cycles,11
 dcw_top_meco,bench_idle_end_ns,7477.9
 dcw_top_meco,bench_idle_start_ns,5277.9
-dcw_top_meco,cell_area_um2,2848.42
+dcw_top_meco,cell_area_um2,2772.24
 dcw_top_meco,core_area_um2,116528
 dcw_top_meco,die_area_um2,118098
-dcw_top_meco,excepted_endpoints,320
+dcw_top_meco,excepted_endpoints,324
 dcw_top_meco,exceptions,13
-dcw_top_meco,hold_slack_ns,0.016444
+dcw_top_meco,hold_slack_ns,0.016496
 dcw_top_meco,max_delays_ns,1
 dcw_top_meco,period_ns,1
-dcw_top_meco,power_mw,172.486
-dcw_top_meco,setup_slack_ns,0.012448
-dcw_top_meco,synth_cells,7161
-dcw_top_meco,timed_endpoints,15554
-dcw_top_meco,wire_length_um,831132
+dcw_top_meco,power_mw,172.004
+dcw_top_meco,setup_slack_ns,0.024221
+dcw_top_meco,synth_cells,7178
+dcw_top_meco,timed_endpoints,15562
+dcw_top_meco,wire_length_um,832352
 dcw_walker,bench_busy_end_ns,9007.9
 dcw_walker,bench_busy_start_ns,7487.9
 dcw_walker,bench_cycles,9067
