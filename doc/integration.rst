@@ -158,9 +158,9 @@ following table.
 ========== ============ ============ =========== =========== ====
 Level      Mean, SS     Mean, FF     Spread, SS  Spread, FF  Run
 ========== ============ ============ =========== =========== ====
-dcw_top    374.2 ps     208.3 ps     26.7 ps     31.1 ps     L3
+dcw_top    428.5 ps     238.0 ps     40.0 ps     27.2 ps     L3
 dcw_bank   172.9 ps     107.7 ps     47.3 ps     30.6 ps     L1
-dcw_walker 162.3 ps     96.1 ps      40.3 ps     26.1 ps     L2
+dcw_walker 165.2 ps     98.5 ps      58.7 ps     39.9 ps     L2
 ========== ============ ============ =========== =========== ====
 
 The top's tree delays each partition's clock pin by one buffer where the
@@ -169,11 +169,12 @@ more than half a buffer before the mean of the top's own registers at SS,
 so that flat timing and the top's own timing count their port budgets from
 nearly the same mean arrival.
 
-The arrival of clk_reg at its registers is not recorded. The only paths
-between the clocks belong to the register port. Its request and acknowledge
-pass two-stage synchronizers while address, data and read data are held
-stable, so each crossing is bounded to 1,000 ps without clock latency and has
-no hold check. The clk_reg period must be at least three clk periods
+The clock port check (C) gives the arrival of clk_reg at the top's 80 port
+registers on that clock: mean 236.9 ps at SS and 132.0 ps at FF. The only
+paths between the clocks belong to the register port. Its request and
+acknowledge pass two-stage synchronizers while address, data and read data are
+held stable, so each crossing is bounded to 1,000 ps without clock latency and
+has no hold check. The clk_reg period must be at least three clk periods
 (Tekoa-DCW Specification, section 5.3).
 
 3.2 Resets
@@ -229,7 +230,7 @@ Chains  Level                Clock   Flops Inverted
 5, 7    chain 1 of each
 8, 9    u_walker             clk     1,462 no
 10      top core logic       clk     952   no
-11      top core logic       clk     951   yes
+11      top core logic       clk     952   no
 12      top clk_reg logic    clk_reg 82    no
 ======= ==================== ======= ===== =========
 
@@ -289,7 +290,7 @@ metal ECO, the same 3%        2.43%       2.51%       C
 =================== ========= =========== =========== =====
 
 The sum adds the bank, which is the worse partition. The power of the
-workload at TT recorded by the sign-off runs is 172.4 mW for the whole block
+workload at TT recorded by the sign-off runs is 172.0 mW for the whole block
 (S3), 38.0 mW for one bank (S1) and 11.8 mW for the walker (S2).
 
 7 Revisions
@@ -373,23 +374,22 @@ The ECO stage adds 38 cells to the routed base bank, 27 of logic and a
 spare group of 11, and 15 hold buffers, removes the arbiter's two old gates,
 resizes six cells (the inverter on fill_wins among them, in place) and moves
 none, 53 added or moved against the limit of 200. The figures of the ECO
-revision are given in the following table, from runs S4, S5 and C of
-release 1.2.
+revision are given in the following table, from runs S4, S5 and C.
 
 ================================ ============================================
 Figure                           ECO revision
 ================================ ============================================
 sign-off, ECO bank               SIGNOFF PASS, setup +16.3 ps SS, hold
                                  +13.1 ps FF (S4)
-sign-off, ECO top                SIGNOFF PASS, setup +12.4 ps SS, hold
-                                 +16.4 ps FF (S5)
+sign-off, ECO top                SIGNOFF PASS, setup +24.2 ps SS, hold
+                                 +16.5 ps FF (S5)
 worst path at SS, ECO stage      +9.7 ps, through the S8 allocation and
                                  fill_wins
 router markers and DRC           0 and 0 in the ECO bank
 static drop, ECO bank            1.41% (S4)
-flat timing                      setup +9.7 ps SS, hold +19.6 ps SS and
-                                 +13.2 ps FF (C)
-idle power                       1.82% of the workload's at TT (C)
+flat timing                      setup +9.7 ps SS, hold +18.6 ps SS and
+                                 +11.9 ps FF (C)
+idle power                       1.71% of the workload's at TT (C)
 hit throughput and latency       4 descriptors per cycle, 11 cycles
 ================================ ============================================
 
@@ -444,21 +444,21 @@ outline, pins, clock tree and grid are those of the ECO revision.
 The metal ECO stage rewires six spares of the ECO's group beside the age
 logic and reroutes 11 nets, and the two DEFs give 0 cells added, removed,
 resized or moved and no fill changed. The figures are given in the following
-table, from runs S6, S7 and C of release 1.2.
+table, from runs S6, S7 and C.
 
 ================================ ============================================
 Figure                           Metal ECO revision
 ================================ ============================================
 sign-off, metal ECO bank         SIGNOFF PASS, setup +16.3 ps SS, hold
                                  +13.1 ps FF, frozen items passed (S6)
-sign-off, metal ECO top          SIGNOFF PASS, setup +12.4 ps SS, hold
-                                 +16.4 ps FF (S7)
+sign-off, metal ECO top          SIGNOFF PASS, setup +24.2 ps SS, hold
+                                 +16.5 ps FF (S7)
 worst path at SS, metal ECO      +11.4 ps, through the S8 allocation and
 stage                            fill_wins
 static drop, metal ECO bank      1.41% (S6)
-flat timing                      setup +11.4 ps SS, hold +18.7 ps SS and
-                                 +13.2 ps FF (C)
-idle power                       1.82% of the workload's at TT (C)
+flat timing                      setup +11.4 ps SS, hold +18.6 ps SS and
+                                 +11.9 ps FF (C)
+idle power                       1.71% of the workload's at TT (C)
 hit throughput and latency       4 descriptors per cycle, 11 cycles
 ================================ ============================================
 
@@ -501,11 +501,13 @@ Maximum delays        1.0 ns                              0.909 ns
 Partition budgets     section 2.2                         the same fractions of 0.909 ns,
                                                           sequencer and MMU ports as at 1.0
                                                           GHz (450, 500 and 600 ps)
-Mean clock arrival    top registers 374.2 ps at SS (the   332.9 ps at SS (the same report),
-                      flow's final report)                port registers spread 42.6 ps
-Root gate, walker     89.4 ps at SS                       86.6 ps at SS, the walker's root
+Mean clock arrival    top registers 428.5 ps at SS (the   316.9 ps at SS (the same report),
+                      flow's final report)                port registers at most 40.5 ps
+                                                          after their mean (sign-off's port
+                                                          skew)
+Root gate, walker     84.5 ps at SS                       87.2 ps at SS, the walker's root
                                                           level collapsed to two buffers
-Workload power        172.4 mW                            see section 9.2
+Workload power        172.0 mW                            189.6 mW
 Bank straps           M5 and M6 every 5.4 um              every 4.32 um
 Bank drop             1.41% VDD, 1.36% VSS                1.27% VDD, 1.30% VSS
 Walker drop           0.52% VDD, 0.55% VSS                0.57% VDD, 0.60% VSS
@@ -614,20 +616,32 @@ the MMU budgets of the walker is an estimate at 0.65 ps per um.
 9.2 Open items
 --------------
 
-The block is signed off at release 1.2. All seven levels reach SIGNOFF
-PASS and every project check passes in the three revisions, the walker's
-root gate within its budget (89.4 ps at SS) and the static drop sums among
-them. No item is open. The walker's first tree levels below its root gate
-are built by script, and a change to the tree below them can still move the
-figure, so the clock port check must be read again after any change to the
-walker.
+The register port change (commit 7b6c85d) is signed off at every level of
+the three revisions and of the speed grade: each of the ten levels reached
+SIGNOFF PASS in one clone of that commit, on the layouts of its clean make
+signoff, and every project check passed, the walker's root gate within its
+budget (84.5 ps at SS) and the static drop sums among them. The metal ECO
+top and the drop sums ran after the make signoff in the same clone, so no
+single make signoff ended at all ten levels, and release 1.3 is not called
+signed off.
+
+The testbench runs no core reset during an access that waits (for marked
+requests, a stalled S2 or a drain), no overlap of the two resets during an
+access and no core reset during a read (Tekoa-DCW design review, rows P1,
+P2 and P4).
+
+The walker's first tree levels below its root gate are built by script, and
+a change to the tree below them can still move the figure, so the clock port
+check must be read again after any change to the walker.
 
 10 Runs
 =======
 
-The figures of this guide come from the clean make signoff of release 1.2
-at commit 317d26e with an empty build folder (run record signoff clean-7).
-The runs are named in the following table.
+The figures of this guide come from the clean make signoff of commit
+7b6c85d with an empty build folder (run record signoff clean-10), and
+those of the metal ECO top, the drop sums and the hand-off from the runs
+that followed it in the same clone. The runs are named in the following
+table.
 
 ==== ======================================================================
 Run  Command and layout
