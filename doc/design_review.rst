@@ -540,13 +540,15 @@ gives the design as committed.
 |      | logic is at least 18 ps too high.      |          |                                    |                              |
 +------+----------------------------------------+----------+------------------------------------+------------------------------+
 | P1   | A core reset while a write of half 1   | high     | Interface 7.1 gives exact bounds   | +test=reset_regport sweeps   |
-|      | of a layout word waits for marked      |          | only for an access that meets no   | both writes with no wait. A  |
-|      | requests, or while a PTR_HI write that |          | wait. Otherwise either outcome is  | write that waits is not      |
-|      | wraps the generation drains. Bounds    |          | allowed until reg_ack rises, and   | swept.                       |
-|      | counted from the write's request or    |          | none after it.                     |                              |
-|      | the MMU answer said that the access    |          |                                    |                              |
-|      | was not performed again, and the list  |          |                                    |                              |
-|      | above them said it was.                |          |                                    |                              |
+|      | of a layout word waits for marked      |          | only for an access that meets no   | both writes with no wait,    |
+|      | requests, or while a PTR_HI write that |          | wait. Otherwise either outcome is  | each raised with idle        |
+|      | wraps the generation drains. Bounds    |          | allowed until reg_ack rises, and   | clk_reg cycles before it, so |
+|      | counted from the write's request or    |          | none after it. Cycle r counts from | that the first edge that     |
+|      | the MMU answer said that the access    |          | the clk_reg edge at which the      | samples reg_req takes it. A  |
+|      | was not performed again, and the list  |          | block takes the request.           | write that waits, and a      |
+|      | above them said it was.                |          |                                    | layout write raised right    |
+|      |                                        |          |                                    | after the previous access,   |
+|      |                                        |          |                                    | are not swept.               |
 +------+----------------------------------------+----------+------------------------------------+------------------------------+
 | P2   | rst_reg_n and rst_n overlap, in either | medium   | Interface 7.3 states that such an  | Not covered: no run overlaps |
 |      | order, during an access that the core  |          | access is performed or dropped,    | the two resets during an     |
