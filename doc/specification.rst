@@ -458,9 +458,11 @@ register only when it is empty, so the requests of one bank are at least two
 cycles apart. The arbiter keeps a credit count that starts at L2_CREDITS = 8.
 It chooses the bank to grant one cycle ahead, round robin among the banks
 with a request, leaving out the bank that it grants in the current cycle, and
-holds the choice in a flop (miss_grant). A credit is spent in the cycle of the
-grant, and l2_req is sent from a flop in the next cycle with l2_req_id =
-{bank, entry}. A credit can come back after the fill of its request.
+holds the choice in a flop (miss_grant). Round robin here means the first such
+bank after the bank granted last, in the order 0, 1, 2, 3, 0; after reset,
+bank 0 comes first. A credit is spent in the cycle of the grant, and l2_req is
+sent from a flop in the next cycle with l2_req_id = {bank, entry}. A credit
+can come back after the fill of its request.
 
 4.6 Generations and flash clears
 --------------------------------
@@ -1046,7 +1048,8 @@ Run              Contents
                  fault, the walk vectors
 +test=credits    credits exhausted, fill buffer full with replay, a replayed
                  lookup against another bank's hit on its lane, credits returned
-                 after the array went idle
+                 after the array went idle, the miss order of each bank, and
+                 the order of banks granted as credits return one at a time
 +test=regport    every register, and layout accesses against walker reads
 +test=core_reset core reset alone and in mid-traffic, a request and a register
                  access in the first cycle after it, a reset while idle followed

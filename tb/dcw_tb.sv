@@ -1841,6 +1841,99 @@ module dcw_tb;
     end
   endtask
 
+  // The L2 arbiter grants the banks in turn (specification, section 4.5).
+  // With every credit spent, misses wait in all four banks, and the credits
+  // come back one at a time, far enough apart that a granted bank shows its
+  // next miss before the next credit. Each credit must go to the first bank
+  // with a waiting miss after the bank granted last, in the order 0, 1, 2,
+  // 3, 0. The banks wait with different numbers of misses, so that the turn
+  // also passes over a bank that has none left.
+  task automatic check_bank_turns();
+    int          waiting [4];
+    int          left [4];
+    int          total;
+    int          last_bank;
+    int          expected_bank;
+    int          logged;
+    string       seen;
+    string       wanted;
+    longint      requests_before;
+
+    waiting = '{3, 1, 3, 2};
+    settle_l2();
+    u_l2.fill_delay_min       = 2;
+    u_l2.fill_delay_max       = 6;
+    u_l2.credit_delay_min     = 1;
+    u_l2.credit_delay_max     = 4;
+    u_l2.long_credit_permille = 0;
+    u_l2.fill_hold            = 1'b0;
+    u_l2.credit_hold          = 1'b1;
+    u_l2.credit_release       = 0;
+
+    // every credit spent on misses whose fills come back
+    requests_before = u_l2.requests;
+    for (int entry = 0; entry < L2_CREDITS; entry++) begin
+      send(request(0, 0, 4'b0001, desc_index(6, entry / 4, entry % 4, 0)));
+    end
+    drain();
+    if (u_l2.requests != requests_before + L2_CREDITS) begin
+      fail($sformatf("bank turns: %0d L2 requests for %0d misses with %0d credits",
+                     u_l2.requests - requests_before, L2_CREDITS, L2_CREDITS));
+    end
+
+    // misses wait in every bank
+    total = 0;
+    for (int round = 0; round < 4; round++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        if (round < waiting[bank]) begin
+          send(request(0, 0, 4'b0001, desc_index(7, 8 + round, bank, 0)));
+          total++;
+        end
+      end
+    end
+    step_core(100);
+    if (u_l2.requests != requests_before + L2_CREDITS) begin
+      fail($sformatf("bank turns: %0d L2 requests went out with no credit left",
+                     u_l2.requests - requests_before - L2_CREDITS));
+    end
+
+    // one credit at a time
+    last_bank = int'(u_l2.request_ids[u_l2.request_ids.size() - 1][3:2]);
+    logged    = u_l2.request_ids.size();
+    for (int turn = 0; turn < total; turn++) begin
+      u_l2.credit_release = 1;
+      wait_l2_requests(requests_before + L2_CREDITS + turn + 1, 100);
+      step_core(20);
+    end
+    if (u_l2.requests != requests_before + L2_CREDITS + total) begin
+      fail($sformatf("bank turns: %0d L2 requests on %0d returned credits, expected %0d",
+                     u_l2.requests - requests_before - L2_CREDITS, total, total));
+    end else begin
+      left   = waiting;
+      seen   = "";
+      wanted = "";
+      for (int turn = 0; turn < total; turn++) begin
+        expected_bank = -1;
+        for (int step = 1; step <= 4 && expected_bank < 0; step++) begin
+          if (left[(last_bank + step) % 4] > 0) begin
+            expected_bank = (last_bank + step) % 4;
+          end
+        end
+        left[expected_bank]--;
+        last_bank = expected_bank;
+        seen      = {seen, $sformatf(" %0d", u_l2.request_ids[logged + turn][3:2])};
+        wanted    = {wanted, $sformatf(" %0d", expected_bank)};
+      end
+      if (seen != wanted) begin
+        fail($sformatf("bank turns: L2 requests went to banks%s, expected banks%s", seen, wanted));
+      end else begin
+        $display("bench: bank turns:%s", seen);
+      end
+    end
+    u_l2.credit_hold = 1'b0;
+    drain();
+  endtask
+
   task automatic test_credits();
     longint requests_before;
 
@@ -1924,6 +2017,9 @@ module dcw_tb;
     for (int bank = 0; bank < 4; bank++) begin
       check_miss_order(bank);
     end
+
+    // banks granted in turn
+    check_bank_turns();
   endtask
 
   // ==========================================================================

@@ -31,6 +31,7 @@ module dcw_tb_l2
   logic        fill_hold         = 1'b0;
   logic [15:0] fill_release      = '0;    // ids that still fill while fill_hold is set
   logic        credit_hold       = 1'b0;
+  int          credit_release    = 0;     // credits that still return while credit_hold is set
   logic [63:0] random_state      = 64'h7E57_C0DE_0000_0003;
 
   // ------------------------------------------------------------ state
@@ -152,7 +153,7 @@ module dcw_tb_l2
 
       // one credit per cycle
       l2_req_credit = 1'b0;
-      if (!credit_hold && credit_due.size() > 0) begin
+      if ((!credit_hold || credit_release > 0) && credit_due.size() > 0) begin
         int pick;
         pick = -1;
         for (int entry = 0; entry < credit_due.size(); entry++) begin
@@ -164,6 +165,9 @@ module dcw_tb_l2
           l2_req_credit = 1'b1;
           credit_due.delete(pick);
           credits = credits + 1;
+          if (credit_hold) begin
+            credit_release--;
+          end
         end
       end
     end
