@@ -26,7 +26,8 @@ clean-8, clean-9 and clean-10 rows give the sign-off command's own
 slack of each level in the clean make signoff (signoff-clean-1.rst,
 signoff-clean-5.rst, signoff-clean-6.rst, signoff-clean-7.rst,
 signoff-clean-8.rst, signoff-clean-9.rst, signoff-clean-10.rst), and its DRC
-count. The regport-1 rows are the walker and top layouts of the register
+count; the clean-11 rows give the same for the steps of make signoff that
+ran in a clean clone of eb765a4 (signoff-clean-11.rst). The regport-1 rows are the walker and top layouts of the register
 port change (run record regport-1), built in a clone, with the 1.0 GHz
 walker and top built again at 4b20d67 with the walker's root level
 collapsed.
@@ -1037,6 +1038,76 @@ collapsed.
    * - clean-10
      - 7b6c85d
      - dcw_top_meco
+     - sign-off PASS
+     - +24.2
+     - 0
+     - +16.5
+     - \-
+     - 0
+     - 2772.2
+   * - clean-11
+     - eb765a4
+     - dcw_bank
+     - sign-off PASS
+     - +16.4
+     - 0
+     - +13.2
+     - \-
+     - 0
+     - 2797.4
+   * - clean-11
+     - eb765a4
+     - dcw_walker
+     - sign-off PASS
+     - +24.4
+     - 0
+     - +10.2
+     - \-
+     - 0
+     - 1911.2
+   * - clean-11
+     - eb765a4
+     - dcw_bank_eco
+     - sign-off PASS
+     - +16.3
+     - 0
+     - +13.1
+     - \-
+     - 0
+     - 2802.9
+   * - clean-11
+     - eb765a4
+     - dcw_bank_meco
+     - sign-off PASS
+     - +16.3
+     - 0
+     - +13.1
+     - \-
+     - 0
+     - 2802.9
+   * - clean-11
+     - eb765a4
+     - dcw_bank_f1100
+     - sign-off PASS
+     - +9.7
+     - 0
+     - +10.0
+     - \-
+     - 0
+     - 2807.6
+   * - clean-11
+     - eb765a4
+     - dcw_walker_f1100
+     - sign-off PASS
+     - +10.9
+     - 0
+     - +12.9
+     - \-
+     - 0
+     - 1949.7
+   * - clean-11
+     - eb765a4
+     - dcw_top
      - sign-off PASS
      - +24.2
      - 0
