@@ -1115,3 +1115,13 @@ collapsed.
      - \-
      - 0
      - 2772.2
+   * - clean-11
+     - eb765a4
+     - dcw_top_eco
+     - sign-off PASS
+     - +24.2
+     - 0
+     - +16.5
+     - \-
+     - 0
+     - 2772.2

@@ -26,7 +26,7 @@ make signoff-layouts FLOW_THREADS=8             00:24:06-00:44:24   20 min
 make signoff-partitions, 4 side by side         00:49:24-01:45:10   56 min
 make signoff-dcw_top, after the bank's run      01:26:42-03:09:59   103 min
 make signoff-checks                             01:45:17-01:55:23   10 min
-make signoff-dcw_top_eco                        from 03:10:25       running
+make signoff-dcw_top_eco                        03:10:25-04:47:35   97 min
 ==============================================  ==================  ==========
 
 Each partition run had 4 threads and each top run 8. make signoff-checks
@@ -121,6 +121,29 @@ was written for is not in the run's list of mutants.
 ECO top
 =======
 
-make signoff-dcw_top_eco started at 03:10:25, after dcw_top, and had not
-ended when this record was written.
+make signoff-dcw_top_eco ran after dcw_top, with one CI run (a clean clone
+of 500059f, CI PASS in 1,415 s) beside it from 03:17 to 03:41, and ended
+with SIGNOFF PASS (runs/excerpts/clean-11-signoff.txt):
 
+.. code-block:: text
+
+   SIGNOFF PASS dcw_top_eco: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+=================  ========  ========  ===============  =========  ==========
+Level              setup SS  hold      drop VDD / VSS   power TT   port skew
+=================  ========  ========  ===============  =========  ==========
+dcw_top_eco        +24.2     +16.5     1.02% / 1.15%    172.0 mW   17.4 ps
+=================  ========  ========  ===============  =========  ==========
+
+These equal run record signoff-clean-10; the runs/signoff.csv of the clone
+still equalled the committed one after this run. Its mutants check caught
+27 of 30 over all modules and 17 of 20 in control logic.
+
+Not run
+=======
+
+dcw_top_meco and dcw_top_f1100 were not run with this bench, and neither
+were the drop sums (make signoff-ir) or make handoff. Their last sign-off
+is that of 7b6c85d (run record signoff-clean-10), whose RTL and layouts
+eb765a4 keeps. The four tops run one after the other on this machine, and
+the two left would have ended after the working session's landing time.
